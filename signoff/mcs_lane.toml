@@ -1,0 +1,28 @@
+# Lane partition sign-off
+include = "signoff/mcs_lane.limits.toml"
+design = "designs/mcs_lane.json"
+
+[files]
+synth = "build/mcs_lane/results/asap7/mcs_lane/base/1_synth.v"
+odb = "build/mcs_lane/results/asap7/mcs_lane/base/6_final.odb"
+gds = "build/mcs_lane/results/asap7/mcs_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/mcs_lane.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/mcs_lane.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan"
