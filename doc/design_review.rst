@@ -1,0 +1,148 @@
+Lobelia-MCS design review
+=========================
+
+The plan of Lobelia-MCS was reviewed against its requirements before design
+work began. Each case below is a fault shown with a concrete failing case,
+with the fix now in the specification and the test or run that covers it.
+Cases DR-1 to DR-11 come from the first review. Cases R2-1 to R2-3 were found
+by reading the plan again after those fixes. The fix of R2-1 replaces the fix
+of DR-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A step row with eight 16-bit fields and a 6-bit time index needs 134
+       bits, and the step table row has 128.
+     - medium
+     - The row holds three time weights. The lane forms the second value
+       weight as one minus the first, which is exact for cubic Hermite
+       weights, so a row is 118 bits.
+     - the model's self-checks, ``workload``, ``edges`` (a time weight at
+       full scale)
+   * - DR-2
+     - In the first step of a run a lane reads state words that nothing has
+       written. Four-state simulation gives unknown requests and grants, and
+       a second run carries on from the first.
+     - high
+     - In step 0 the lane takes the start state from ``START_SPOT`` and zero
+       in place of the SRAM word.
+     - ``tworuns``, the four-state reset simulation
+   * - DR-3
+     - Two 32-bit register writes to one 64-bit node or 128-bit row overwrite
+       each other, because the macros have one write enable and no mask. The
+       platform's macro models also OR a write into the old word.
+     - high
+     - The register file stages the lower words and writes the whole word
+       with the last one. The project supplies whole-word models of the three
+       macros.
+     - ``registers``, also on the synthesized and final netlists
+   * - DR-4
+     - A core reset leaves two entries in a lane's variate FIFO, whose clock
+       gate is closed, while the top's credit count is reset. An entry is then
+       overwritten after the reset.
+     - high
+     - The clock-gate wrapper opens while its local reset is asserted.
+     - ``core_reset``, ``host_reset``, ``min_resets``
+   * - DR-5
+     - ``var_ready`` has a synchronous reset, so a reset asserted between two
+       edges lets the generator count a transfer on the next edge that the
+       block then discards. ``res_valid`` and ``host_ack`` behave the same.
+     - medium
+     - Replaced by the fix of R2-1. A transfer on an edge before the reset
+       takes effect is now an ordinary transfer.
+     - ``reset_phase``
+   * - DR-6
+     - A host-written time index of 63 wraps *j* + 1 to column 0, and knots
+       written out of order give a negative *u*.
+     - low
+     - The lane saturates *j* at 62. The interval is the count of knots at or
+       below *x*, minus one, limited to 0 to 30, and *u* is clamped to 0 to 1.
+     - ``edges``
+   * - DR-7
+     - The top had no horizontal layer to cross the 176 um tall surface, while
+       at least 424 top wires (variates, step rows, results, configuration)
+       must cross it.
+     - high
+     - Top signals route on M6 and M7 over the partitions, about 600 M6
+       tracks over the surface are kept clear of via stacks, and repeaters
+       and pipeline registers sit in the channels.
+     - the floorplan check in CI (routing layers, keep-outs), the top's
+       routing in the full pass
+   * - DR-8
+     - Interval encoding, bank residues, pairwise compares, grant and address
+       multiplexer after one register take 1,537 ps in RVT at the slow
+       corner, against a period of 1066.67 ps.
+     - medium
+     - The interval, residues and addresses are registered at edge 3 and the
+       grant and multiplexed address at edge 4. The separate bank data
+       register is dropped, so the loop stays at 7 cycles. The grant cone is
+       mapped in LVT and SLVT.
+     - placed timing of the surface, ``tests/surface`` (gather latency)
+   * - DR-9
+     - Over a bank row, a partition's M5 strap between two of the top's via
+       stacks 20 um apart drops 1.8%, above the partition's 1%, and neither the
+       top's IR run nor the partition's counts it.
+     - medium
+     - A partition's IR run is fed only at the landing points of the top's
+       via stacks, and the stack pitch is chosen to keep the partition within
+       1%.
+     - the partitions' IR runs of the full pass
+   * - DR-10
+     - The surface's 3,172 flop bits alone take 1,156 um2 as scan flops, half
+       of the area that 0.12 um2 a cell gave its 20,000 cells.
+     - low
+     - Sizes take 0.3645 um2 for each flop and 0.09 um2 for each other cell,
+       and are reworked from the first synthesis.
+     - the floorplan check in CI (utilization of each level)
+   * - DR-11
+     - With a 78.000 um lane outline, the MX and MY copies put their M4 and M5
+       pins 0.024 um off every track of the top.
+     - low
+     - Lane dimensions are 0.024 + 0.096 *n* um, which keeps mirrored pins
+       and the center clock pin on tracks.
+     - the floorplan check in CI (pin positions)
+   * - R2-1
+     - The plan forced ``var_ready``, ``res_valid`` and ``host_ack`` low
+       straight from the asynchronously asserted reset. A reset that falls
+       just before an edge moves ``var_ready`` inside the generator's setup
+       window, so the generator and the block can disagree on whether a
+       variate was transferred. The same holds for a result and a register
+       acknowledge.
+     - high
+     - Reset assertion is synchronized as well as release. The three outputs
+       are gated by their clock's reset synchronizer output, so they change
+       only at a rising edge. The core reset is registered twice more before
+       the logic, so the logic behind a port resets no earlier than the port
+       closes.
+     - ``reset_phase``, ``reset_transfer``
+   * - R2-2
+     - After the core has performed a register write, a core reset alone
+       clears its completion before the host side has seen it. ``host_ack``
+       falls, or never rises, while ``host_req`` is still high, and the core
+       performs the write again after the reset.
+     - high
+     - The host side holds the request in a host-domain flag and clears it in
+       the edge where it raises ``host_ack``. ``host_ack`` stays high until
+       ``host_req`` falls. The minimum core reset of 24 cycles covers the
+       19.3 ns in which the flag clears.
+     - ``reset_transfer``, ``core_reset``
+   * - R2-3
+     - The taps were matched within 25 ps, but each partition's own tree and
+       the top's branches were free to insert different delays. A lane
+       register and a surface or top register on one crossing could differ
+       by more than the partition budgets allowed, and the minimum input
+       delay left out the launching register's deviation, so hold fixed by
+       budget could still fail in flat timing.
+     - high
+     - Every register's clock pin, in the partitions and the top, arrives
+       within 30 ps of a common target at the slow corner (550 ps planned)
+       and within 20 ps of its own target at the fast corner. The input min
+       delay includes that deviation and is −40 ps.
+     - flat timing and the clock scripts of the full pass (not built yet)
