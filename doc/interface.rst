@@ -428,8 +428,8 @@ Port                 Dir   Width  Meaning
 ===================  ====  =====  ==============================================
 
 The lane starts with 4 request credits, 4 variate credits (the top counts
-these) and 2 result credits. It issues a path only with a request credit, a
-variate in its FIFO, room in its 4-entry return FIFO for every request
+these) and 8 result credits (the top holds eight results for each lane). It
+issues a path only with a request credit, a variate in its FIFO, room in its 4-entry return FIFO for every request
 outstanding, a result credit when the step is the last one, and the step's row
 in its double-buffered row register.
 

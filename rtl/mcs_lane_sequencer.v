@@ -62,13 +62,13 @@ module mcs_lane_sequencer #(
 
   // Credits and the count of requests not yet blended
   reg [2:0] request_credits;
-  reg [1:0] result_credits;
+  reg [3:0] result_credits;
   reg [2:0] outstanding;
 
   // Check the issue conditions in slot 0
   wire [8:0] rows_delivered = rows_requested - {8'd0, row_pending};
   wire       row_present    = ({1'b0, step} < rows_delivered);
-  wire       result_room    = !step_last || (result_credits != 2'd0);
+  wire       result_room    = !step_last || (result_credits != 4'd0);
   wire       request_room   = (request_credits != 3'd0) && (outstanding != 3'd4);
 
   assign issue = busy && !issued_all && (slot == 3'd0) && request_room && !variate_empty && result_room && row_present;
@@ -131,12 +131,12 @@ module mcs_lane_sequencer #(
   always @(posedge clk) begin
     if (reset) begin
       request_credits <= 3'd4;
-      result_credits <= 2'd2;
+      result_credits <= 4'd8;
       outstanding <= 3'd0;
       variate_credit <= 1'b0;
     end else begin
       request_credits <= request_credits + {2'd0, request_credit} - {2'd0, issue};
-      result_credits <= result_credits + {1'b0, result_credit} - {1'b0, issue && step_last};
+      result_credits <= result_credits + {3'd0, result_credit} - {3'd0, issue && step_last};
       outstanding <= outstanding + {2'd0, issue} - {2'd0, blend_pop};
       variate_credit <= issue;
     end
