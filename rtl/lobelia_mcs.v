@@ -32,7 +32,7 @@ module lobelia_mcs (
 );
 
   // Keep equal to the default of mcs_lane
-  localparam ISSUE_INTERVAL = 4;
+  localparam ISSUE_INTERVAL = 5;
 
   wire         core_port_enable;
   wire         core_reset_n;

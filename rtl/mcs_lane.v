@@ -1,7 +1,7 @@
 // Lane partition
 
 module mcs_lane #(
-  parameter ISSUE_INTERVAL = 4
+  parameter ISSUE_INTERVAL = 5
 ) (
   input  wire         clk,
   input  wire         rst_n,

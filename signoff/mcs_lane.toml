@@ -21,6 +21,16 @@ vars = { MODE = "shift" }
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
 
+# Simulated in the bench of the level above
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+# Simulated in the bench of the level above
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

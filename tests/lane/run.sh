@@ -7,7 +7,7 @@ build=${BUILD:-/var/cache/lobelia/work/lane}
 mkdir -p "$build"
 cd "$root"
 
-for interval in ${INTERVALS:-3 4 6}; do
+for interval in ${INTERVALS:-3 4 5 6}; do
   echo "== issue interval $interval"
   iverilog -g2012 -Wall -P lane_tb.INTERVAL="$interval" -s lane_tb -o "$build/lane_tb_$interval.vvp" \
     tests/lane/lane_tb.v rtl/mcs_lane*.v rtl/mcs_sram_128x64.v rtl/mcs_clock_gate.v \
