@@ -60,16 +60,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=registers",
-      "+test=tworuns",
-      "+test=core_reset +seed=1",
-      "+test=host_reset +seed=2",
-      "+test=min_resets +seed=3",
-      "+test=reset_transfer",
-      "+test=reset_phase",
-      "+test=edges",
-      "+test=backpressure +seed=4"
+      "+test=workload +seed=1",
+      "+test=registers +seed=2",
+      "+test=tworuns +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=host_reset +seed=5",
+      "+test=min_resets +seed=6",
+      "+test=reset_transfer +seed=7",
+      "+test=reset_phase +seed=8",
+      "+test=edges +seed=9",
+      "+test=backpressure +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
