@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 LEVELS := mcs_lane mcs_surface lobelia_mcs
 
-.PHONY: all model cases unit test bench mutants early ci signoff clean
+.PHONY: all model cases unit test function early ci ci-flow clean
 
 all: test
 
@@ -24,15 +24,31 @@ unit:
 
 test: model unit
 
-# Sign-off function checks of every level
-bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-bench/$$level || exit 1; \
-	done
+# Sign-off function checks of one level: lock, design, bench and mutants
+FUNCTION_CORES ?= 3
 
-mutants:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only mutants --out build/signoff-mutants/$$level || exit 1; \
-	done
+function-%:
+	signoff run signoff/$*.toml -j $(FUNCTION_CORES) --only lock,design,bench,mutants --out build/signoff-function/$*
+
+function: $(addprefix function-,$(LEVELS))
+
+# Early sign-off of each level: constraints, exceptions and taps
+LANE_PLACED := build/mcs_lane/results/asap7/mcs_lane/base/3_place.odb
+SURFACE_SYNTH := build/mcs_surface/results/asap7/mcs_surface/base/1_2_yosys.v
+TOP_SYNTH := build/lobelia_mcs/results/asap7/lobelia_mcs/base/1_2_yosys.v
+
+early: lane-place surface-synth top-synth
+	signoff run signoff/mcs_lane.toml --early $(LANE_PLACED) --out build/signoff-early/mcs_lane
+	signoff run signoff/mcs_surface.toml --early $(SURFACE_SYNTH) --out build/signoff-early/mcs_surface
+	signoff run signoff/lobelia_mcs.toml --early $(TOP_SYNTH) --out build/signoff-early/lobelia_mcs
+
+# Continuous integration
+# The three function runs take three cores each and the flow six, side by side.
+ci: test
+	$(MAKE) -j 4 function-mcs_lane function-mcs_surface function-lobelia_mcs ci-flow
+
+ci-flow:
+	$(MAKE) NUM_CORES=6 early
+	$(MAKE) check-floorplan-selftest
 
 include flow/flow.mk

@@ -1,0 +1,38 @@
+# Settings shared by every level
+
+export PLATFORM = asap7
+export FLOW_DIR PROJECT_DIR
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1066.67
+export SYNTH_HIERARCHICAL = 0
+
+# Timing corners, with the macros' single views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/check_macros.tcl
+export MACRO_KEEP_OUT = 2
+export MACRO_ROWS_HALO_X = $(MACRO_KEEP_OUT)
+export MACRO_ROWS_HALO_Y = $(MACRO_KEEP_OUT)
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
+
+# Clock tree
+# Sourcing the SDC again after the tree moves the port budgets to the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,90 @@
+# Physical flow targets
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+BUILD_DIR := $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# The platform sets its own DONT_USE_CELLS, so this list goes on the command line.
+# DFFHQx4 has no scan twin, and barring it maps every flop to DFFHQNx1.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Sources of each level
+RTL_SOURCES := $(filter-out %_tb.v,$(wildcard $(PROJECT_DIR)/rtl/*.v))
+LANE_SOURCES ?= $(RTL_SOURCES)
+SURFACE_SOURCES ?= $(RTL_SOURCES)
+TOP_SOURCES ?= $(RTL_SOURCES)
+
+# Run the stock flow for one level: $(call orfs,LEVEL,SOURCES,TARGETS)
+define orfs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	  FLOW_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+	  WORK_HOME=$(BUILD_DIR)/$(1) \
+	  VERILOG_FILES="$(2)" \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	  NUM_CORES=$(NUM_CORES) \
+	  $(3)
+endef
+
+# Report, check and keep the placed database of a level
+define placed
+	rm -f $(BUILD_DIR)/$(1)/placed.*
+	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_9_placed_report)
+	test -f $(BUILD_DIR)/$(1)/placed.odb
+	cd $(BUILD_DIR)/$(1) && LAYOUT_ODB=placed.odb LAYOUT_PNG=placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui $(FLOW_DIR)/scripts/layout_image.tcl > placed_image.log 2>&1
+endef
+
+export FLOW_DIR PROJECT_DIR BUILD_DIR
+
+.PHONY: lane-synth lane-floorplan lane-place surface-synth surface-floorplan surface-place top-synth
+.PHONY: lane-clean surface-clean top-clean check-floorplan check-floorplan-selftest
+
+lane-synth:
+	$(call orfs,mcs_lane,$(LANE_SOURCES),synth)
+
+lane-floorplan: lane-synth
+	$(call orfs,mcs_lane,$(LANE_SOURCES),floorplan)
+
+lane-place: lane-floorplan
+	$(call orfs,mcs_lane,$(LANE_SOURCES),place place_repair_timing)
+	$(call placed,mcs_lane,$(LANE_SOURCES))
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py mcs_lane
+
+surface-synth:
+	$(call orfs,mcs_surface,$(SURFACE_SOURCES),synth)
+
+surface-floorplan: surface-synth
+	$(call orfs,mcs_surface,$(SURFACE_SOURCES),floorplan)
+
+surface-place: surface-floorplan
+	$(call orfs,mcs_surface,$(SURFACE_SOURCES),place place_repair_timing)
+	$(call placed,mcs_surface,$(SURFACE_SOURCES))
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py mcs_surface
+
+# The top's database needs the partitions' abstracts, so its synthesis stops at the netlist for now
+top-synth:
+	$(call orfs,lobelia_mcs,$(TOP_SOURCES),$(BUILD_DIR)/lobelia_mcs/results/asap7/lobelia_mcs/base/1_2_yosys.v)
+
+lane-clean surface-clean top-clean: %-clean:
+	rm -rf $(BUILD_DIR)/$(patsubst lane,mcs_lane,$(patsubst surface,mcs_surface,$(patsubst top,lobelia_mcs,$*)))
+
+check-floorplan:
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py mcs_lane
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py mcs_surface
+
+check-floorplan-selftest:
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --selftest mcs_lane
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --selftest mcs_surface
+
+# Pass any stock target to one level, for example lane-orfs-clean_place after a change of settings
+lane-orfs-%:
+	$(call orfs,mcs_lane,$(LANE_SOURCES),$*)
+
+surface-orfs-%:
+	$(call orfs,mcs_surface,$(SURFACE_SOURCES),$*)
+
+top-orfs-%:
+	$(call orfs,lobelia_mcs,$(TOP_SOURCES),$*)

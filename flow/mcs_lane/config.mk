@@ -1,0 +1,27 @@
+# Lane partition settings
+
+export DESIGN_NAME = mcs_lane
+include $(FLOW_DIR)/common.mk
+
+# Synthesis
+export SDC_FILE = $(FLOW_DIR)/sdc/mcs_lane.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Floorplan
+# Synthesis gave 5,856 um2 of cells with 4,253 flops, 6,166 um2 once the flops are SDFHx1 (0.3645 um2
+# each), and the state SRAM takes 361 um2. At 54% that needs 12,088 um2 of core, about 110 um square.
+# The outline is 0.024 + 0.096n um both ways, so that mirrored copies keep their M4 and M5 pins and the
+# center clock pin on the top's tracks, and a whole number of sites and an even number of rows.
+# The core leaves one row free at the north and south edges, where the outer rails would get no vias.
+export DIE_AREA = 0 0 110.808 109.08
+export CORE_AREA = 0 0.27 110.808 108.81
+export TARGET_UTILIZATION = 54
+export MAX_ROUTING_LAYER = M5
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_macros.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_pins.tcl
+export PLACE_DENSITY = 0.62

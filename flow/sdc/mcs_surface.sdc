@@ -1,0 +1,53 @@
+# Surface partition, functional mode
+
+# Core clock
+create_clock -name clk -period 1066.67 [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The node banks have only a typical view, so they get twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Partition port budget
+# Both sides register every port. Of the 1066.67 ps period less 32 ps of uncertainty, the launching side
+# keeps 368 ps for clock to output and its wire, the channel 298 ps and the capturing side 368 ps, so each
+# side sees 666 ps outside. The earliest input comes 40 ps before the clock edge: 25 ps of tap spread,
+# 15 ps of OCV on the uncommon clock path and 30 ps of arrival deviation between partitions, less 30 ps
+# of fast clock to output. Hold on the gather and return buses is then fixed in the receiving partition.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+proc partition_budget {outside inputs outputs} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max 666 $inputs
+    set_input_delay {*}$outside -min -40 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max 666 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+# Gather requests and returns of each lane
+foreach lane {0 1 2 3} {
+  partition_budget $outside [get_ports "lane${lane}_req_valid lane${lane}_req_x* lane${lane}_req_j*"] [get_ports "lane${lane}_req_credit lane${lane}_ret_*"]
+}
+
+# Configuration and reset
+partition_budget $outside [get_ports {rst_n cfg_valid cfg_write cfg_knot cfg_addr* cfg_wdata*}] [get_ports {cfg_done cfg_rdata* cfg_conflict}]
+
+# Scan ports, idle in this mode
+partition_budget $outside [get_ports {scan_en scan_in*}] [get_ports scan_out*]
