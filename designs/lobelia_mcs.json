@@ -69,7 +69,8 @@
       "+test=reset_transfer +seed=7",
       "+test=reset_phase +seed=8",
       "+test=edges +seed=9",
-      "+test=backpressure +seed=10"
+      "+test=backpressure +seed=10",
+      "+test=conflicts +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,7 +64,8 @@
       "+test=reset_transfer +seed=7",
       "+test=reset_phase +seed=8",
       "+test=edges +seed=9",
-      "+test=backpressure +seed=10"
+      "+test=backpressure +seed=10",
+      "+test=conflicts +seed=11"
     ],
     "instance": "dut.u_surface"
   },

@@ -272,6 +272,35 @@ def edges_case():
     return Case("edges", knots, lambda k, t: nodes[k, t], rows, start_spot, 1, variates)
 
 
+# Let one lane at a time ask for interval 8 while the other three share interval 4, which needs the same
+# banks at other addresses. Step 0 merges all four lanes and step 5 puts every lane above the last knot.
+def conflicts_case():
+    knots = with_reciprocals([-0x8000] * 5 + [4000] * 4 + [0x7FFF] * 23)
+    steps = 6
+    bump = 1 << 30
+
+    # Sigma is 32767 wherever the paths go, so every step moves s by the same drift
+    sigma = 0x7FFF
+    rows = []
+    s = q24(4)
+    for n in range(steps):
+        logfwd = -0x8000 if n == steps - 1 else s >> 12
+        row = Row(tidx=10, spare=0, wt0=16384, wd0=0, wd1=0, drift_dt=-0x100,
+                  rootdt=4096, logfwd=logfwd, avgw=4096 * (n + 1))
+        rows.append(row)
+        s, _ = model.euler(s, 0, sigma, 0, row)
+
+    # Raise lane n in step n - 1 by 8192 in x and lower it back in step n
+    generator = random.Random(505)
+    variates = normal_variates(generator, 4 * PATHS * steps)
+    for step in range(steps - 1):
+        for lane in range(LANES):
+            z = bump if lane == step else -bump if lane == step - 1 else 0
+            for path in range(PATHS):
+                variates[variate_number(0, step, lane, path, steps)] = z
+    return Case("conflicts", knots, lambda k, t: Node(0x7FFF, 0, 0, 0), rows, q24(4), 1, variates)
+
+
 # Register writes
 
 def configuration_writes(case, nodes):
@@ -403,7 +432,7 @@ def generate(case):
 
 
 def main():
-    for build in (workload_case, tworuns_case, edges_case, short_case):
+    for build in (workload_case, tworuns_case, edges_case, short_case, conflicts_case):
         generate(build())
     print("cases written to %s" % os.path.relpath(CASES))
     return 0

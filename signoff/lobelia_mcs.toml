@@ -4,19 +4,17 @@ design = "designs/lobelia_mcs.json"
 patience = 4
 
 [files]
-synth = "build/lobelia_mcs/results/asap7/lobelia_mcs/base/1_synth.v"
+synth = "build/lobelia_mcs/results/asap7/lobelia_mcs/base/1_2_yosys.v"
 odb = "build/lobelia_mcs/results/asap7/lobelia_mcs/base/6_final.odb"
 gds = "build/lobelia_mcs/results/asap7/lobelia_mcs/base/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/lobelia_mcs.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/lobelia_mcs.sdc"]
-vars = { MODE = "shift" }
+sdc = ["flow/sdc/lobelia_mcs_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

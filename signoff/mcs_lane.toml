@@ -3,19 +3,17 @@ include = "signoff/mcs_lane.limits.toml"
 design = "designs/mcs_lane.json"
 
 [files]
-synth = "build/mcs_lane/results/asap7/mcs_lane/base/1_synth.v"
+synth = "build/mcs_lane/results/asap7/mcs_lane/base/1_2_yosys.v"
 odb = "build/mcs_lane/results/asap7/mcs_lane/base/6_final.odb"
 gds = "build/mcs_lane/results/asap7/mcs_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/mcs_lane.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/mcs_lane.sdc"]
-vars = { MODE = "shift" }
+sdc = ["flow/sdc/mcs_lane_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -36,3 +34,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan"
+
+# Partition bench that answers the lane as the surface and the top would, within the rules of the ports
+[[extra_bench]]
+top = "mcs_lane_bench"
+files = ["tests/lane/lane_bench.sv"]
+plusargs = ["+test=steps +seed=1", "+test=credits +seed=2", "+test=resets +seed=3"]
+
+# Partition port budgets from the specification's timing budgets
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.040, 0.666]
+output_ns = [0.0, 0.666]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -922,6 +922,7 @@ module lobelia_mcs_tb;
   // Tests
 
   task automatic test_workload();
+    int sustained;
     load_case("workload");
     write_case();
     read_parameters();
@@ -930,8 +931,11 @@ module lobelia_mcs_tb;
     cycles_total = 0;
     run_case(0, case_runs);
     if (cycles_total > 0) begin
-      $display("FIGURE sustained_pct %0d", (steps_total * issue_interval * 25 + cycles_total / 2) / cycles_total);
+      sustained = int'((steps_total * issue_interval * 25 + cycles_total / 2) / cycles_total);
+      $display("FIGURE sustained_pct %0d", sustained);
       $display("FIGURE issue_interval %0d", issue_interval);
+      if (sustained < 80)
+        fail($sformatf("the workload sustains %0d%% of peak, less than the 80%% required", sustained));
     end else
       fail("PERF_CYCLES reads 0");
   endtask
@@ -1498,6 +1502,24 @@ module lobelia_mcs_tb;
     run_case(1, case_runs > 1 ? case_runs - 1 : 1);
   endtask
 
+  // In steps 1 to 4 of the conflicts case three lanes share one request and the fourth needs the same banks
+  // at other addresses. The four lanes issue in the same cycle while variates and result credits never run
+  // short, and the largest agreeing set wins, so each of those frames costs exactly one conflict cycle
+  // whichever lane the pointer favours. Allow a few more at the step boundaries.
+  task automatic test_conflicts();
+    logic [31:0] conflicts;
+    int          expected;
+    load_case("conflicts");
+    write_case();
+    set_traffic(VAR_STEADY, 0, RES_OPEN, 100);
+    run_case(0, 1);
+    expected = 4 * PATHS;
+    reg_read(ADDRESS_PERF_CONFLICTS, conflicts);
+    $display("%0.3f ns: PERF_CONFLICTS %0d, expected %0d", $realtime, conflicts, expected);
+    if (conflicts < expected - 4 || conflicts > expected + 4)
+      fail($sformatf("PERF_CONFLICTS reads %0d, expected %0d within 4", conflicts, expected));
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1521,6 +1543,7 @@ module lobelia_mcs_tb;
       "reset_phase":    test_reset_phase();
       "edges":          test_case("edges");
       "backpressure":   test_backpressure();
+      "conflicts":      test_conflicts();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
