@@ -14,12 +14,12 @@ The reference model (``model/mcs_model.py``) implements it bit for bit.
 Clocks and resets
 -----------------
 
-=============  =========  ===================================================
-Port           Period     Use
-=============  =========  ===================================================
-``clk``        1066.67 ps Core. Everything except the register port front end.
-``host_clk``   5.0 ns     Register port handshake.
-=============  =========  ===================================================
+============  ==========  ====================================================
+Port          Period      Use
+============  ==========  ====================================================
+``clk``       1066.67 ps  Core. Everything except the register port front end.
+``host_clk``  5.0 ns      Register port handshake.
+============  ==========  ====================================================
 
 The two clocks are asynchronous to each other. In the ``shift`` mode both run at
 10 ns and ``scan_en`` is 1.
@@ -30,14 +30,14 @@ synchronizer clocked by its own clock, in both directions, so a reset takes
 effect at a clock edge. The synchronized core reset is then registered twice
 more on its way into the partitions.
 
-====================================  =========================================
-Rule                                  Value
-====================================  =========================================
-``var_ready`` and ``res_valid`` low   from the 2nd ``clk`` edge after ``rst_n`` falls, until at least 5 edges after ``rst_n`` rises
-``host_ack`` low                      from the 2nd ``host_clk`` edge after ``host_rst_n`` falls
-minimum ``rst_n`` low time            24 ``clk`` cycles, with ``clk`` running
-minimum ``host_rst_n`` low time       4 ``host_clk`` cycles, with ``host_clk`` running
-====================================  =========================================
+===================================  =============================================================================================
+Rule                                 Value
+===================================  =============================================================================================
+``var_ready`` and ``res_valid`` low  from the 2nd ``clk`` edge after ``rst_n`` falls, rising no earlier than the 5th edge after ``rst_n`` rises
+``host_ack`` low                     from the 2nd ``host_clk`` edge after ``host_rst_n`` falls
+minimum ``rst_n`` low time           24 ``clk`` cycles, with ``clk`` running
+minimum ``host_rst_n`` low time      4 ``host_clk`` cycles, with ``host_clk`` running
+===================================  =============================================================================================
 
 Note that ``var_ready``, ``res_valid`` and ``host_ack`` change only on their
 clock's rising edge, also when a reset is asserted. A transfer that completes
@@ -52,17 +52,17 @@ register access`_.
 What a reset clears
 ~~~~~~~~~~~~~~~~~~~
 
-================================================  =========  ==============
-State                                             ``rst_n``  ``host_rst_n``
-================================================  =========  ==============
-run state, path counters, credits, all FIFOs      cleared    kept
-results and variates in flight                    discarded  kept
-``STATUS``, performance counters                  cleared    kept
-core side of the register port                    cleared    kept
-host side of the register port, ``host_ack``      kept       cleared
-``LAST_STEP``, ``START_SPOT``, knots, grid        kept       kept
-step table, word staging register                 kept       kept
-================================================  =========  ==============
+============================================  =========  ==============
+State                                         ``rst_n``  ``host_rst_n``
+============================================  =========  ==============
+run state, path counters, credits, all FIFOs  cleared    kept
+results and variates in flight                discarded  kept
+``STATUS``, performance counters              cleared    kept
+core side of the register port                cleared    kept
+host side of the register port, ``host_ack``  kept       cleared
+``LAST_STEP``, ``START_SPOT``, knots, grid    kept       kept
+step table, word staging register             kept       kept
+============================================  =========  ==============
 
 Configuration storage has no reset. Its value after power-up is undefined, so
 you must write it before the first run. The variate stream restarts at variate
@@ -71,29 +71,29 @@ number 0 after every core reset.
 Top-level ports
 ---------------
 
-=================  ====  =====  ==========  ====  =====================================
-Port               Dir   Width  Clock       Edge  Budget (each way, from mean arrival)
-=================  ====  =====  ==========  ====  =====================================
-``var_valid``      in    1      clk         west  694 ps
-``var_data``       in    64     clk         west  694 ps
-``var_ready``      out   1      clk         west  694 ps
-``res_valid``      out   1      clk         east  480 ps
-``res_data``       out   64     clk         east  480 ps
-``res_ready``      in    1      clk         east  480 ps
-``host_req``       in    1      host_clk    south 2.5 ns
-``host_we``        in    1      host_clk    south 2.5 ns
-``host_addr``      in    16     host_clk    south 2.5 ns
-``host_wdata``     in    32     host_clk    south 2.5 ns
-``host_ack``       out   1      host_clk    south 2.5 ns
-``host_rdata``     out   32     host_clk    south 2.5 ns
-``clk``            in    1                  south
-``rst_n``          in    1                  south
-``host_clk``       in    1                  south
-``host_rst_n``     in    1                  south
-``scan_en``        in    1                  south shift mode only
-``scan_in``        in    22                 south shift mode only
-``scan_out``       out   22                 south shift mode only
-=================  ====  =====  ==========  ====  =====================================
+==============  ===  =====  ========  =====  ====================================
+Port            Dir  Width  Clock     Edge   Budget (each way, from mean arrival)
+==============  ===  =====  ========  =====  ====================================
+``var_valid``   in   1      clk       west   694 ps
+``var_data``    in   64     clk       west   694 ps
+``var_ready``   out  1      clk       west   694 ps
+``res_valid``   out  1      clk       east   480 ps
+``res_data``    out  64     clk       east   480 ps
+``res_ready``   in   1      clk       east   480 ps
+``host_req``    in   1      host_clk  south  2.5 ns
+``host_we``     in   1      host_clk  south  2.5 ns
+``host_addr``   in   16     host_clk  south  2.5 ns
+``host_wdata``  in   32     host_clk  south  2.5 ns
+``host_ack``    out  1      host_clk  south  2.5 ns
+``host_rdata``  out  32     host_clk  south  2.5 ns
+``clk``         in   1                south
+``rst_n``       in   1                south
+``host_clk``    in   1                south
+``host_rst_n``  in   1                south
+``scan_en``     in   1                south  shift mode only
+``scan_in``     in   22               south  shift mode only
+``scan_out``    out  22               south  shift mode only
+==============  ===  =====  ========  =====  ====================================
 
 Every output comes straight from a register. Every input is registered first.
 
@@ -116,12 +116,12 @@ A result transfers on a rising ``clk`` edge where ``res_valid`` and
 ``res_ready`` are both 1. ``res_data`` and ``res_valid`` hold while
 ``res_ready`` is 0.
 
-========================  ===================================================
-Bits                      Field
-========================  ===================================================
-``res_data[31:0]``        final log-spot *s* (signed, 24 fraction bits)
-``res_data[63:32]``       final running average *a* (signed, 24 fraction bits)
-========================  ===================================================
+===================  ====================================================
+Bits                 Field
+===================  ====================================================
+``res_data[31:0]``   final log-spot *s* (signed, 24 fraction bits)
+``res_data[63:32]``  final running average *a* (signed, 24 fraction bits)
+===================  ====================================================
 
 Each lane sends the results of its paths in path order 0 to 127. The order in
 which the four lanes' results interleave is free; it depends on timing.
@@ -152,22 +152,22 @@ and writes to them have no effect.
 Register map
 ------------
 
-===============  ==================  ====  ==========================================
-Address          Name                Type  Contents
-===============  ==================  ====  ==========================================
-0x0000           ``ID``              RO    0x4C4D4353
-0x0001           ``CONTROL``         WO    bit 0 ``START``: 1 starts a run; reads 0
-0x0002           ``STATUS``          RO    bit 0 ``BUSY``, bit 1 ``DROPPED``
-0x0003           ``LAST_STEP``       RW    [7:0] index of the last step; a run has ``LAST_STEP`` + 1 steps
-0x0004           ``START_SPOT``      RW    [31:0] start log-spot *s0*, signed, 24 fraction bits
-0x0005           ``PARAMETERS``      RO    [3:0] ``ISSUE_INTERVAL``
-0x0008           ``PERF_STEPS``      RO    path steps completed since the last start
-0x0009           ``PERF_CYCLES``     RO    ``clk`` cycles since the last start while ``BUSY``
-0x000A           ``PERF_CONFLICTS``  RO    arbiter conflict cycles since the last start
-0x0100 + *k*     ``KNOT[k]``         RW    [15:0] knot *K[k]*, [31:16] reciprocal width *R[k]*, *k* = 0 to 31
-0x1000 + *n*     ``GRID``            RW    node word, see below
-0x2000 + *n*     ``STEP_ROW``        RW    step row word, see below
-===============  ==================  ====  ==========================================
+============  ==================  ====  ==================================================================
+Address       Name                Type  Contents
+============  ==================  ====  ==================================================================
+0x0000        ``ID``              RO    0x4C4D4353
+0x0001        ``CONTROL``         WO    bit 0 ``START``: 1 starts a run; reads 0
+0x0002        ``STATUS``          RO    bit 0 ``BUSY``, bit 1 ``DROPPED``
+0x0003        ``LAST_STEP``       RW    [7:0] index of the last step; a run has ``LAST_STEP`` + 1 steps
+0x0004        ``START_SPOT``      RW    [31:0] start log-spot *s0*, signed, 24 fraction bits
+0x0005        ``PARAMETERS``      RO    [3:0] ``ISSUE_INTERVAL``
+0x0008        ``PERF_STEPS``      RO    path steps completed since the last start
+0x0009        ``PERF_CYCLES``     RO    ``clk`` cycles since the last start while ``BUSY``
+0x000A        ``PERF_CONFLICTS``  RO    arbiter conflict cycles since the last start
+0x0100 + *k*  ``KNOT[k]``         RW    [15:0] knot *K[k]*, [31:16] reciprocal width *R[k]*, *k* = 0 to 31
+0x1000 + *n*  ``GRID``            RW    node word, see below
+0x2000 + *n*  ``STEP_ROW``        RW    step row word, see below
+============  ==================  ====  ==================================================================
 
 Unused bits read 0. The performance counters are 32 bits wide, wrap, and are
 cleared by ``START``. An arbiter conflict cycle is a ``clk`` cycle in which at
@@ -207,7 +207,10 @@ While ``BUSY`` is 1:
   register, and they set ``STATUS.DROPPED``.
 * Reads of ``KNOT``, ``GRID`` and ``STEP_ROW`` return 0. Reads of every other
   register work as usual.
-* A write of ``START`` = 1 is ignored.
+* A write of ``START`` = 1 is ignored and does not set ``DROPPED``.
+
+Writes to the read-only registers have no effect at any time and never set
+``DROPPED``.
 
 ``START`` clears ``DROPPED`` and the performance counters, sets ``BUSY``, and
 starts all four lanes. ``BUSY`` falls when every lane has written back its last
@@ -222,31 +225,31 @@ with *f* fraction bits.
 Node word (64 bits)
 ~~~~~~~~~~~~~~~~~~~
 
-=========  ==========  ==========  ========================================
-Bits       Name        Format      Meaning
-=========  ==========  ==========  ========================================
-[15:0]     ``f``       Q4.12       local volatility sigma
-[31:16]    ``fx``      Q4.12       d sigma / d x (per unit of log-moneyness)
-[47:32]    ``ft``      Q4.12       d sigma / d tau (per time-grid interval)
-[63:48]    ``fxt``     Q4.12       second mixed derivative
-=========  ==========  ==========  ========================================
+=======  =======  ======  =========================================
+Bits     Name     Format  Meaning
+=======  =======  ======  =========================================
+[15:0]   ``f``    Q4.12   local volatility sigma
+[31:16]  ``fx``   Q4.12   d sigma / d x (per unit of log-moneyness)
+[47:32]  ``ft``   Q4.12   d sigma / d tau (per time-grid interval)
+[63:48]  ``fxt``  Q4.12   second mixed derivative
+=======  =======  ======  =========================================
 
 Step row (128 bits)
 ~~~~~~~~~~~~~~~~~~~
 
-=========  ==============  ==================  ===========================================
-Bits       Name            Format              Meaning
-=========  ==============  ==================  ===========================================
-[5:0]      ``tidx``        unsigned            time index *j* of the grid column
-[15:6]     spare           10 bits             stored and read back, no effect
-[31:16]    ``wt0``         Q2.14               value weight of column *j*
-[47:32]    ``wd0``         Q2.14               derivative weight of column *j*
-[63:48]    ``wd1``         Q2.14               derivative weight of column *j* + 1
-[79:64]    ``drift_dt``    signed, 20 fraction bits   drift times dt
-[95:80]    ``rootdt``      unsigned Q0.16      square root of dt
-[111:96]   ``logfwd``      Q4.12               log-forward *F*
-[127:112]  ``avgw``        unsigned Q0.16      averaging weight
-=========  ==============  ==================  ===========================================
+=========  ============  ========================  ===================================
+Bits       Name          Format                    Meaning
+=========  ============  ========================  ===================================
+[5:0]      ``tidx``      unsigned                  time index *j* of the grid column
+[15:6]     spare         10 bits                   stored and read back, no effect
+[31:16]    ``wt0``       Q2.14                     value weight of column *j*
+[47:32]    ``wd0``       Q2.14                     derivative weight of column *j*
+[63:48]    ``wd1``       Q2.14                     derivative weight of column *j* + 1
+[79:64]    ``drift_dt``  signed, 20 fraction bits  drift times dt
+[95:80]    ``rootdt``    unsigned Q0.16            square root of dt
+[111:96]   ``logfwd``    Q4.12                     log-forward *F*
+[127:112]  ``avgw``      unsigned Q0.16            averaging weight
+=========  ============  ========================  ===================================
 
 The value weight of column *j* + 1 is 16384 − ``wt0`` (one minus ``wt0``), which
 is exact for cubic Hermite weights.
@@ -256,7 +259,9 @@ Knots
 
 ``K[k]`` is Q4.12 log-moneyness. ``R[k]`` is unsigned Q6.10, the reciprocal of
 the interval width ``K[k+1] − K[k]``. Knots are meant to rise with *k*, but any
-values give a defined result.
+values give a defined result. Because ``R[k]`` is rounded, *u* can end at 32767
+rather than 32768 at the top of an interval, and an interval narrower than
+1/64 cannot reach *u* = 1 (``R`` saturates at 65535). Both are expected.
 
 Path step
 ---------
@@ -341,18 +346,18 @@ paths 0 to 127, and so on, over every run since the last core reset. Its
 Requests that meet
 ------------------
 
-================================================  ==============================================
-Case                                              Outcome
-================================================  ==============================================
-two lanes need one bank at one address            one read serves both (merge)
-two lanes need one bank at different addresses    conflict: one is granted, the other waits
-same (*i*, *j*) in several lanes                  merged, one read of each of the four banks
-several conflict-free sets possible               the largest set with the priority head wins
-a lane's requests                                 served and returned in the order issued
-host access to grid or knots while ``BUSY``       dropped (write) or 0 (read), see above
-``START`` while ``BUSY``                          ignored
-``rst_n`` during a register access                see below
-================================================  ==============================================
+==============================================  ===========================================
+Case                                            Outcome
+==============================================  ===========================================
+two lanes need one bank at one address          one read serves both (merge)
+two lanes need one bank at different addresses  conflict: one is granted, the other waits
+same (*i*, *j*) in several lanes                merged, one read of each of the four banks
+several conflict-free sets possible             the largest set with the priority head wins
+a lane's requests                               served and returned in the order issued
+host access to grid or knots while ``BUSY``     dropped (write) or 0 (read), see above
+``START`` while ``BUSY``                        ignored
+``rst_n`` during a register access              see below
+==============================================  ===========================================
 
 Node (*k*, *t*) lies in bank (*k* mod 4) + 4 (*t* mod 2) at address
 32 (*k* div 4) + (*t* div 2), so the four nodes of one request always lie in
@@ -375,15 +380,15 @@ The host side holds the request in a host-domain register until the core's
 completion has crossed back. It then raises ``host_ack`` and withdraws the
 request from the core before the core can see it again, so:
 
-================================================  ==============================================
-Reset                                             Outcome
-================================================  ==============================================
-``rst_n`` alone before the core performs the access   the access waits; the core performs it after the reset
-``rst_n`` alone after the core performs it            performed once, acknowledged once; ``host_ack`` holds until ``host_req`` falls
-``host_rst_n`` alone during an access                 ``host_ack`` falls; the access may or may not have been performed
-both together                                         the access is lost; start again after both resets
+===================================================  ==============================================================================
+Reset                                                Outcome
+===================================================  ==============================================================================
+``rst_n`` alone before the core performs the access  the access waits; the core performs it after the reset
+``rst_n`` alone after the core performs it           performed once, acknowledged once; ``host_ack`` holds until ``host_req`` falls
+``host_rst_n`` alone during an access                ``host_ack`` falls; the access may or may not have been performed
+both together                                        the access is lost; start again after both resets
 access in the first cycle after a reset ends         served normally
-================================================  ==============================================
+===================================================  ==============================================================================
 
 Partition ports
 ---------------
@@ -394,38 +399,38 @@ one-cycle pulse.
 ``mcs_lane``
 ~~~~~~~~~~~~
 
-===================  ====  =====  ==============================================
-Port                 Dir   Width  Meaning
-===================  ====  =====  ==============================================
-``clk``              in    1      core clock
-``rst_n``            in    1      synchronous reset from the top, active low
-``scan_en``          in    1      scan enable, also the clock gates' test enable
-``scan_in``          in    4      scan chain inputs
-``scan_out``         out   4      scan chain outputs
-``req_valid``        out   1      gather request
-``req_x``            out   16     log-moneyness *x*
-``req_j``            out   6      time index *j*
-``req_credit``       in    1      the surface freed one request queue entry
-``ret_valid``        in    1      gather return
-``ret_node``         in    256    {N11, N01, N10, N00}
-``ret_u``            in    16     *u*
-``ret_width``        in    16     width
-``var_valid``        in    1      one variate
-``var_data``         in    32     variate *z*
-``var_credit``       out   1      the lane freed one variate FIFO entry
-``step_req``         out   1      request for a step row
-``step_index``       out   8      row number
-``step_valid``       in    1      row delivered
-``step_row``         in    128    row
-``res_valid``        out   1      one result
-``res_data``         out   64     {*a*, *s*}
-``res_credit``       in    1      the top freed one result entry
-``cfg_start``        in    1      start a run (pulse)
-``cfg_last_step``    in    8      ``LAST_STEP``, held during a run
-``cfg_spot``         in    32     ``START_SPOT``, held during a run
-``cfg_busy``         out   1      the lane has path steps or results outstanding
-``cfg_step_done``    out   1      one path step written back (pulse)
-===================  ====  =====  ==============================================
+=================  ===  =====  ==============================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ==============================================
+``clk``            in   1      core clock
+``rst_n``          in   1      synchronous reset from the top, active low
+``scan_en``        in   1      scan enable, also the clock gates' test enable
+``scan_in``        in   4      scan chain inputs
+``scan_out``       out  4      scan chain outputs
+``req_valid``      out  1      gather request
+``req_x``          out  16     log-moneyness *x*
+``req_j``          out  6      time index *j*
+``req_credit``     in   1      the surface freed one request queue entry
+``ret_valid``      in   1      gather return
+``ret_node``       in   256    {N11, N01, N10, N00}
+``ret_u``          in   16     *u*
+``ret_width``      in   16     width
+``var_valid``      in   1      one variate
+``var_data``       in   32     variate *z*
+``var_credit``     out  1      the lane freed one variate FIFO entry
+``step_req``       out  1      request for a step row
+``step_index``     out  8      row number
+``step_valid``     in   1      row delivered
+``step_row``       in   128    row
+``res_valid``      out  1      one result
+``res_data``       out  64     {*a*, *s*}
+``res_credit``     in   1      the top freed one result entry
+``cfg_start``      in   1      start a run (pulse)
+``cfg_last_step``  in   8      ``LAST_STEP``, held during a run
+``cfg_spot``       in   32     ``START_SPOT``, held during a run
+``cfg_busy``       out  1      the lane has path steps or results outstanding
+``cfg_step_done``  out  1      one path step written back (pulse)
+=================  ===  =====  ==============================================
 
 The lane starts with 4 request credits, 4 variate credits (the top counts
 these) and 8 result credits (the top holds eight results for each lane). It
@@ -436,28 +441,28 @@ in its double-buffered row register.
 ``mcs_surface``
 ~~~~~~~~~~~~~~~
 
-=============================  ====  =====  =========================================
-Port                           Dir   Width  Meaning
-=============================  ====  =====  =========================================
-``clk``, ``rst_n``             in    1      as for the lane
-``scan_en``                    in    1
-``scan_in``, ``scan_out``      in/out 4
-``laneL_req_valid``            in    1      L = 0 to 3
-``laneL_req_x``                in    16
-``laneL_req_j``                in    6
-``laneL_req_credit``           out   1      a request left lane L's queue
-``laneL_ret_valid``            out   1
-``laneL_ret_node``             out   256
-``laneL_ret_u``                out   16
-``laneL_ret_width``            out   16
-``cfg_valid``                  in    1      configuration access (pulse)
-``cfg_write``                  in    1      1 write, 0 read
-``cfg_knot``                   in    1      1 knot register, 0 grid node
-``cfg_addr``                   in    11     knot: [4:0] = k; node: 64 k + t
-``cfg_wdata``                  in    64     knot: [31:0] = {R, K}; node: the word
-``cfg_done``                   out   1      access finished (pulse), 4 cycles after ``cfg_valid``
-``cfg_rdata``                  out   64     read data, valid with ``cfg_done``
-``cfg_conflict``               out   1      an arbiter conflict cycle (pulse)
-=============================  ====  =====  =========================================
+=========================  ======  =====  =====================================================
+Port                       Dir     Width  Meaning
+=========================  ======  =====  =====================================================
+``clk``, ``rst_n``         in      1      as for the lane
+``scan_en``                in      1
+``scan_in``, ``scan_out``  in/out  4
+``laneL_req_valid``        in      1      L = 0 to 3
+``laneL_req_x``            in      16
+``laneL_req_j``            in      6
+``laneL_req_credit``       out     1      a request left lane L's queue
+``laneL_ret_valid``        out     1
+``laneL_ret_node``         out     256
+``laneL_ret_u``            out     16
+``laneL_ret_width``        out     16
+``cfg_valid``              in      1      configuration access (pulse)
+``cfg_write``              in      1      1 write, 0 read
+``cfg_knot``               in      1      1 knot register, 0 grid node
+``cfg_addr``               in      11     knot: [4:0] = k; node: 64 k + t
+``cfg_wdata``              in      64     knot: [31:0] = {R, K}; node: the word
+``cfg_done``               out     1      access finished (pulse), 4 cycles after ``cfg_valid``
+``cfg_rdata``              out     64     read data, valid with ``cfg_done``
+``cfg_conflict``           out     1      an arbiter conflict cycle (pulse)
+=========================  ======  =====  =====================================================
 
 The top issues configuration accesses only while no run is busy.

@@ -366,10 +366,32 @@ RTL freeze.
      - in the bands
 
 The lane needs a square core of 81.87 um at 54%. The surface spans the height
-of a lane column (175.8 um, see below) and so needs a width of 90.67 um at
-52%. The top's own cells fill 37% of the two bands (3,059.4 of
-2 x 22 x 190 = 8,360 um2), which leaves room in the bands and channels for
-repeaters, pipeline registers and hold buffers.
+of a lane column and so needs a width of 90.67 um at 52%. The top's own cells
+fill 37% of the two bands (3,059.4 of 2 x 22 x 190 = 8,360 um2), which leaves
+room in the bands and channels for repeaters, pipeline registers and hold
+buffers.
+
+Sizes after trial synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of each level (run records "Synthesis of the three levels
+and the partition outlines" and "Lane sizing by issue interval") gave far more
+cells than the estimates, because the exact products of the path step and the
+wide return path need more logic than 0.09 um2 a cell allows. The outlines
+were reworked from the synthesized area with every flop counted as
+``SDFHx1``, at the starting utilizations:
+
+==========  ===========  ==========  ==============  ====================  ============
+Level       Estimate     Synthesis   Cell area       Outline (um)          Utilization
+==========  ===========  ==========  ==============  ====================  ============
+lane        24,000       45,176      5,769 um2       110.808 x 109.080     54.3%
+surface     20,000       37,410      4,505 um2       94.392 x 212.760      51.9%
+top         10,000       12,611      1,885 um2       bands                 not placed
+==========  ===========  ==========  ==============  ====================  ============
+
+The surface keeps its planned width, which leaves two 13.8 um channels for the
+bank pins, and takes the extra area in height. These outlines replace the
+planned ones below until RTL freeze.
 
 Floorplan
 ---------
@@ -397,10 +419,10 @@ lies outside each column. North is up::
      - Planned size
      - Contents
    * - lane outline
-     - 81.912 x 81.912 um
+     - 110.808 x 109.080 um
      - state SRAM on the outer edge, gather pins on the inner edge
    * - surface outline
-     - 90.744 x 175.800 um
+     - 94.392 x 212.760 um
      - banks 0 to 3 in a row on the north edge, banks 4 to 7 on the south
        edge, search, arbiter and crossbar between them
    * - west band
@@ -414,14 +436,17 @@ lies outside each column. North is up::
      - at most 12 um
      - the top's repeaters, pipeline registers and hold buffers
    * - die
-     - about 347 x 190 um
-     - 2 x 22 + 4 x 12 + 2 x 81.912 + 90.744 = 346.6 um wide
+     - about 408 x 231 um
+     - 2 x 22 + 4 x 12 + 2 x 110.808 + 94.392 = 408.0 um wide, and
+       2 x 109.080 + 12 = 230.2 um for a lane column
 
 Every channel between two partitions, or between a partition and a band, is
-at most 12 um wide. The two lanes of a column are 2 x 81.912 = 163.8 um tall,
-and with the 12 um channel between them they match the surface's 175.8 um.
-The surface's center is the die's center, so the bands are equal. The lane
-outline holds its estimate at 53.9% and the surface outline at 52.0%.
+at most 12 um wide. The two lanes of a column are 2 x 109.080 = 218.2 um tall,
+and with the 12 um channel between them they span 230.2 um, 17.4 um more than
+the surface, which is centered between the column's ends. The surface's
+center is the die's center, so the bands are equal. The die of about
+408 x 231 um replaces the planned 350 x 190 um; the top's floorplan is not
+built yet.
 
 Macros are placed by script from the data flow, flush with a core edge and on
 the placement grid. The floorplan script snaps every partition's origin to
@@ -441,9 +466,10 @@ um in both dimensions:
 ==============  ==========  ======
 Dimension       Value (um)  *n*
 ==============  ==========  ======
-lane side       81.912      853
-surface width   90.744      945
-surface height  175.800     1831
+lane width      110.808     1154
+lane height     109.080     1136
+surface width   94.392      983
+surface height  212.760     2216
 ==============  ==========  ======
 
 Pins
@@ -452,7 +478,7 @@ Pins
 Each lane's gather pins (request, credit and return, 313 pins) lie on its
 inner edge in the half nearest the die's horizontal center line, straight
 across a channel from the matching pins on the surface. That half edge is
-40.9 um long and holds 426 M4 tracks at two-track spacing. The lane's other
+54.5 um long and holds 568 M4 tracks at two-track spacing. The lane's other
 pins sit on the edge that faces its column partner, across the channel
 between them. Mirroring keeps both sets in place for every copy.
 
