@@ -176,7 +176,7 @@ module top_tb;
     host_read(16'h0000, value);
     check(value == 32'h4C4D4353, "ID reads 0x4C4D4353");
     host_read(16'h0005, value);
-    check(value == 32'd4, "PARAMETERS reads 4");
+    check(value == 32'd5, "PARAMETERS reads the chosen ISSUE_INTERVAL of 5");
     host_read(16'h0006, value);
     check(value == 32'd0, "unused address reads 0");
 
