@@ -44,11 +44,12 @@ early: lane-place surface-synth top-synth
 
 # Continuous integration
 # The three function runs take three cores each and the flow six, side by side.
+# The stock flow is not safe under parallel make, so its steps run one at a time.
 ci: test
 	$(MAKE) -j 4 function-mcs_lane function-mcs_surface function-lobelia_mcs ci-flow
 
 ci-flow:
-	$(MAKE) NUM_CORES=6 early
-	$(MAKE) check-floorplan-selftest
+	$(MAKE) -j1 NUM_CORES=6 early
+	$(MAKE) -j1 check-floorplan-selftest
 
 include flow/flow.mk

@@ -18,7 +18,7 @@ TOP_SOURCES ?= $(RTL_SOURCES)
 
 # Run the stock flow for one level: $(call orfs,LEVEL,SOURCES,TARGETS)
 define orfs
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	  FLOW_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) \
 	  WORK_HOME=$(BUILD_DIR)/$(1) \

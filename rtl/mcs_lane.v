@@ -36,16 +36,20 @@ module mcs_lane #(
   // Schedule of a path from the start of its blend
   localparam UNITS       = (ISSUE_INTERVAL < 4) ? 2 : 1;
   localparam TIME_CYCLES = 4 / UNITS;
-  localparam SIGMA_CYCLE = TIME_CYCLES + 6;
-  localparam LOAD_CYCLE  = SIGMA_CYCLE + 5;
+  localparam SIGMA_CYCLE = TIME_CYCLES + 8;
+  localparam LOAD_CYCLE  = SIGMA_CYCLE + 8;
   localparam COPIES      = (LOAD_CYCLE - 1) / ISSUE_INTERVAL + 1;
   localparam PATH_WIDTH  = 98;
 
-  localparam ROOT_COPY     = (SIGMA_CYCLE - 1) / ISSUE_INTERVAL;
-  localparam VARIATE_COPY  = SIGMA_CYCLE / ISSUE_INTERVAL;
-  localparam SPOT_COPY     = (SIGMA_CYCLE + 1) / ISSUE_INTERVAL;
-  localparam WEIGHT_COPY   = (SIGMA_CYCLE + 3) / ISSUE_INTERVAL;
-  localparam AVERAGE_COPY  = (LOAD_CYCLE - 1) / ISSUE_INTERVAL;
+  // Pick the copy that holds the path in the cycle each field is read.
+  // The update reads root-dt one cycle before sigma, the variate 2 cycles after it,
+  // the spot and drift 3, the weight 5 and the average 7.
+  localparam ROOT_COPY     = (SIGMA_CYCLE - 2) / ISSUE_INTERVAL;
+  localparam VARIATE_COPY  = (SIGMA_CYCLE + 1) / ISSUE_INTERVAL;
+  localparam SPOT_COPY     = (SIGMA_CYCLE + 2) / ISSUE_INTERVAL;
+  localparam WEIGHT_COPY   = (SIGMA_CYCLE + 4) / ISSUE_INTERVAL;
+  localparam AVERAGE_COPY  = (SIGMA_CYCLE + 6) / ISSUE_INTERVAL;
+  localparam LAST_COPY     = (LOAD_CYCLE - 1) / ISSUE_INTERVAL;
 
   assign scan_out = 4'd0;
 
@@ -297,6 +301,7 @@ module mcs_lane #(
   wire [PATH_WIDTH-1:0] spot_context    = context_copies[SPOT_COPY*PATH_WIDTH +: PATH_WIDTH];
   wire [PATH_WIDTH-1:0] weight_context  = context_copies[WEIGHT_COPY*PATH_WIDTH +: PATH_WIDTH];
   wire [PATH_WIDTH-1:0] average_context = context_copies[AVERAGE_COPY*PATH_WIDTH +: PATH_WIDTH];
+  wire [PATH_WIDTH-1:0] last_context    = context_copies[LAST_COPY*PATH_WIDTH +: PATH_WIDTH];
 
   // Pick the row of each path's step
   wire [15:0] root_dt        = root_context[96] ? row_odd[95:80] : row_even[95:80];
@@ -325,7 +330,7 @@ module mcs_lane #(
     .clk          (clk),
     .reset        (reset),
     .load         (path_stage[LOAD_CYCLE]),
-    .last         (average_context[97]),
+    .last         (last_context[97]),
     .spot_next    (spot_next),
     .average_next (average_next),
     .write_slot   (write_slot),

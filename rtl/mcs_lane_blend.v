@@ -49,31 +49,23 @@ module mcs_lane_blend #(
       time_index <= time_index + 2'd1;
   end
 
-  // Track each cycle to its result
-  reg       operand_valid;
-  reg       product_valid;
-  reg       result_valid;
-  reg [1:0] operand_index;
-  reg [1:0] product_index;
-  reg [1:0] result_index;
+  // Track each cycle to its result, which leaves the dot product DOT_LATENCY cycles after its operands
+  localparam DOT_LATENCY = 3;
+
+  reg  [DOT_LATENCY:0]     track_valid;
+  reg  [2*DOT_LATENCY+1:0] track_index;
+  wire                     result_valid = track_valid[DOT_LATENCY];
+  wire [1:0]               result_index = track_index[2*DOT_LATENCY +: 2];
 
   always @(posedge clk) begin
-    if (reset) begin
-      operand_valid <= 1'b0;
-      product_valid <= 1'b0;
-      result_valid <= 1'b0;
-    end else begin
-      operand_valid <= time_active;
-      product_valid <= operand_valid;
-      result_valid <= product_valid;
-    end
+    if (reset)
+      track_valid <= {(DOT_LATENCY+1){1'b0}};
+    else
+      track_valid <= {track_valid[DOT_LATENCY-1:0], time_active};
   end
 
-  always @(posedge clk) begin
-    operand_index <= time_index;
-    product_index <= operand_index;
-    result_index <= product_index;
-  end
+  always @(posedge clk)
+    track_index <= {track_index[2*DOT_LATENCY-1:0], time_index};
 
   // Time weights
   wire [47:0] weights = parity ? row_odd[63:16] : row_even[63:16];
@@ -163,6 +155,7 @@ module mcs_lane_blend #(
   reg  [15:0] fraction2;
   reg  [15:0] square2;
   reg  [15:0] width2;
+  reg  [15:0] fraction3;
   reg  [15:0] square3;
   reg  [15:0] cube3;
   reg  [15:0] width3;
@@ -175,13 +168,15 @@ module mcs_lane_blend #(
     fraction2 <= fraction1;
     square2 <= square_product[30:15];
     width2 <= width1;
+    fraction3 <= fraction2;
     square3 <= square2;
     cube3 <= cube_product[30:15];
     width3 <= width2;
   end
 
-  // Form h00, h01, h10 and h11
-  wire signed [18:0] fraction_wide = {3'd0, fraction2};
+  // Form h00, h01, h10 and h11.
+  // Take u from the same cycle as u2 and u3, so that each weight is held as long as the fraction.
+  wire signed [18:0] fraction_wide = {3'd0, fraction3};
   wire signed [18:0] square_wide   = {3'd0, square3};
   wire signed [18:0] cube_wide     = {3'd0, cube3};
   wire signed [18:0] cube_double   = cube_wide <<< 1;
@@ -206,19 +201,42 @@ module mcs_lane_blend #(
     width4 <= width3;
   end
 
-  // Scale the slope weights by the width
-  wire signed [16:0] width_signed  = {1'b0, width4};
-  wire signed [33:0] e10_product   = h10 * width_signed;
-  wire signed [33:0] e11_product   = h11 * width_signed;
+  // Scale the slope weights by the bytes of the width
+  wire signed [8:0] width_low  = {1'b0, width4[7:0]};
+  wire signed [8:0] width_high = {1'b0, width4[15:8]};
 
+  reg signed [24:0] e10_low;
+  reg signed [24:0] e10_high;
+  reg signed [24:0] e11_low;
+  reg signed [24:0] e11_high;
   reg signed [16:0] h00_late;
   reg signed [16:0] h01_late;
+
+  always @(posedge clk) begin
+    e10_low <= h10 * width_low;
+    e10_high <= h10 * width_high;
+    e11_low <= h11 * width_low;
+    e11_high <= h11 * width_high;
+    h00_late <= h00;
+    h01_late <= h01;
+  end
+
+  // Join the bytes
+  wire signed [33:0] e10_low_wide  = {{9{e10_low[24]}}, e10_low};
+  wire signed [33:0] e10_high_wide = {e10_high[24], e10_high, 8'd0};
+  wire signed [33:0] e11_low_wide  = {{9{e11_low[24]}}, e11_low};
+  wire signed [33:0] e11_high_wide = {e11_high[24], e11_high, 8'd0};
+  wire signed [33:0] e10_product   = e10_low_wide + e10_high_wide;
+  wire signed [33:0] e11_product   = e11_low_wide + e11_high_wide;
+
+  reg signed [16:0] h00_later;
+  reg signed [16:0] h01_later;
   reg signed [17:0] e10;
   reg signed [17:0] e11;
 
   always @(posedge clk) begin
-    h00_late <= h00;
-    h01_late <= h01;
+    h00_later <= h00_late;
+    h01_later <= h01_late;
     e10 <= e10_product[29:12];
     e11 <= e11_product[29:12];
   end
@@ -234,8 +252,8 @@ module mcs_lane_blend #(
   reg signed [15:0] strike_value3;
 
   always @(posedge clk) begin
-    strike_weight0 <= {h00_late[16], h00_late};
-    strike_weight1 <= {h01_late[16], h01_late};
+    strike_weight0 <= {h00_later[16], h00_later};
+    strike_weight1 <= {h01_later[16], h01_later};
     strike_weight2 <= e10;
     strike_weight3 <= e11;
     strike_value0 <= time_result[15:0];
