@@ -50,6 +50,6 @@ ci: test
 
 ci-flow:
 	$(MAKE) -j1 NUM_CORES=6 early
-	$(MAKE) -j1 check-floorplan-selftest
+	python3 scripts/check_floorplan.py --selftest mcs_lane
 
 include flow/flow.mk

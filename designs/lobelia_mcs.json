@@ -78,7 +78,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "mcs_lane",
+    "mcs_surface"
   ],
   "platform": "asap7",
   "flow": {

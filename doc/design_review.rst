@@ -8,6 +8,11 @@ Cases DR-1 to DR-11 come from the first review. Cases R2-1 to R2-3 were found
 by reading the plan again after those fixes. The fix of R2-1 replaces the fix
 of DR-5.
 
+The testbench runs, the model's self-checks, the surface unit test, placed
+timing and the floorplan check named below have been run. The gate-level
+runs, the four-state reset simulation, flat timing, the clock scripts and the
+IR runs belong to the full pass and have not been run yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 33 8 30 22

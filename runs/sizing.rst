@@ -29,4 +29,8 @@ strike blend over the frame is the next step that would move the count toward
 the estimate. No function was cut or padded to reach it.
 
 The counts were made from the RTL at the commit that introduced this file,
-in runs that wrote to ``build/``.
+in runs that wrote to ``build/``. After the lane's deep products were split
+into pipelined partial products (run record "Lane partition placed after
+pipelining the deep products"), the lane synthesized to 48,174 cells and
+6,491 um2 at interval 5. The sizing was not repeated for the other
+intervals.

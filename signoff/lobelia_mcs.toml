@@ -28,8 +28,23 @@ model = ["rtl/macros/fakeram7_128x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# Hardened partitions; their views come with the full pass
+[[macro]]
+name = "mcs_lane"
+
+[[macro]]
+name = "mcs_surface"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan"
+
+# Scan ports in the functional mode, where the specification uses them only in
+# shift: held to half a period of clk, as the SDC writes them
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]

@@ -5,6 +5,7 @@ set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 
 # Show cells, macros, the M5 straps and the pins
+# Draw at 1000 pixels, because the GUI leaves standard cells out of narrower pictures.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Layers/M4" visible true
@@ -15,5 +16,5 @@ gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 400 $::env(LAYOUT_PNG)
+save_image -area $area -width 1000 $::env(LAYOUT_PNG)
 exit
