@@ -66,6 +66,16 @@ Open:
   clock trees and the H-tree, routing, GDS, views and the full sign-off runs.
 - Flat timing, IR drop, the clock figures, coverage and gate-level runs.
 - Hold on the partition inputs is left to repair after the clock tree.
+- Seven mutants survive the top-level bench (26 of 30 and 17 of 20 caught,
+  which passes). The surface queue's deeper entries cannot fill from the top
+  at interval 5 and are caught by the surface bench. The saturation bit
+  `average_sum[33]` cannot be set by any input. The host read gate, the lane 2
+  variate credit compare and the lane 2 row gate change only values that the
+  specification leaves undefined (`host_rdata` while `host_ack` is low,
+  `var_ready` timing within the FIFO depth, `step_row` between deliveries).
+- The step table's read data reaches the register file across the surface a
+  second time, which the 600 M6 tracks kept clear over the surface do not
+  allow for. It is to be settled with the top's floorplan.
 
 ## Tools
 
