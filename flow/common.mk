@@ -27,12 +27,19 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_constraints.tcl
+# Stitch the scan chains by location once the cells have their places, then check the constraints
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
 
 # Clock tree
-# Sourcing the SDC again after the tree moves the port budgets to the mean clock arrival.
+# The SRAMs' clock pins leave the tree while it is built and join its register leaves after. Sourcing
+# the SDC again after the tree moves the port budgets to the mean clock arrival.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Routing and reports
+export SKIP_REPORT_METRICS = 1

@@ -33,13 +33,26 @@ define placed
 	rm -f $(BUILD_DIR)/$(1)/placed.*
 	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_9_placed_report)
 	test -f $(BUILD_DIR)/$(1)/placed.odb
-	cd $(BUILD_DIR)/$(1) && LAYOUT_ODB=placed.odb LAYOUT_PNG=placed.png QT_QPA_PLATFORM=offscreen \
+	cd $(BUILD_DIR)/$(1) && LAYOUT_ODB=placed.odb LAYOUT_PNG=placed.png LAYOUT_WIDTH=$(if $(filter lobelia_mcs,$(1)),2000,1000) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui $(FLOW_DIR)/scripts/layout_image.tcl > placed_image.log 2>&1
+endef
+
+# Draw the final layout of a level
+define final_image
+	cd $(BUILD_DIR)/$(1) && LAYOUT_ODB=results/asap7/$(1)/base/6_final.odb LAYOUT_PNG=final.png LAYOUT_WIDTH=$(if $(filter lobelia_mcs,$(1)),2000,1000) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui $(FLOW_DIR)/scripts/layout_image.tcl > final_image.log 2>&1
+endef
+
+# Write a partition's views, one corner a session
+define views
+	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow WRITE_VIEWS=1)
+	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast WRITE_VIEWS=1)
 endef
 
 export FLOW_DIR PROJECT_DIR BUILD_DIR
 
-.PHONY: lane-synth lane-floorplan lane-place surface-synth surface-floorplan surface-place top-synth
+.PHONY: lane-synth lane-floorplan lane-place lane-final lane-views
+.PHONY: surface-synth surface-floorplan surface-place surface-final surface-views top-synth
 .PHONY: lane-clean surface-clean top-clean check-floorplan check-floorplan-selftest
 
 lane-synth:
@@ -53,6 +66,13 @@ lane-place: lane-floorplan
 	$(call placed,mcs_lane,$(LANE_SOURCES))
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py mcs_lane
 
+lane-final: lane-place
+	$(call orfs,mcs_lane,$(LANE_SOURCES),cts route finish)
+	$(call final_image,mcs_lane)
+
+lane-views: lane-final
+	$(call views,mcs_lane,$(LANE_SOURCES))
+
 surface-synth:
 	$(call orfs,mcs_surface,$(SURFACE_SOURCES),synth)
 
@@ -63,6 +83,13 @@ surface-place: surface-floorplan
 	$(call orfs,mcs_surface,$(SURFACE_SOURCES),place place_repair_timing)
 	$(call placed,mcs_surface,$(SURFACE_SOURCES))
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py mcs_surface
+
+surface-final: surface-place
+	$(call orfs,mcs_surface,$(SURFACE_SOURCES),cts route finish)
+	$(call final_image,mcs_surface)
+
+surface-views: surface-final
+	$(call views,mcs_surface,$(SURFACE_SOURCES))
 
 # The top's database needs the partitions' abstracts, so its synthesis stops at the netlist for now
 top-synth:

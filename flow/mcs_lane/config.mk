@@ -23,5 +23,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_macros.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 
 # Placement
+# Four scan chains on the core clock
+export SCAN_CHAINS = clk {0 1 2 3}
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_pins.tcl
 export PLACE_DENSITY = 0.62

@@ -1,5 +1,63 @@
 # Constraints after the clock tree
 
+set block [ord::get_db_block]
+
+# Follow a clock net back through buffers; stop at a clock gate
+proc clock_source_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+  return $net
+}
+
+# Hang each SRAM clock pin on the nearest register leaf of its own ungated clock
+foreach entry $::sram_clock_pins {
+  lassign $entry name source_name
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  lassign [$inst getLocation] sram_x sram_y
+  set best ""
+  set best_distance 0
+  foreach flop [$block getInsts] {
+    if {![string match SDFH* [[$flop getMaster] getName]]} {
+      continue
+    }
+    set leaf [[$flop findITerm CLK] getNet]
+    if {[[clock_source_net $leaf] getName] ne $source_name} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "Clock tree: no register leaf of $source_name for $name"
+  }
+  $pin connect $best
+  puts "Clock tree: $name clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away"
+}
+
+# Trim the top's branches against the partitions' insertion
+if {[info exists ::env(CLOCK_TRIM_TCL)]} {
+  source $::env(CLOCK_TRIM_TCL)
+}
+
 # Read the level's SDC again with the tree built, so that port budgets count from the mean clock
 # arrival, then repair timing against it and legalize
 set ::clock_tree_built 1

@@ -2,15 +2,21 @@
 
 # Replace every DFFHQN by the scan flop SDFHx1 of the same threshold voltage, with SE on scan_en.
 # Until the chains are stitched, each SI is looped to its own QN. That loads every QN as a chain
-# will and needs no tie cells.
+# will and needs no tie cells. A synchronizer's first stage stays a plain flop, so that no chain
+# ends on it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
+set kept 0
 
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx[0-9]_ASAP7_75t_([A-Z]+)$} $master_name -> vt]} {
+    continue
+  }
+  if {[string match {*_sync*stage1*} [$inst getName]]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster SDFHx1_ASAP7_75t_$vt]
@@ -40,7 +46,8 @@ foreach inst [$block getInsts] {
     incr left
   }
 }
-puts "Scan swap: $swapped flops now SDFHx1, $left plain flops left"
+set left [expr {$left - $kept}]
+puts "Scan swap: $swapped flops now SDFHx1, $kept synchronizer first stages kept, $left plain flops left"
 if {$left > 0} {
   error "Scan swap: $left flops have no scan twin"
 }

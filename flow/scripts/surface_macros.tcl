@@ -23,15 +23,23 @@ set columns [list $x_min [expr {$x_center - $bank_width}] $x_center [expr {$x_ma
 set north_orients {MY R0 MY R0}
 set south_orients {R180 MX R180 MX}
 
+# Put every bank's M4 pins on the M4 tracks at 0.012 + 0.048n um. An upright bank needs an origin at
+# a multiple of 0.048 um, and a bank flipped about its horizontal axis one 0.024 um off that.
+set track [ord::microns_to_dbu 0.048]
+set north_y [expr {[$core yMax] - $bank_height}]
+set north_y [expr {$north_y - $north_y % $track}]
+set south_y [expr {[$core yMin] + $track / 2}]
+set south_y [expr {$south_y + ($track / 2 - $south_y % $track + $track) % $track}]
+
 foreach k {0 1 2 3} {
   set north [lindex $banks $k]
   $north setOrient [lindex $north_orients $k]
-  $north setLocation [lindex $columns $k] [expr {[$core yMax] - $bank_height}]
+  $north setLocation [lindex $columns $k] $north_y
   $north setPlacementStatus FIRM
 
   set south [lindex $banks [expr {$k + 4}]]
   $south setOrient [lindex $south_orients $k]
-  $south setLocation [lindex $columns $k] [$core yMin]
+  $south setLocation [lindex $columns $k] $south_y
   $south setPlacementStatus FIRM
 }
 puts "Placed eight banks along the north and south edges, pin edges facing two channels"

@@ -9,7 +9,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with no driving cell on the clock port, since write_timing_model
+# would count it into every arc that the top then times.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(WRITE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 # Derates
@@ -57,4 +62,7 @@ partition_budget $outside [get_ports res_credit] [get_ports {res_valid res_data*
 partition_budget $outside [get_ports {rst_n cfg_start cfg_last_step* cfg_spot*}] [get_ports {cfg_busy cfg_step_done}]
 
 # Scan ports, idle in this mode
-partition_budget $outside [get_ports {scan_en scan_in*}] [get_ports scan_out*]
+# The scan enable is static in this mode, and sign-off holds it at 0. It gets zero delays, so that
+# the flow spends no repair on its fanout to every SE pin and clock gate test enable.
+partition_budget $outside [get_ports {scan_in*}] [get_ports scan_out*]
+set_input_delay {*}$outside 0 [get_ports scan_en]

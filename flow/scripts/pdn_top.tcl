@@ -1,0 +1,31 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build rails on M1 and M2, straps on M5 beside the partitions, and the mesh on M8 and M9
+# The M8 straps come every 10.8 um, so that a partition's M5 straps are fed by via stacks no more
+# than 10.8 um apart. The mesh is fed at bumps on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# Space the V8 cuts, which the grid's default array sets too close for the rules
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M5 supply pins to the M8 straps
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {mcs_lane mcs_surface} -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M5 M8}
+
+# Join the step table SRAM's M4 supply pins to the M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid sram -layers {M4 M5}
