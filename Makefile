@@ -45,7 +45,7 @@ early: lane-place surface-synth top-synth
 # Continuous integration
 # The three function runs take three cores each and the flow six, side by side.
 # The stock flow is not safe under parallel make, so its steps run one at a time.
-ci: test
+ci: test verify
 	$(MAKE) -j 4 function-mcs_lane function-mcs_surface function-lobelia_mcs ci-flow
 
 ci-flow:
@@ -53,3 +53,4 @@ ci-flow:
 	python3 scripts/check_floorplan.py --selftest mcs_lane
 
 include flow/flow.mk
+include tests/verify.mk

@@ -70,7 +70,8 @@
       "+test=reset_phase +seed=8",
       "+test=edges +seed=9",
       "+test=backpressure +seed=10",
-      "+test=conflicts +seed=11"
+      "+test=conflicts +seed=11",
+      "+test=long_run +seed=12 +timeout_us=1000"
     ]
   },
   "spec": "doc/specification.rst",

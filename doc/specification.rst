@@ -444,12 +444,16 @@ Every channel between two partitions, or between a partition and a band, is
 at most 12 um wide. The two lanes of a column are 2 x 109.080 = 218.2 um tall,
 and with the 12 um channel between them they span 230.2 um, 17.4 um more than
 the surface, which is centered between the column's ends. The surface's
-center is the die's center, so the bands are equal. The die of about
-408 x 231 um replaces the planned 350 x 190 um; the top's floorplan is not
-built yet.
+center is the die's center, so the bands are equal. The die of 408.024 x
+231.120 um replaces the planned 350 x 190 um. The top's floorplan script puts
+the lanes' origins at x = 34.032 and 263.184 um and y = 0.480 and 121.536 um,
+the surface's at (156.816, 9.168) and the step table SRAM against the east
+core edge at y = 73.536 um.
 
-Macros are placed by script from the data flow, flush with a core edge and on
-the placement grid. The floorplan script snaps every partition's origin to
+Macros are placed by script from the data flow, flush with a core edge. An
+SRAM's origin is rounded onto the M4 tracks, so that its M4 pins lie on them,
+and may then stand up to 0.048 um off the edge. With the pins off the tracks,
+the surface's detailed routing found no path to them (DRT-0255). The floorplan script snaps every partition's origin to
 the top's placement grid and its M4 and M5 tracks, so a channel may come out
 slightly under 12 um.
 
@@ -475,12 +479,14 @@ surface height  212.760     2216
 Pins
 ~~~~
 
-Each lane's gather pins (request, credit and return, 313 pins) lie on its
-inner edge in the half nearest the die's horizontal center line, straight
-across a channel from the matching pins on the surface. That half edge is
-54.5 um long and holds 568 M4 tracks at two-track spacing. The lane's other
-pins sit on the edge that faces its column partner, across the channel
-between them. Mirroring keeps both sets in place for every copy.
+Each lane's gather pins (request, credit and return, 313 pins) lie along its
+whole inner edge, across a channel from the matching pins on the surface,
+which stand on the surface's edge in the half that faces the lane. The plan
+put them in the half of the lane's edge nearest the die's horizontal center
+line, but packed there they overflowed the lane's global routing along the
+edge, so they now take the whole 109 um edge. The lane's other pins sit on the
+edge that faces its column partner, across the channel between them.
+Mirroring keeps both sets in place for every copy.
 
 The clock pin of every partition is at the partition's center on M5, so that
 mirroring keeps it in place and the H-tree tap drops straight onto it.

@@ -30,7 +30,7 @@ PINS_EAST = {"MY", "R180"}
 # Pin sides by prefix, as (patterns, side, part of the edge): the part is the half nearest
 # "low" or "high" coordinates along the edge, or "all"
 LANE_PINS = [
-    (["req_*", "ret_*"], "east", "low"),
+    (["req_*", "ret_*"], "east", "all"),
     (["var_*", "step_*", "res_*", "cfg_*", "rst_n", "scan_*"], "south", "all"),
 ]
 SURFACE_PINS = [
@@ -223,7 +223,8 @@ def check_level(level, def_path, settings, report):
         for edge in edges:
             distance = {"west": box[0] - core[0], "east": core[2] - box[2],
                         "south": box[1] - core[1], "north": core[3] - box[3]}[edge]
-            report.check(f"{macro['name']} flush with the {edge} core edge", abs(distance) < 1e-6, f"{distance:.3f} um away")
+            # Allow less than one M4 pitch, by which the origin is rounded onto the tracks
+            report.check(f"{macro['name']} flush with the {edge} core edge", -1e-6 < distance < 0.048, f"{distance:.3f} um away")
         pin_east = macro["orient"] in PINS_EAST
         front = (box[2], box[1], core[2], box[3]) if pin_east else (core[0], box[1], box[0], box[3])
         free = front[2] - front[0]

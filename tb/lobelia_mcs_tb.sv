@@ -1520,6 +1520,36 @@ module lobelia_mcs_tb;
       fail($sformatf("PERF_CONFLICTS reads %0d, expected %0d within 4", conflicts, expected));
   endtask
 
+  // Run the longest run that LAST_STEP allows. The model has no case this long, so the bench counts the
+  // results and path steps only. Rows other than row 0 step the time index through the grid, whose nodes
+  // outside the short case hold whatever the memories power up with.
+  task automatic test_long_run();
+    logic [127:0] row;
+    logic [31:0]  steps;
+    load_case("short");
+    write_case();
+
+    // Write every row as row 0 with its own time index
+    $display("%0.3f ns: writing 256 step rows", $realtime);
+    for (int w = 0; w < 4; w++)
+      row[32 * w +: 32] = image[int'(ADDRESS_STEP_ROW) + w];
+    for (int r = 1; r < 256; r++) begin
+      row[5:0] = 6'((3 + r) % 64);
+      write_row(r, row);
+    end
+    reg_write(ADDRESS_LAST_STEP, 32'd255);
+    case_last_step = 255;
+
+    // Run 256 steps of 512 paths
+    set_traffic(VAR_GAPS, 10, RES_RANDOM, 90);
+    start_run(CHECK_COUNT, 0);
+    finish_run(run_limit());
+    reg_read(ADDRESS_PERF_STEPS, steps);
+    $display("%0.3f ns: PERF_STEPS %0d after a run of 256 steps", $realtime, steps);
+    if (steps != RUN_RESULTS * 256)
+      fail($sformatf("PERF_STEPS reads %0d, expected %0d", steps, RUN_RESULTS * 256));
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1544,6 +1574,7 @@ module lobelia_mcs_tb;
       "edges":          test_case("edges");
       "backpressure":   test_backpressure();
       "conflicts":      test_conflicts();
+      "long_run":       test_long_run();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
