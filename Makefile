@@ -54,3 +54,4 @@ ci-flow:
 
 include flow/flow.mk
 include tests/verify.mk
+include scripts/figures.mk
