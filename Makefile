@@ -55,3 +55,4 @@ ci-flow:
 include flow/flow.mk
 include tests/verify.mk
 include scripts/figures.mk
+include scripts/flat.mk

@@ -12,3 +12,5 @@ ASAP7, built for 937.5 MHz at the slow corner. Its documents are:
   the block
 * `Design review <design_review.rst>`_, the faults found in the plan and
   their fixes
+* `Flat timing and clock figures <flat_timing.rst>`_, how you time both
+  levels as one design and measure the clock tree

@@ -42,4 +42,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing and reports
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+# Repair what routing left on extracted parasitics, ahead of filler placement
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/route_eco.tcl
 export SKIP_REPORT_METRICS = 1

@@ -14,4 +14,5 @@ Run                           Stage       WNS       TNS          Hold WNS   Over
 ``surface_place_1``           placement   +5.6 ps   0            -2.0 ps                     4,966 um2
 ``lane_place_3``              placement   -3.5 ps   -0.02 ns     +1.7 ps                     6,714 um2
 ``flow_checks``               checks                                                         
+``flat_trial``                flat                                                           see record
 ============================  ==========  ========  ===========  =========  ========  =====  ==============

@@ -1,5 +1,5 @@
 # Top level sign-off
-include = "signoff/lobelia_mcs.limits.toml"
+include = ["signoff/lobelia_mcs.limits.toml", "signoff/lobelia_mcs.power.toml"]
 design = "designs/lobelia_mcs.json"
 patience = 4
 
@@ -28,12 +28,18 @@ model = ["rtl/macros/fakeram7_128x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
-# Hardened partitions; their views come with the full pass
+# Hardened partitions, with views written one corner a session from their routed databases
 [[macro]]
 name = "mcs_lane"
+lef = "build/mcs_lane/results/asap7/mcs_lane/base/views/mcs_lane.lef"
+gds = "build/mcs_lane/results/asap7/mcs_lane/base/6_final.gds"
+lib = { slow = "build/mcs_lane/results/asap7/mcs_lane/base/views/mcs_lane_slow.lib", fast = "build/mcs_lane/results/asap7/mcs_lane/base/views/mcs_lane_fast.lib" }
 
 [[macro]]
 name = "mcs_surface"
+lef = "build/mcs_surface/results/asap7/mcs_surface/base/views/mcs_surface.lef"
+gds = "build/mcs_surface/results/asap7/mcs_surface/base/6_final.gds"
+lib = { slow = "build/mcs_surface/results/asap7/mcs_surface/base/views/mcs_surface_slow.lib", fast = "build/mcs_surface/results/asap7/mcs_surface/base/views/mcs_surface_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

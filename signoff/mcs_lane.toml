@@ -1,5 +1,5 @@
 # Lane partition sign-off
-include = "signoff/mcs_lane.limits.toml"
+include = ["signoff/mcs_lane.limits.toml", "signoff/mcs_lane.power.toml"]
 design = "designs/mcs_lane.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Surface partition sign-off
-include = "signoff/mcs_surface.limits.toml"
+include = ["signoff/mcs_surface.limits.toml", "signoff/mcs_surface.power.toml"]
 design = "designs/mcs_surface.json"
 
 [files]

@@ -32,11 +32,18 @@ export MACRO_PLACE_HALO = $(MACRO_KEEP_OUT) $(MACRO_KEEP_OUT)
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 
 # Placement
-# One scan chain on each clock
+# One scan chain on each clock, its flops grouped by clock net
+# Stitched by location alone, the chain hopped between gated and free branches, and hold repair on
+# the shift paths ran out of buffers after the tree (RSZ-0060, 4,506 inserted, -55 ps left).
 export SCAN_CHAINS = clk {20} host_clk {21}
+export SCAN_GROUP_BY_CLOCK = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/top_pins_early.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
 export PLACE_DENSITY = 0.55
+# Global placement stops at 10% overflow and leaves some cells deep inside the partitions, beyond
+# the legalizer's default reach (DPL-0036), so the legalizer searches 100 um. Run to 5%, global
+# placement diverged with cells trapped inside the partitions (GPL-0305).
+export DETAIL_PLACEMENT_ARGS = -max_displacement 100
 
 # Clock tree
 # The H-tree to the partitions is built by script ahead of the tree builder, which then works only
@@ -44,3 +51,6 @@ export PLACE_DENSITY = 0.55
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_htree.tcl
 export CLOCK_TRIM_TCL = $(FLOW_DIR)/scripts/top_trim.tcl
 export PARTITION_VIEWS
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl

@@ -27,3 +27,9 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 export SCAN_CHAINS = clk {0 1 2 3}
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_pins.tcl
 export PLACE_DENSITY = 0.62
+
+# Routing
+# With the platform's 25% reserve, global routing overflowed by 336 along the east edge, where the
+# gather inputs take their hold buffers (run lane_route_1), and by 3 with 15%. A 10% reserve leaves
+# the router room.
+export GRT_LAYER_ADJUSTMENT = 0.10

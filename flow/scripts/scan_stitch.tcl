@@ -62,6 +62,36 @@ proc scan_serpentine {flops band} {
   return $ordered
 }
 
+# Sort flops so that those on one clock net follow each other
+# Each group runs in a serpentine of its own, and the groups follow a serpentine of their centers.
+# Neighbours in the chain then share a leaf of the tree, which keeps hold repair on the shift paths
+# to the few hops between groups.
+proc scan_grouped {flops band} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set centers {}
+  dict for {name members} $groups {
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set count [llength $members]
+    set row [expr {int($y / $count / (4 * $band))}]
+    set along [expr {$row % 2 ? -$x / $count : $x / $count}]
+    lappend centers [list $row $along $name]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $centers]] {
+    lappend ordered {*}[scan_serpentine [dict get $groups [lindex $entry 2]] $band]
+  }
+  return $ordered
+}
+
 # Remove a net with no load, with its driver and, in turn, the driver's unloaded inputs
 proc scan_remove_unloaded {net} {
   if {[llength [$net getBTerms]]} {
@@ -128,7 +158,11 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     foreach entry [lrange $by_x $first $last] {
       lappend members [lindex $entry 1]
     }
-    set ordered [scan_serpentine $members $band]
+    if {[info exists ::env(SCAN_GROUP_BY_CLOCK)]} {
+      set ordered [scan_grouped $members $band]
+    } else {
+      set ordered [scan_serpentine $members $band]
+    }
 
     # Feed the first flop from scan_in
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -87,5 +87,5 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $clock_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
 puts "H-tree: the tree builder works on [llength $clock_nets] nets"

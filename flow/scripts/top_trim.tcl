@@ -28,6 +28,30 @@ proc pin_arrival {name} {
   return $arrival
 }
 
+# Tell whether a clock net lies below a branch net, through buffers only
+proc on_branch {net branch} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getName] eq $branch} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Mean arrival at the top's own flops on one band branch
 proc branch_arrival {side} {
   set total 0.0
@@ -36,8 +60,7 @@ proc branch_arrival {side} {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    set net [[$inst findITerm CLK] getNet]
-    if {[[clock_source_net $net] getName] ne "htree_band_${side}_clk"} {
+    if {![on_branch [[$inst findITerm CLK] getNet] htree_band_${side}_clk]} {
       continue
     }
     set total [expr {$total + [pin_arrival [$inst getName]/CLK]}]
@@ -68,6 +91,8 @@ proc add_trim_buffer {target index} {
   $trim setPlacementStatus PLACED
 }
 
+# Release the scripted buffers while the trim rewires them
+unset_dont_touch [get_cells htree_*]
 set_propagated_clock [all_clocks]
 set ::lane_insertion [partition_insertion mcs_lane]
 set surface_insertion [partition_insertion mcs_surface]
@@ -80,8 +105,23 @@ proc lane_target {} {
   return [expr {$total / 4 + $::lane_insertion}]
 }
 
+# Take the last delay buffer out again
+proc remove_trim_buffer {target index} {
+  set block [ord::get_db_block]
+  set trim [$block findInst ${target}_trim_$index]
+  set net [[$trim findITerm A] getNet]
+  set output [[$trim findITerm Y] getNet]
+  set input [[$block findInst $target] findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $output
+  $input connect $net
+}
+
 # Trim each branch in turn until it reaches the lanes' mean
+# A buffer that leaves the branch further off than before is taken out again.
 foreach {branch target_buffer} {surface htree_surface_tap west htree_band_west east htree_band_east} {
+  set previous ""
   for {set index 0} {$index < 24} {incr index} {
     estimate_parasitics -placement
     set target [lane_target]
@@ -92,10 +132,18 @@ foreach {branch target_buffer} {surface htree_surface_tap west htree_band_west e
     }
     set early [expr {$target - $arrival}]
     puts [format "Clock trim: %s registers at %.1f ps, lanes at %.1f ps, %d buffers" $branch $arrival $target $index]
+    if {$previous ne "" && abs($early) > abs($previous)} {
+      remove_trim_buffer $target_buffer [expr {$index - 1}]
+      estimate_parasitics -placement
+      puts [format "Clock trim: %s buffer %d taken out again, %.1f ps early" $branch $index $previous]
+      set early $previous
+      break
+    }
     if {$early < $tolerance} {
       break
     }
     add_trim_buffer $target_buffer $index
+    set previous $early
   }
   if {$early < -$tolerance} {
     puts [format "Clock trim: %s registers arrive %.1f ps after the lanes' and are left so" $branch [expr {-$early}]]
