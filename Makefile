@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 LEVELS := mcs_lane mcs_surface lobelia_mcs
 
-.PHONY: all model cases unit test function early ci ci-flow clean
+.PHONY: all model cases unit test function early signoff ci ci-flow clean
 
 all: test
 
@@ -41,6 +41,23 @@ early: lane-place surface-synth top-synth
 	signoff run signoff/mcs_lane.toml --early $(LANE_PLACED) --out build/signoff-early/mcs_lane
 	signoff run signoff/mcs_surface.toml --early $(SURFACE_SYNTH) --out build/signoff-early/mcs_surface
 	signoff run signoff/lobelia_mcs.toml --early $(TOP_SYNTH) --out build/signoff-early/lobelia_mcs
+
+# Full sign-off of every level from the RTL: layouts, the command on each level, then the
+# project's own checks of the routed levels
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_STEPS := "signoff run signoff/mcs_lane.toml -j 4" \
+  "signoff run signoff/mcs_surface.toml -j 4" \
+  "signoff run signoff/lobelia_mcs.toml -j 4" \
+  "$(MAKE) scan-shift-mcs_lane scan-shift-mcs_surface scan-shift-lobelia_mcs" \
+  "$(MAKE) figures-mcs_lane figures-mcs_surface figures-lobelia_mcs" \
+  "$(MAKE) flat-timing clock-figures"
+
+signoff: top-final check-power-sources
+	failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $$step || { echo "== failed: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Continuous integration
 # The three function runs take three cores each and the flow six, side by side.

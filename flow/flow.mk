@@ -53,6 +53,7 @@ export FLOW_DIR PROJECT_DIR BUILD_DIR
 
 .PHONY: lane-synth lane-floorplan lane-place lane-final lane-views
 .PHONY: surface-synth surface-floorplan surface-place surface-final surface-views top-synth
+.PHONY: top-final check-power-sources
 .PHONY: lane-clean surface-clean top-clean check-floorplan check-floorplan-selftest
 
 lane-synth:
@@ -91,9 +92,24 @@ surface-final: surface-place
 surface-views: surface-final
 	$(call views,mcs_surface,$(SURFACE_SOURCES))
 
-# The top's database needs the partitions' abstracts, so its synthesis stops at the netlist for now
+# The top's synthesis needs no partition views, so early sign-off can start from its netlist
 top-synth:
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),$(BUILD_DIR)/lobelia_mcs/results/asap7/lobelia_mcs/base/1_2_yosys.v)
+
+# The top's layout reads the partitions' final views
+top-final: lane-views surface-views top-synth
+	$(call orfs,lobelia_mcs,$(TOP_SOURCES),floorplan place cts route finish)
+	$(call final_image,lobelia_mcs)
+
+# Check that the committed IR feed points still match the top's grid
+POWER_SOURCES_DIR := $(BUILD_DIR)/power_sources
+check-power-sources: top-final
+	mkdir -p $(POWER_SOURCES_DIR)
+	openroad -python -no_splash -exit $(PROJECT_DIR)/scripts/power_sources.py \
+	  $(BUILD_DIR)/lobelia_mcs/results/asap7/lobelia_mcs/base/2_floorplan.odb $(POWER_SOURCES_DIR)
+	for level in lobelia_mcs mcs_lane mcs_surface; do \
+	  diff -q $(POWER_SOURCES_DIR)/$$level.power.toml $(PROJECT_DIR)/signoff/$$level.power.toml || exit 1; \
+	done
 
 lane-clean surface-clean top-clean: %-clean:
 	rm -rf $(BUILD_DIR)/$(patsubst lane,mcs_lane,$(patsubst surface,mcs_surface,$(patsubst top,lobelia_mcs,$*)))

@@ -29,6 +29,7 @@ export CORE_AREA = 0 0.27 408.024 230.85
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_KEEP_OUT) $(MACRO_KEEP_OUT)
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_bands.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 
 # Placement
@@ -46,10 +47,10 @@ export PLACE_DENSITY = 0.55
 export DETAIL_PLACEMENT_ARGS = -max_displacement 100
 
 # Clock tree
-# The H-tree to the partitions is built by script ahead of the tree builder, which then works only
-# below the branch nets of the top's own registers.
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_htree.tcl
-export CLOCK_TRIM_TCL = $(FLOW_DIR)/scripts/top_trim.tcl
+# The tree builder balances the top's own registers from the clk pin, with the partitions' clock
+# pins detached. The scripted H-tree to the partitions follows it, and the trim aligns the two.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
+export CLOCK_TRIM_TCL = $(FLOW_DIR)/scripts/top_htree.tcl
 export PARTITION_VIEWS
 
 # Final report

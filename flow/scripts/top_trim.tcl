@@ -1,8 +1,9 @@
 # Top clock trim
 
-# Align the mean register arrival of the surface and of the top's own registers with that of the
-# lanes, by delay buffers ahead of the surface tap and of each band branch. A partition's register
-# arrival is its tap's arrival plus the mean insertion inside it, which its views record.
+# Align the mean register arrival of the top's own registers and of the surface with that of the
+# lanes, by delay buffers ahead of the tree builder's root or the H-tree's root, and ahead of the
+# surface tap. A partition's register arrival is its tap's arrival plus the mean insertion inside
+# it, which its views record.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::trim_master [$db findMaster BUFx4_ASAP7_75t_L]
@@ -28,48 +29,45 @@ proc pin_arrival {name} {
   return $arrival
 }
 
-# Tell whether a clock net lies below a branch net, through buffers only
-proc on_branch {net branch} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[$net getName] eq $branch} {
-      return 1
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
-# Mean arrival at the top's own flops on one band branch
-proc branch_arrival {side} {
+# Mean arrival at the top's own registers on clk
+proc top_arrival {} {
   set total 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      set pin [$inst getName]/CLK
+    } elseif {[string match fakeram* $master]} {
+      set pin [$inst getName]/clk
+    } else {
       continue
     }
-    if {![on_branch [[$inst findITerm CLK] getNet] htree_band_${side}_clk]} {
+    set clocks [get_property [get_pins $pin] clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk"} {
       continue
     }
-    set total [expr {$total + [pin_arrival [$inst getName]/CLK]}]
+    set total [expr {$total + [pin_arrival $pin]}]
     incr count
   }
   if {$count == 0} {
-    error "Clock trim: no flops on the $side band branch"
+    error "Clock trim: no top registers on clk"
   }
   return [expr {$total / $count}]
+}
+
+# Name the tree builder's root buffer on the clk pin's net
+proc builder_root {} {
+  set roots {}
+  foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && $name ne "htree_root"} {
+      lappend roots $name
+    }
+  }
+  if {[llength $roots] != 1} {
+    error "Clock trim: the clk pin drives [llength $roots] loads besides the H-tree, not one root"
+  }
+  return [lindex $roots 0]
 }
 
 # Put one delay buffer ahead of a buffer's input
@@ -119,8 +117,12 @@ proc remove_trim_buffer {target index} {
 }
 
 # Trim each branch in turn until it reaches the lanes' mean
+# The top's registers are moved toward the lanes by delaying whichever of the two roots is early.
 # A buffer that leaves the branch further off than before is taken out again.
-foreach {branch target_buffer} {surface htree_surface_tap west htree_band_west east htree_band_east} {
+estimate_parasitics -placement
+set early [expr {[lane_target] - [top_arrival]}]
+set branches [list top [expr {$early > 0 ? [builder_root] : "htree_root"}] surface htree_surface_tap]
+foreach {branch target_buffer} $branches {
   set previous ""
   for {set index 0} {$index < 24} {incr index} {
     estimate_parasitics -placement
@@ -128,14 +130,18 @@ foreach {branch target_buffer} {surface htree_surface_tap west htree_band_west e
     if {$branch eq "surface"} {
       set arrival [expr {[pin_arrival u_surface/clk] + $surface_insertion}]
     } else {
-      set arrival [branch_arrival $branch]
+      set arrival [top_arrival]
     }
     set early [expr {$target - $arrival}]
-    puts [format "Clock trim: %s registers at %.1f ps, lanes at %.1f ps, %d buffers" $branch $arrival $target $index]
+    if {$branch eq "top" && $target_buffer eq "htree_root"} {
+      set early [expr {-$early}]
+    }
+    puts [format "Clock trim: %s registers at %.1f ps, lanes at %.1f ps, %d buffers ahead of %s" \
+      $branch $arrival $target $index $target_buffer]
     if {$previous ne "" && abs($early) > abs($previous)} {
       remove_trim_buffer $target_buffer [expr {$index - 1}]
       estimate_parasitics -placement
-      puts [format "Clock trim: %s buffer %d taken out again, %.1f ps early" $branch $index $previous]
+      puts [format "Clock trim: %s, the last buffer taken out again, %.1f ps off" $branch $previous]
       set early $previous
       break
     }
@@ -146,7 +152,7 @@ foreach {branch target_buffer} {surface htree_surface_tap west htree_band_west e
     set previous $early
   }
   if {$early < -$tolerance} {
-    puts [format "Clock trim: %s registers arrive %.1f ps after the lanes' and are left so" $branch [expr {-$early}]]
+    puts [format "Clock trim: %s is %.1f ps off the lanes and is left so" $branch [expr {-$early}]]
   }
 }
 set_dont_touch [get_cells htree_*]
