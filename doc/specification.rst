@@ -393,6 +393,24 @@ The surface keeps its planned width, which leaves two 13.8 um channels for the
 bank pins, and takes the extra area in height. These outlines replace the
 planned ones below until RTL freeze.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the state of the first full pass. These outlines are
+fixed from here on. Each core leaves one row free at its north and south
+edges.
+
+================  ======================  ======================  ===========
+Level             Die (um)                Core (um)               Die area
+================  ======================  ======================  ===========
+``mcs_lane``      110.808 x 109.080       110.808 x 108.540       12,087 um2
+``mcs_surface``   94.392 x 212.760        94.392 x 212.220        20,083 um2
+``lobelia_mcs``   408.024 x 231.120       408.024 x 230.580       94,303 um2
+================  ======================  ======================  ===========
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, recorded with the change.
+
 Floorplan
 ---------
 

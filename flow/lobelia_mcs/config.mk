@@ -29,7 +29,8 @@ export CORE_AREA = 0 0.27 408.024 230.85
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_KEEP_OUT) $(MACRO_KEEP_OUT)
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/top_bands.tcl
+# Fencing the units in their bands (scripts/top_bands.tcl) made global placement diverge (GPL-0305,
+# run top_trial_1), so the top is placed unfenced for now.
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 
 # Placement
@@ -40,6 +41,7 @@ export SCAN_CHAINS = clk {20} host_clk {21}
 export SCAN_GROUP_BY_CLOCK = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/top_pins_early.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_collector.tcl
 export PLACE_DENSITY = 0.55
 # Global placement stops at 10% overflow and leaves some cells deep inside the partitions, beyond
 # the legalizer's default reach (DPL-0036), so the legalizer searches 100 um. Run to 5%, global

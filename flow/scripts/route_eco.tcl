@@ -30,8 +30,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair on the extracted parasitics, inside an incremental global route
-global_route -start_incremental
+# Repair on the extracted parasitics, inside an incremental global route with the level's settings
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,buffer" -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
@@ -58,7 +60,8 @@ dict for {name net} $touched {
   }
 }
 puts "Route ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+# Leave any congestion of the guides to detailed routing, which reports every violation it keeps
+global_route -end_incremental -allow_congestion
 
 # Route the changed nets and check the result
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1

@@ -55,8 +55,8 @@ proc top_arrival {} {
   return [expr {$total / $count}]
 }
 
-# Name the tree builder's root buffer on the clk pin's net
-proc builder_root {} {
+# Name the tree builder's root buffers on the clk pin's net
+proc builder_roots {} {
   set roots {}
   foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
     set name [[$iterm getInst] getName]
@@ -64,27 +64,31 @@ proc builder_root {} {
       lappend roots $name
     }
   }
-  if {[llength $roots] != 1} {
-    error "Clock trim: the clk pin drives [llength $roots] loads besides the H-tree, not one root"
+  if {![llength $roots]} {
+    error "Clock trim: the clk pin drives nothing besides the H-tree"
   }
-  return [lindex $roots 0]
+  return $roots
 }
 
-# Put one delay buffer ahead of a buffer's input
-proc add_trim_buffer {target index} {
+# Put one delay buffer ahead of the inputs of one or more buffers on the same net
+proc add_trim_buffer {targets index} {
   set block [ord::get_db_block]
-  set inst [$block findInst $target]
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  set name ${target}_trim_$index
+  set inputs {}
+  foreach target $targets {
+    lappend inputs [[$block findInst $target] findITerm A]
+  }
+  set net [[lindex $inputs 0] getNet]
+  set name [lindex $targets 0]_trim_$index
   set trim [odb::dbInst_create $block $::trim_master $name]
   set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$trim findITerm A] connect $net
   [$trim findITerm Y] connect $output
-  $input disconnect
-  $input connect $output
-  lassign [$inst getLocation] x y
+  foreach input $inputs {
+    $input disconnect
+    $input connect $output
+  }
+  lassign [[$block findInst [lindex $targets 0]] getLocation] x y
   $trim setLocation $x $y
   $trim setPlacementStatus PLACED
 }
@@ -104,16 +108,18 @@ proc lane_target {} {
 }
 
 # Take the last delay buffer out again
-proc remove_trim_buffer {target index} {
+proc remove_trim_buffer {targets index} {
   set block [ord::get_db_block]
-  set trim [$block findInst ${target}_trim_$index]
+  set trim [$block findInst [lindex $targets 0]_trim_$index]
   set net [[$trim findITerm A] getNet]
   set output [[$trim findITerm Y] getNet]
-  set input [[$block findInst $target] findITerm A]
-  $input disconnect
+  foreach target $targets {
+    set input [[$block findInst $target] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
   odb::dbInst_destroy $trim
   odb::dbNet_destroy $output
-  $input connect $net
 }
 
 # Trim each branch in turn until it reaches the lanes' mean
@@ -121,7 +127,7 @@ proc remove_trim_buffer {target index} {
 # A buffer that leaves the branch further off than before is taken out again.
 estimate_parasitics -placement
 set early [expr {[lane_target] - [top_arrival]}]
-set branches [list top [expr {$early > 0 ? [builder_root] : "htree_root"}] surface htree_surface_tap]
+set branches [list top [expr {$early > 0 ? [builder_roots] : "htree_root"}] surface htree_surface_tap]
 foreach {branch target_buffer} $branches {
   set previous ""
   for {set index 0} {$index < 24} {incr index} {
@@ -137,7 +143,7 @@ foreach {branch target_buffer} $branches {
       set early [expr {-$early}]
     }
     puts [format "Clock trim: %s registers at %.1f ps, lanes at %.1f ps, %d buffers ahead of %s" \
-      $branch $arrival $target $index $target_buffer]
+      $branch $arrival $target $index [join $target_buffer {, }]]
     if {$previous ne "" && abs($early) > abs($previous)} {
       remove_trim_buffer $target_buffer [expr {$index - 1}]
       estimate_parasitics -placement
