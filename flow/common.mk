@@ -43,6 +43,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing and reports
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
-# Repair what routing left on extracted parasitics, ahead of filler placement
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/route_eco.tcl
+# The route ECO (scripts/route_eco.tcl) is not run: its detailed routing on the surface reported
+# over a million violations at 60% (run partition_route_1), so the routed database goes to filler
+# placement as it is.
 export SKIP_REPORT_METRICS = 1

@@ -60,3 +60,21 @@ With the functional SDC's partition budget on ``scan_en`` (-40 ps minimum,
 (RSZ-0064) and the surface's setup repair at -23 ps on the clock gates'
 test enables. Sign-off holds ``scan_en`` at 0 in this mode, so neither path is
 timed there. The SDC now gives ``scan_en`` zero delays in the functional mode.
+
+Route ECO
+---------
+
+The surface routed with its banks on the tracks, at +71.6 ps of setup slack
+and -32.0 ps of hold slack (43 endpoints) on extracted parasitics, as the
+route ECO stage reported before its repair::
+
+    Route ECO: routed, setup WNS 71.6 ps, hold WNS -32.0 ps, 0 setup and 43 hold endpoints failing
+    Route ECO: 487 nets to route again
+
+Its incremental global route first stopped on congestion (GRT-0116), and with
+congestion allowed, its detailed route of the 487 nets reported 1,154,003
+violations at 60%. The stage was stopped and is left out of the flow, so the
+surface goes to filler placement with the hold misses above. A rerun of the
+surface's flow also overwrote the log of its first detailed route, whose
+final violation count is therefore not kept here; the routing check of
+sign-off reports the database as it stands.

@@ -57,3 +57,8 @@ export PARTITION_VIEWS
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
+
+# Routing
+# With the platform's 25% reserve, global routing did not converge over the surface and at the east
+# band (11,266 congested tiles after 5 extra iterations, run top_trial_1).
+export GRT_LAYER_ADJUSTMENT = 0.10

@@ -5,9 +5,9 @@
 # multiplexer and the res_ready pop logic spanned the die (-214 ps, run top_trial_1). The lanes'
 # result paths, with 666 ps outside the lane, carry the distance instead.
 set block [ord::get_db_block]
-set x_min [ord::microns_to_dbu 377.0]
-set x_max [ord::microns_to_dbu 389.0]
-set gap [ord::microns_to_dbu 0.432]
+set x_min [ord::microns_to_dbu 376.0]
+set x_max [ord::microns_to_dbu 408.0]
+set gap [ord::microns_to_dbu 1.35]
 
 # Collect the registers
 set flops {}
@@ -18,18 +18,21 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
 
-# Note the fixed cells, taps among them, in the strip
+# Note the fixed cells, taps among them, and the step table SRAM with its keep-out in the band
 set fixed {}
+set halo [ord::microns_to_dbu $::env(MACRO_KEEP_OUT)]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     set box [$inst getBBox]
-    if {[$box xMax] > $x_min && [$box xMin] < $x_max} {
-      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set keep [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+    if {[$box xMax] + $keep > $x_min && [$box xMin] - $keep < $x_max} {
+      lappend fixed [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
     }
   }
 }
 
-# Fill the rows from the middle of the die outward, leaving a gap after each register for its logic
+# Fill the rows from the middle of the die outward, leaving a register's width after each for its
+# logic and wiring. Packed into a 12 um strip, they congested global routing at the band's edge.
 set middle [expr {[[$block getDieArea] yMax] / 2}]
 set rows {}
 foreach row [$block getRows] {
