@@ -3,6 +3,10 @@
 export PLATFORM = asap7
 export FLOW_DIR PROJECT_DIR
 
+# Constraints
+# Each SDC leaves the scan ports free of budgets under the flow; sign-off reads them with budgets.
+export FLOW_SCAN_IDLE = 1
+
 # Synthesis
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -62,3 +62,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
 # With the platform's 25% reserve, global routing did not converge over the surface and at the east
 # band (11,266 congested tiles after 5 extra iterations, run top_trial_1).
 export GRT_LAYER_ADJUSTMENT = 0.10
+# Let detailed routing take what overflow global routing leaves, which sign-off's routing check then
+# reports. Global routing of the top ended its 30 extra iterations still congested in the trial runs.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

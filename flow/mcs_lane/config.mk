@@ -26,6 +26,8 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 # Four scan chains on the core clock
 export SCAN_CHAINS = clk {0 1 2 3}
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/lane_edge.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/lane_edge_release.tcl
 export PLACE_DENSITY = 0.62
 
 # Routing

@@ -17,10 +17,3 @@ $state_inst setLocation [$core xMin] $state_y
 $state_inst setPlacementStatus FIRM
 puts "Placed [$state_inst getName] at the north-west corner, orientation MY"
 
-# Thin out the cells beside the gather pins
-# Detailed routing kept thousands of violations in the cells packed against the east edge, where the
-# return inputs fan out to the four queue entries and their hold buffers. A partial blockage holds
-# the placement density of the edge's south half to 45%.
-set edge [odb::dbBlockage_create $block [ord::microns_to_dbu 98.0] [ord::microns_to_dbu 5.0] [$core xMax] [ord::microns_to_dbu 60.0]]
-$edge setMaxDensity 45
-puts "Placed a 45% partial blockage along the east edge's south half"

@@ -31,30 +31,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Fill the rows from the middle of the die outward, leaving a register's width after each for its
-# logic and wiring. Packed into a 12 um strip, they congested global routing at the band's edge.
-set middle [expr {[[$block getDieArea] yMax] / 2}]
-set rows {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] row_x row_y
-  lappend rows [list [expr {abs($row_y - $middle)}] $row]
+# Spread the registers evenly over every row of the band, a few to a row, leaving a register's width
+# after each for its logic and wiring. Packed around the die's middle, the buses that feed them
+# congested global routing over the east lanes' edge.
+set rows [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]]
+set usable {}
+foreach row $rows {
+  set row_box [$row getBBox]
+  if {[$row_box xMax] > $x_min && [$row_box xMin] < $x_max} {
+    lappend usable $row
+  }
 }
+set quota [expr {([llength $flops] + [llength $usable] - 1) / [llength $usable] + 1}]
 set placed 0
-foreach entry [lsort -integer -index 0 $rows] {
+foreach row $usable {
   if {$placed == [llength $flops]} {
     break
   }
-  set row [lindex $entry 1]
   set row_box [$row getBBox]
-  if {[$row_box xMax] <= $x_min || [$row_box xMin] >= $x_max} {
-    continue
-  }
   set end [expr {min($x_max, [$row_box xMax])}]
   lassign [$row getOrigin] row_x row_y
   set site [[$row getSite] getWidth]
   set start [expr {max($x_min, [$row_box xMin])}]
   set x [expr {$row_x + (($start - $row_x + $site - 1) / $site) * $site}]
-  while {$placed < [llength $flops]} {
+  set in_row 0
+  while {$placed < [llength $flops] && $in_row < $quota} {
     set flop [lindex $flops $placed]
     set width [[$flop getMaster] getWidth]
     set height [[$flop getMaster] getHeight]
@@ -77,6 +78,7 @@ foreach entry [lsort -integer -index 0 $rows] {
     $flop setLocation $x $row_y
     $flop setPlacementStatus FIRM
     incr placed
+    incr in_row
     set x [expr {$x + $width + (($gap + $site - 1) / $site) * $site}]
   }
 }

@@ -53,16 +53,30 @@ set_output_delay {*}$host_outside -min 0 [get_ports {host_ack host_rdata*}]
 
 # Scan ports, idle in this mode
 # The scan ports carry data only in the shift mode, which its own SDC times, and sign-off holds
-# scan_en at 0 here. They get zero delays, so that the flow spends no repair on the scan enable's
-# fanout or on the chains' last flops. Chains 0 to 20 shift on clk and chain 21 on host_clk.
+# scan_en at 0 here. Under the flow (FLOW_SCAN_IDLE) they get zero delays, so that repair spends
+# nothing on the scan enable's fanout or on the chains' last flops. Sign-off reads half a period.
+# Chains 0 to 20 shift on clk and chain 21 on host_clk.
 set core_scan_ports {scan_en}
 for {set chain 0} {$chain < 21} {incr chain} {
   lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside 0 [get_ports $core_scan_ports -filter "direction == input"]
-set_output_delay {*}$core_outside 0 [get_ports $core_scan_ports -filter "direction == output"]
-set_input_delay {*}$host_outside 0 [get_ports {scan_in[21]}]
-set_output_delay {*}$host_outside 0 [get_ports {scan_out[21]}]
+set core_scan_inputs [get_ports $core_scan_ports -filter "direction == input"]
+set core_scan_outputs [get_ports $core_scan_ports -filter "direction == output"]
+if {[info exists ::env(FLOW_SCAN_IDLE)]} {
+  set_input_delay {*}$core_outside 0 $core_scan_inputs
+  set_output_delay {*}$core_outside 0 $core_scan_outputs
+  set_input_delay {*}$host_outside 0 [get_ports {scan_in[21]}]
+  set_output_delay {*}$host_outside 0 [get_ports {scan_out[21]}]
+} else {
+  set_input_delay {*}$core_outside -max 533 $core_scan_inputs
+  set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+  set_output_delay {*}$core_outside -max 533 $core_scan_outputs
+  set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+  set_input_delay {*}$host_outside -max 2500 [get_ports {scan_in[21]}]
+  set_input_delay {*}$host_outside -min 0 [get_ports {scan_in[21]}]
+  set_output_delay {*}$host_outside -max 2500 [get_ports {scan_out[21]}]
+  set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[21]}]
+}
 
 # Asynchronous resets
 set_input_delay {*}$core_outside 0 [get_ports rst_n]

@@ -55,7 +55,12 @@ foreach lane {0 1 2 3} {
 partition_budget $outside [get_ports {rst_n cfg_valid cfg_write cfg_knot cfg_addr* cfg_wdata*}] [get_ports {cfg_done cfg_rdata* cfg_conflict}]
 
 # Scan ports, idle in this mode
-# The scan enable is static in this mode, and sign-off holds it at 0. It gets zero delays, so that
-# the flow spends no repair on its fanout to every SE pin and clock gate test enable.
+# The scan enable is static in this mode, and sign-off holds it at 0. Under the flow (FLOW_SCAN_IDLE)
+# it gets zero delays, so that repair spends nothing on its fanout to every SE pin and clock gate
+# test enable. Sign-off reads the partition budget.
 partition_budget $outside [get_ports {scan_in*}] [get_ports scan_out*]
-set_input_delay {*}$outside 0 [get_ports scan_en]
+if {[info exists ::env(FLOW_SCAN_IDLE)]} {
+  set_input_delay {*}$outside 0 [get_ports scan_en]
+} else {
+  partition_budget $outside [get_ports scan_en] {}
+}
