@@ -53,8 +53,9 @@ set_output_delay {*}$host_outside -min 0 [get_ports {host_ack host_rdata*}]
 
 # Scan ports, idle in this mode
 # The scan ports carry data only in the shift mode, which its own SDC times, and sign-off holds
-# scan_en at 0 here. Under the flow (FLOW_SCAN_IDLE) they get zero delays, so that repair spends
-# nothing on the scan enable's fanout or on the chains' last flops. Sign-off reads half a period.
+# scan_en at 0 here by case analysis. Under the flow (FLOW_SCAN_IDLE) they get zero delays and
+# scan_en stays free, so that repair spends nothing on the scan enable's fanout or on the chains'
+# last flops, and the shift paths get hold repair. Sign-off reads half a period.
 # Chains 0 to 20 shift on clk and chain 21 on host_clk.
 set core_scan_ports {scan_en}
 for {set chain 0} {$chain < 21} {incr chain} {
@@ -76,6 +77,7 @@ if {[info exists ::env(FLOW_SCAN_IDLE)]} {
   set_input_delay {*}$host_outside -min 0 [get_ports {scan_in[21]}]
   set_output_delay {*}$host_outside -max 2500 [get_ports {scan_out[21]}]
   set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[21]}]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Asynchronous resets
