@@ -57,3 +57,38 @@ then delays whichever of the two roots is early. The units of the top are
 fenced in their bands, as the floorplan plans: register port, register file,
 reset and variate distributor in the west band, step server and result
 collector in the east band.
+
+Band fences, collector placement and scan ports
+-----------------------------------------------
+
+With the units fenced in their bands, global placement diverged again
+(GPL-0305, overflow stalled at 0.94). The fences were taken out. In their
+place the result collector's 2,419 registers are fixed on legal sites in the
+east band before global placement (``flow/scripts/top_collector.tcl``). The
+top's functional SDC also gives the scan ports zero delays under the flow,
+since with half a period on them repair spent itself on ``scan_en`` to the
+SE pins (-82 ps) and on the partitions' last chain flops to ``scan_out``
+(-195 ps); sign-off reads the budgets and holds ``scan_en`` at 0. After the
+tree, setup was met and hold closed::
+
+    final |  0 |  1 |  2 |  0 |  0 | +0.0% |  0.257 |  0.0 |  0.0 |  0 | u_register_file.gen_staging[2].u_staging_gate.u_cell/SE
+    [INFO RSZ-0032] Inserted 1598 hold buffers.
+    Clock trim: top, the last buffer taken out again, 10.3 ps off
+    Clock trim: surface is 23.4 ps off the lanes and is left so
+
+Packed into a 12 um strip around the die's middle, the registers made global
+routing stall over the east lanes' edge (3,439 congested tiles after 15 extra
+iterations). Spread a few to a row over the whole band, with a 10% layer
+reserve, global routing ended with no overflow::
+
+    M6             1212602        121219           10.00%             0 /  0 /  0
+    M7             2269055        166205            7.32%             0 /  0 /  0
+
+Repair after global routing then read -188 to -222 ps of setup slack at 931
+endpoints on these trial views, against +0.3 ps after the tree. The picture
+shows the top after its clock tree: cells in the channels between the lanes
+and beside the surface, the collector's registers against the east core
+edge, and the step table SRAM.
+
+.. image:: top_trial_1.png
+   :width: 100%

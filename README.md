@@ -9,110 +9,134 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-![Lane partition after placement](runs/lane_place_3.png)
+![Surface partition, routed](runs/surface_route_1.png)
 
-The design is not signed off. It has reached placement of both partitions;
-clock trees, routing, GDS and the full sign-off runs are still to come.
+The design is not signed off. This is the first full pass. The surface
+partition is routed, streamed and run through the whole of `signoff`, which
+passes 24 of its checks and leaves setup (-13 ps), hold (-10 ps) and clock
+slew open.The lane is being routed again after its first detailed route
+stalled at a congested edge, and the top has been placed, given its clock
+tree and globally routed on trial views of the partitions. Neither has a
+sign-off run yet.
 
 ## Targets and results
 
-Figures come from commit `edb6c00` (the CI flow on a clean checkout: bench,
-mutants, lane placement and early sign-off) and, for the surface placement
-and the synthesis counts, from the runs named beside them (records in
-`runs/`).
+Surface figures come from `signoff run signoff/mcs_surface.toml` on the
+surface built at commit `91161f3` (its SDC's scan enable rule was changed
+after, in `16949f7`, and the changed checks rerun). Bench and coverage
+figures are sign-off's and `make verify`'s on the same RTL, which is
+unchanged since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff --only bench` |
-| `ISSUE_INTERVAL` | 3 to 6 | 5 (peak 0.8 path steps a cycle) | `runs/sizing.rst` |
-| Gather loop without contention | 8 cycles | 7 cycles | `tests/surface` |
-| Lane cells | 24,000 (estimate) | 48,174 after synthesis (45,176 before the products were pipelined) | `runs/sizing.rst`, `runs/lane_place_3.rst` |
-| Surface cells | 20,000 (estimate) | 37,410 after synthesis | `runs/synthesis_partitions.rst` |
-| Top cells, own logic | 10,000 (estimate) | 12,611 after synthesis | `runs/synthesis_partitions.rst` |
-| Lane placed setup WNS, slow corner | about -53 ps | -3.5 ps | `runs/lane_place_3.rst` |
-| Surface placed setup WNS, slow corner | about -53 ps | +5.6 ps | `runs/surface_place_1.rst` |
-| SLVT share | 32% of cells | lane 12.7%, surface 7.3% (placed) | as above |
-| Mutants caught (all / control) | 85% / 70% | lane 30/30, 20/20; surface 30/30, 20/20; top 26/30, 17/20 | `signoff --only mutants` |
-| Tap spread, insertion delay, skew, hold buffers | 25 ps, 595 ps, 100 ps, 10% | not built | |
-| Static IR drop | 1% partition, 2% top | not run | |
-| SIGNOFF PASS at every level | | not run | |
+| Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
+| `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
+| Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); surface 100% | `runs/coverage.rst`, surface `signoff run` |
+| Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` | `make xprop` |
+| Surface setup / hold slack, slow / fast corner | 0 | -13.2 ps / -10.2 ps | surface `signoff run` |
+| Surface DRC, LVS, routing | clean | 0 violations, LVS match, 0 router violations | surface `signoff run` |
+| Surface static IR drop | 1% | 0.70% (4.9 mV), fed at the top's via stacks | surface `signoff run` |
+| Surface power, reference workload | | 72.7 mW (69.3 mW in the banks) | surface `signoff run` |
+| Surface utilization, SLVT share, hold-buffer share | 32% SLVT, 10% hold | 55.1% with banks, 8.4%, 5.5% | `make figures-mcs_surface` |
+| Surface register insertion, slow corner | 595 ps | 196 to 383 ps (banks late) | surface views |
+| Scan shift, surface | every chain | 4 chains of 967 and 968 flops pass | `make scan-shift-mcs_surface` |
+| Mutants caught | 85% / 70% | surface 100%; lane and top as in the first pass | `signoff run` |
+| Lane, top | routed, signed off | see Status | |
+| Tap spread, insertion, skew across levels | 25 ps, 595 ps, 100 ps | not measured on routed views | |
+| Flat timing across the hierarchy | clean | not run on routed views | |
 
-The cell counts are well above the plan's estimates. The exact products of
-the path step and the 289-bit return paths need more logic than the estimate
-allowed, and the outlines were reworked from synthesis (lane 110.808 x
-109.080 um, surface 94.392 x 212.760 um, die about 408 x 231 um). See the
-specification's section "Sizes after trial synthesis".
 
 ## Status
 
-Closed:
+Closed in this pass:
 
-- Interface specification, plan, design review table and integration notes
-  in `doc/`.
-- Bit-exact reference model and generated vectors (`model/`, `tests/cases/`).
-- Full RTL of every level (`rtl/`), with own models of the three SRAMs
-  (`rtl/macros/`).
-- Self-checking top-level testbench with 11 runs, all passing, and partition
-  benches for the surface and the lane. Mutants pass at every level.
-- Both partitions placed on their floorplans at 1066.67 ps within the
-  placement target (lane -3.5 ps, surface +5.6 ps).
-- Constraints for both modes at every level and the flow through placement
-  for both partitions, with the checks that stop it on a bad constraint,
-  macro or supply, and a floorplan check.
+- Scan: every flop but the synchronizers' first stages is a scan flop, stitched
+  by location after global placement into four chains in each partition and
+  one on each clock at the top, grouped by clock net at the top. The shift
+  simulation (`scripts/scan_shift.py`) passes all 22 chains on the clock-tree
+  netlists and the surface's four on its final netlist.
+- Clock trees: each partition's tree starts at its center clock pin, with the
+  SRAM clock pins hung on the register tree after it is built. At the top the
+  tree builder balances the top's own registers from the `clk` pin, a scripted
+  H-tree on BUFx16f buffers feeds the five partition taps, and a trim delays
+  whichever root is early (`flow/scripts/top_htree.tcl`, `top_trim.tcl`).
+- The top's floorplan (die 408.024 x 231.120 um), pins, M8/M9 mesh with via
+  stacks onto the partitions' M5 straps, and the IR feed points that sign-off
+  reads (`scripts/power_sources.py`).
+- The surface from RTL to GDS, its LEF and a Liberty view for each corner,
+  written one corner a session without the clock port's driving cell, and a
+  whole `signoff run`: DRC, LVS, routing, IR, power, gate-level runs,
+  equivalence, crossings, coverage and mutants pass.
+- Four-state simulation, coverage (lines and branches over 90%), level
+  figures, flat timing and clock figure scripts, each with a self-test that
+  fails on a bad input. `make signoff` builds every level and runs them all.
+- RTL freeze: the RTL has not changed in this pass, and the outlines are
+  recorded in the specification's section "Outlines at RTL freeze".
 
-Open:
+Open, with each sign-off miss in `signoff/pending`:
 
-- The top's floorplan (the die must follow the new outlines), scan stitching,
-  clock trees and the H-tree, routing, GDS, views and the full sign-off runs.
-- Flat timing, IR drop, the clock figures, coverage and gate-level runs.
-- Hold on the partition inputs is left to repair after the clock tree.
+- Surface: setup -13.2 ps at 64 endpoints, hold -10.2 ps at 23 endpoints into
+  bank 6, clock slew 135.5 ps at 6 pins behind one configuration clock gate,
+  and no row in `runs/signoff.csv` yet. The banks' clock pins arrive up to
+  165 ps after the registers' (slow corner), since each hangs on a register
+  leaf with a long wire; giving each bank a buffer of its own one level up is
+  the planned fix.
+- Lane: the first detailed route stalled at 4,718 router violations at the
+  east edge; the pins now keep five tracks apart and a partial blockage thins
+  the cells there. The rerun, its views and its sign-off run are not done.
+- Top: built so far on views written from the partitions' clock-tree
+  databases. Setup met after the clock tree (+0.3 ps), but read -188 ps after
+  global routing. Detailed routing, GDS, the top's sign-off run (both modes),
+  flat timing, the clock figures across levels, the top's IR run and `make
+  signoff` from a clean checkout have not been run.
+- The route ECO stage (`flow/scripts/route_eco.tcl`) is left out: its detailed
+  route of 487 changed nets on the surface reported over a million violations.
+- Fencing the top's units in their bands made global placement diverge; only
+  the result collector's registers are fixed in the east band.
 - Seven mutants survive the top-level bench (26 of 30 and 17 of 20 caught,
-  which passes). The surface queue's deeper entries cannot fill from the top
-  at interval 5 and are caught by the surface bench. The saturation bit
-  `average_sum[33]` cannot be set by any input. The host read gate, the lane 2
-  variate credit compare and the lane 2 row gate change only values that the
-  specification leaves undefined (`host_rdata` while `host_ack` is low,
-  `var_ready` timing within the FIFO depth, `step_row` between deliveries).
-- The step table's read data reaches the register file across the surface a
-  second time, which the 600 M6 tracks kept clear over the surface do not
-  allow for. It is to be settled with the top's floorplan.
+  which passes), as argued in the first pass.
+
 
 ## Tools
 
 You need the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, Yosys, Verilator 5, Icarus Verilog, KLayout and
-Python 3.
+`$FLOW_HOME`, OpenROAD, Yosys, Verilator 5.046 or newer, Icarus Verilog,
+KLayout and Python 3.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model's self-checks and the unit
-tests, then `signoff run --only lock,design,bench,mutants` on every level,
-the flow of `mcs_lane` through placement, `signoff run --early` on every
-level and the floorplan check's self-test. `.ci/run` installs what is
-missing and calls it.
+tests, the four-state check and the coverage run, then `signoff run --only
+lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
+placement, `signoff run --early` on every level and the floorplan check's
+self-test. `.ci/run` installs what is missing and calls it.
 
 | Command | What it does |
 |---|---|
 | `make test` | model self-checks and unit tests of surface, lane and top |
-| `make cases` | regenerates `tests/cases/` from the model |
+| `make verify` | four-state check with its self-test, and line and branch coverage |
 | `make function-mcs_lane` | lock, design, bench and mutants of one level |
-| `make lane-place`, `make surface-place` | synthesis, floorplan and placement of a partition |
-| `make top-synth` | synthesis of the top with the partitions as black boxes |
+| `make lane-views`, `make surface-views` | a partition from RTL to GDS, with its LEF and a Liberty view for each corner |
+| `make top-final` | the top from RTL to GDS on the partitions' final views |
+| `make signoff` | every level to GDS, `signoff run` on each, then the scan shift, level figures, flat timing and clock figures |
+| `make scan-shift-LEVEL`, `make figures-LEVEL` | shift simulation through every chain, and utilization, SLVT and hold-buffer shares |
+| `make flat-timing`, `make clock-figures` | both levels timed flat per mode and corner, and the clock arrival figures |
 | `make early` | early sign-off of every level |
-| `make check-floorplan` | holds the placed partitions to the floorplan and scan targets |
 
-Results go to `build/`, which you can make a link to a cache folder.
+Results go to `build/`, which you can make a link to a cache folder. A stage
+of the flow is redone when its inputs change.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, flat timing |
 | `rtl/` | RTL, one module per file, and the SRAM models in `rtl/macros/` |
-| `tb/`, `tests/` | top-level testbench, unit tests and partition benches, vectors |
+| `tb/`, `tests/` | top-level testbench, unit tests, partition benches, four-state, coverage and scan checks |
 | `model/` | reference model and vector generator |
 | `flow/` | settings, Tcl scripts and SDC of every level |
-| `signoff/` | sign-off configurations and the locked limits |
+| `scripts/` | the project's own checks: floorplan, scan shift, level figures, flat timing, clock figures, power feeds |
+| `signoff/` | sign-off configurations, the locked limits and the open items in `signoff/pending` |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | run records with report excerpts and layout pictures |
