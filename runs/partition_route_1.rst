@@ -78,3 +78,30 @@ surface goes to filler placement with the hold misses above. A rerun of the
 surface's flow also overwrote the log of its first detailed route, whose
 final violation count is therefore not kept here; the routing check of
 sign-off reports the database as it stands.
+
+Lane, fourth run
+----------------
+
+The third run routed globally with no overflow, but its detailed route kept
+4,718 violations after five iterations, 4,641 of them between x = 100 and
+110 um and y = 20 and 45 um, where the gather inputs met their queue entries
+and hold buffers. In the fourth run the gather pins keep at least five tracks
+apart along the whole east edge, and a partial blockage holds global
+placement to 45% density in the edge's south half (released before
+legalization, which takes it as hard: DPL-0033 in the first try). The tree's
+repair closed hold at the 10 ps margin with 6,029 buffers and left setup at
+-27.7 ps (4 endpoints, the path step's diffusion products). Global routing
+had no overflow::
+
+    Total          1497548        331549           22.14%             0 /  0 /  0
+
+and its repair ended at -52.5 ps (12 endpoints). Detailed routing then
+converged in seven iterations and 28 minutes on 6 threads::
+
+    Number of violations = 11976, 1179, 610, 17, 1, 1, 0
+
+The slow corner's register insertion is 192 to 235 ps (mean 204 ps), read
+from the routed database when its views were written.
+
+.. image:: lane_route_1.png
+   :width: 60%
