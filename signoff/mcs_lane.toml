@@ -29,6 +29,13 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# The interface specification's step row keeps bits [15:6] spare: stored in the step table and read
+# back, with no effect on the lane, which therefore reads none of them.
+[[allow]]
+what = "unread_input"
+names = ["step_row[6]", "step_row[7]", "step_row[8]", "step_row[9]", "step_row[10]", "step_row[11]", "step_row[12]", "step_row[13]", "step_row[14]", "step_row[15]"]
+reason = "spare bits of the step row, which the interface specification gives no effect"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
