@@ -9,7 +9,7 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-![Surface partition, routed](runs/surface_route_1.png)
+![Lane partition, routed](runs/lane_route_1.png)
 
 The design is not signed off. This is the first full pass. The surface
 partition is routed, streamed and run through the whole of `signoff`, which
@@ -21,9 +21,10 @@ sign-off run yet.
 
 ## Targets and results
 
-Surface figures come from `signoff run signoff/mcs_surface.toml` on the
-surface built at commit `91161f3` (its SDC's scan enable rule was changed
-after, in `16949f7`, and the changed checks rerun). Bench and coverage
+Partition figures come from `signoff run signoff/NAME.toml` on the lane
+built at commit `f04b1f6` and the surface built at `91161f3`. Their SDCs'
+scan enable rule was changed after, in `16949f7`, and the surface's changed
+checks were rerun; the lane's full run was made after that change. Bench and coverage
 figures are sign-off's and `make verify`'s on the same RTL, which is
 unchanged since `81876fe`. Records are in `runs/`.
 
@@ -33,15 +34,16 @@ unchanged since `81876fe`. Records are in `runs/`.
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); surface 100% | `runs/coverage.rst`, surface `signoff run` |
 | Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` | `make xprop` |
-| Surface setup / hold slack, slow / fast corner | 0 | -13.2 ps / -10.2 ps | surface `signoff run` |
-| Surface DRC, LVS, routing | clean | 0 violations, LVS match, 0 router violations | surface `signoff run` |
-| Surface static IR drop | 1% | 0.70% (4.9 mV), fed at the top's via stacks | surface `signoff run` |
-| Surface power, reference workload | | 72.7 mW (69.3 mW in the banks) | surface `signoff run` |
-| Surface utilization, SLVT share, hold-buffer share | 32% SLVT, 10% hold | 55.1% with banks, 8.4%, 5.5% | `make figures-mcs_surface` |
-| Surface register insertion, slow corner | 595 ps | 196 to 383 ps (banks late) | surface views |
-| Scan shift, surface | every chain | 4 chains of 967 and 968 flops pass | `make scan-shift-mcs_surface` |
-| Mutants caught | 85% / 70% | surface 100%; lane and top as in the first pass | `signoff run` |
-| Lane, top | routed, signed off | see Status | |
+| Setup / hold slack, slow / fast corner | 0 | lane -28.8 ps / +7.1 ps; surface -13.2 ps / -10.2 ps | `signoff run` |
+| DRC, LVS, routing | clean | both partitions: 0 deck violations, LVS match, 0 router violations | `signoff run` |
+| Static IR drop, fed at the top's via stacks | 1% a partition | lane 1.10%, surface 0.70% | `signoff run` |
+| Power, reference workload | | lane 16.2 mW, surface 72.7 mW (69.3 mW in the banks) | `signoff run` |
+| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 64.2%, 15.2%, 6.1%; surface 55.1%, 8.4%, 5.5% | `make figures-LEVEL` |
+| Register insertion, slow corner | 595 ps with the top's | lane 192 to 235 ps, surface 196 to 383 ps (banks late) | partition views |
+| Clock skew inside a partition | | lane 31 ps, surface 73 ps | `signoff run` |
+| Scan shift | every chain | lane 4 x 1,282 flops, surface 967 to 968, all pass on the final netlists | `make scan-shift-LEVEL` |
+| Mutants caught (all / control) | 85% / 70% | both partitions 100%; top 26/30, 17/20 in the first pass | `signoff run` |
+| Top | routed, signed off | not yet, see Status | |
 | Tap spread, insertion, skew across levels | 25 ps, 595 ps, 100 ps | not measured on routed views | |
 | Flat timing across the hierarchy | clean | not run on routed views | |
 
@@ -63,10 +65,11 @@ Closed in this pass:
 - The top's floorplan (die 408.024 x 231.120 um), pins, M8/M9 mesh with via
   stacks onto the partitions' M5 straps, and the IR feed points that sign-off
   reads (`scripts/power_sources.py`).
-- The surface from RTL to GDS, its LEF and a Liberty view for each corner,
-  written one corner a session without the clock port's driving cell, and a
-  whole `signoff run`: DRC, LVS, routing, IR, power, gate-level runs,
-  equivalence, crossings, coverage and mutants pass.
+- Both partitions from RTL to GDS, each with its LEF and a Liberty view for
+  each corner, written one corner a session without the clock port's driving
+  cell, and a whole `signoff run`: DRC, LVS, routing, power, gate-level runs,
+  equivalence, crossings, coverage and mutants pass at both; IR passes at the
+  surface.
 - Four-state simulation, coverage (lines and branches over 90%), level
   figures, flat timing and clock figure scripts, each with a self-test that
   fails on a bad input. `make signoff` builds every level and runs them all.
@@ -81,14 +84,16 @@ Open, with each sign-off miss in `signoff/pending`:
   165 ps after the registers' (slow corner), since each hangs on a register
   leaf with a long wire; giving each bank a buffer of its own one level up is
   the planned fix.
-- Lane: the first detailed route stalled at 4,718 router violations at the
-  east edge; the pins now keep five tracks apart and a partial blockage thins
-  the cells there. The rerun, its views and its sign-off run are not done.
+- Lane: setup -28.8 ps at 7 endpoints in the path step's diffusion product,
+  IR drop 1.10% at the state SRAM in the north-west corner (the via stacks
+  there need a closer pitch), and no row in `runs/signoff.csv` yet.
 - Top: built so far on views written from the partitions' clock-tree
-  databases. Setup met after the clock tree (+0.3 ps), but read -188 ps after
-  global routing. Detailed routing, GDS, the top's sign-off run (both modes),
-  flat timing, the clock figures across levels, the top's IR run and `make
-  signoff` from a clean checkout have not been run.
+  databases, not on their final views. Setup met after the clock tree
+  (+0.3 ps), but after global routing its repair left -143 ps at 423
+  endpoints (worst at `res_valid`) and hold at -85.6 ps. Its detailed route was
+  still running. The top's GDS, its sign-off run in both modes, flat timing,
+  the clock figures across levels (tap spread, insertion, skew), the top's IR
+  run and `make signoff` from a clean checkout have not been run.
 - The route ECO stage (`flow/scripts/route_eco.tcl`) is left out: its detailed
   route of 487 changed nets on the surface reported over a million violations.
 - Fencing the top's units in their bands made global placement diverge; only
