@@ -150,4 +150,5 @@ IR runs belong to the full pass and have not been run yet.
        within 30 ps of a common target at the slow corner (550 ps planned)
        and within 20 ps of its own target at the fast corner. The input min
        delay includes that deviation and is −40 ps.
-     - flat timing and the clock scripts of the full pass (not built yet)
+     - flat timing and the clock scripts (``scripts/flat_timing.tcl``,
+       ``scripts/clock_figures.tcl``), built but not yet run on a routed top
