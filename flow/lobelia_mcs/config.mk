@@ -55,6 +55,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement 100
 # pins detached. The scripted H-tree to the partitions follows it, and the trim aligns the two.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
 export CLOCK_TRIM_TCL = $(FLOW_DIR)/scripts/top_htree.tcl
+# Put a buffer every 40 um along the tree's branches. The top's registers spread over both bands,
+# and its routed branches of up to 280 um gave leaf buffers 450 ps of input slew, 286 ps at 51 clock
+# pins, and 237 ps between the register file's gated and free branches (run top_route_3).
+export CTS_BUF_DISTANCE = 40
 # Split host_clk's leaves wider than 30 um. The host port's registers line the south edge at their
 # pins, and its leaves ran 118 um each (run top_route_2).
 export CLOCK_LEAF_SPLIT = host_clk
@@ -75,7 +79,7 @@ export GRT_LAYER_ADJUSTMENT = 0.10
 # Let detailed routing take what overflow global routing leaves, which sign-off's routing check then
 # reports. Global routing of the top ended its 30 extra iterations still congested in the trial runs.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Stop detailed routing after 12 iterations. The first routed run (top_route_1, run B) held 44
-# violations from the 12th to the 16th iteration without progress, and sign-off's routing check
-# reports what is left.
-export DETAILED_ROUTE_END_ITERATION = 12
+# Stop detailed routing after 20 iterations. The first routed run (top_route_1, run B) held 44
+# violations from the 12th to the 16th iteration without progress, and top_route_3 stopped at its 12th
+# with 4 left. Sign-off's routing check reports what remains.
+export DETAILED_ROUTE_END_ITERATION = 20

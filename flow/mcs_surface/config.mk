@@ -27,3 +27,8 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
 export SCAN_CHAINS = clk {0 1 2 3}
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/surface_pins.tcl
 export PLACE_DENSITY = 0.60
+
+# Repair
+# Repair setup to 20 ps. Repaired to 0 on estimates, the routed surface lost 27 ps on the knot data
+# path from u_config.access_valid, whose 84-load fanout net the extracted wires slowed (run top_route_3).
+export SETUP_SLACK_MARGIN = 20

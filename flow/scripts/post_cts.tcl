@@ -27,6 +27,8 @@ proc clock_source_net {net} {
 # Give each SRAM a leaf of its own. Three banks of the surface on one leaf took 75 of its 110 fF and
 # broke the clock slew limit at their pins (run partition_route_1).
 set used_leaves {}
+set sram_clock_reach 20.0
+set sram_clock_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 foreach entry $::sram_clock_pins {
   lassign $entry name source_name
   set inst [$block findInst $name]
@@ -58,9 +60,43 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "Clock tree: no register leaf of $source_name for $name"
   }
-  $pin connect $best
   lappend used_leaves [$best getName]
-  puts "Clock tree: $name clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away"
+  # Give an SRAM beyond the reach of every leaf a buffer of its own at its pin, fed from the leaf's
+  # parent net. Hung on leaves 70 to 83 um away, four surface banks were clocked 50 ps after the
+  # latest flop and slowed the clock slew of the leaves' flops to 110 ps (run top_route_3).
+  set distance [ord::dbu_to_microns $best_distance]
+  if {$distance <= $sram_clock_reach} {
+    $pin connect $best
+    puts "Clock tree: $name clocked from [$best getName], $distance um away"
+    continue
+  }
+  set parent ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent eq "" || $parent eq "NULL"} {
+    error "Clock tree: leaf [$best getName] of $name has no buffer to take a parent net from"
+  }
+  set buffer_name clkbuf_sram_[string map {. _} $name]
+  set buffer [odb::dbInst_create $block $sram_clock_master $buffer_name]
+  set output [odb::dbNet_create $block ${buffer_name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  # Place it beside the pin edge, outside the keep-out, and let the legalizer settle it
+  set macro_box [$inst getBBox]
+  set offset [ord::microns_to_dbu 3.0]
+  if {$sram_x - [$macro_box xMin] < [$macro_box xMax] - $sram_x} {
+    set buffer_x [expr {[$macro_box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $buffer_x $sram_y
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: $name clocked by $buffer_name from [$parent getName], the nearest leaf being $distance um away"
 }
 
 # Split the wide leaves of the clocks that a level names
