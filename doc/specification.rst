@@ -590,6 +590,23 @@ balanced branches of their own. The taps are built and placed by script, and
 the tree builder works below them only. ``host_clk`` drives only the west
 band and has an ordinary tree.
 
+Inside each level, the tree builder balances the flops alone. The SRAMs'
+clock pins leave the tree while it is built and then join the nearest
+register leaf of their own clock net, gated or free, one SRAM a leaf, so that
+an SRAM arrives with its neighboring flops and keeps its clock gate. An SRAM
+with no such leaf within 20 um gets a leaf buffer of its own, driven from the
+net above the nearest leaf and placed halfway between that leaf's buffer and
+the SRAM's clock pin, so that no clock wire of the branch is longer than half
+the distance. Hung on leaves 70 to 83 um away, four of the surface's banks
+arrived 50 ps after its latest flop. Each level's views record its earliest,
+mean and latest register arrival, SRAMs included, at the slow and the fast
+corner.
+
+At the top, the tree builder puts a buffer at least every 40 um along its
+branches, for slew only, and still balances the top's registers. The top's
+registers spread over both bands, and its unbuffered branches of up to
+280 um gave 286 ps of clock slew.
+
 Every register's clock pin, flops and SRAM clock pins alike, in the
 partitions and in the top, is held to one arrival target per corner. This is
 checked on the registers themselves, not only at the taps, because matched

@@ -71,9 +71,11 @@ foreach entry $::sram_clock_pins {
     continue
   }
   set parent ""
+  set leaf_buffer ""
   foreach iterm [$best getITerms] {
     if {[$iterm isOutputSignal]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
+      set leaf_buffer [$iterm getInst]
+      set parent [[$leaf_buffer findITerm A] getNet]
     }
   }
   if {$parent eq "" || $parent eq "NULL"} {
@@ -86,15 +88,10 @@ foreach entry $::sram_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  # Place it beside the pin edge, outside the keep-out, and let the legalizer settle it
-  set macro_box [$inst getBBox]
-  set offset [ord::microns_to_dbu 3.0]
-  if {$sram_x - [$macro_box xMin] < [$macro_box xMax] - $sram_x} {
-    set buffer_x [expr {[$macro_box xMin] - $offset - [[$buffer getMaster] getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + $offset}]
-  }
-  $buffer setLocation $buffer_x $sram_y
+  # Place it halfway between the leaf's buffer and the pin, so that neither the parent net nor the
+  # SRAM's own net carries more than half of the distance
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $sram_x) / 2}] [expr {($leaf_y + $sram_y) / 2}]
   $buffer setPlacementStatus PLACED
   puts "Clock tree: $name clocked by $buffer_name from [$parent getName], the nearest leaf being $distance um away"
 }
