@@ -190,6 +190,24 @@ markers remain at (376.74, 111.66) um, where detailed routing stopped. The
 top's verdict is FAIL, its levels check among the failures, since it started
 before the lane's own run had finished.
 
+IR with sign-off 1.6d
+---------------------
+
+Sign-off 1.6d draws a hardened block's current differently. Its IR check
+alone (``signoff run signoff/lobelia_mcs.toml --only ir``) on this pass's top,
+with the same grid and feed points, gives:
+
+=======  ===========  =========================================
+Rail     Drop         Worst node
+=======  ===========  =========================================
+VDD      1.70%        ``u_step_server.u_step_table.u_macro``
+VSS      1.70%        the same SRAM, (399.656, 115.44) um
+=======  ===========  =========================================
+
+Both pass the top's 2%, and the check notes that nothing fails under the two
+``tool:`` rows, which are therefore taken out of ``signoff/pending``. The
+project's ``make ir-spread`` stays as a second view of the partitions' share.
+
 Flat timing and clock figures
 -----------------------------
 

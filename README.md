@@ -44,7 +44,7 @@ verify`'s on the RTL, which is unchanged since `81876fe`. Records are in
 | Data slew | 320 ps | surface 3,941, lane 5,147 and top 4,215 SE pins up to 98.7, 95.3 and 180.6 ns (scan enable left unbuffered; fixed in the flow since) | `top_route_3` |
 | Clock slew, TT | 60 ps | surface 110.6 ps at 16 pins; top 266.8 ps at 58 pins | `top_route_3`, `top_route_2` |
 | DRC, LVS, routing | clean | surface and lane: 0 deck violations, LVS match, 0 router violations; top: 4 router violations at its 12th iteration, 2 M4 spacing markers there, the V6 spacing markers gone, one LVS short into `u_lane3` | `top_route_3` |
-| Static IR drop | 1% a partition, 2% at the top | surface passes; lane not judged (its edge strap is cut off); top 13.1% VDD and 14.3% VSS at `u_surface` by sign-off's one-node model of a partition, and 1.52% and 1.50% with each partition's current spread over its via stacks (`make ir-spread`, the stand-in check) | `top_route_3` |
+| Static IR drop | 1% a partition, 2% at the top | surface passes; lane not judged (its edge strap is cut off); top 1.70% VDD and VSS at the step table SRAM (sign-off 1.6d, IR check alone) | `top_route_3` |
 | Power, reference workload | | surface 72.8 mW, lane 16.7 mW | `top_route_3` |
 | Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | surface 56.0%, 8.0%, 8.7%; lane 64.8%, 16.0%, 9.99% (20 ps hold margin); top 77.4%, 7.3%, 5.2% in `top_route_2` | `top_route_3`, `top_route_2` |
 | Tap spread, insertion, skew across levels | 25 ps, 595 ps, 100 ps | 41.8 ps, 622.4 ps, 270.9 ps at the slow corner (55.1, 579.9 and 178.2 ps in `top_route_2`) | `top_route_3`, `make clock-figures` |
@@ -99,12 +99,10 @@ Open, with each sign-off miss in `signoff/pending`:
 - Clocks across the levels: a matched H-tree by query reached 2.2 ps of tap spread on estimates
   but stopped global routing when held to M6 and M7 (`runs/top_htree_1.rst`);
   it is kept off the main line.
-- Top IR (a `tool:` row in `signoff/pending`): sign-off draws a partition's
-  current at the middle of its M5 pins (`runs/top_ir_1.rst`) and gives 13.1%
-  at `u_surface`. The project's own check `make ir-spread` spreads each
-  partition's current over the top's via stacks and stands in: with the new M9
-  grid and bump rows it gives 1.52% VDD and 1.50% VSS (2.62% and 5.28% on the
-  second pass's grid).
+- Top IR: sign-off 1.6d gives 1.70% VDD and 1.70% VSS at the step table SRAM
+  on the third pass's top (`runs/top_route_3.rst`), inside the 2% limit, so
+  the two `tool:` rows of the earlier one-node model are gone. The project's
+  own `make ir-spread` gave 1.52% and 1.50% on the same layout.
 - Flat timing and clocks in this pass: func setup -222.3 ps (top into
   `u_lane1`), hold -65.5 ps slow and -89.7 ps fast, shift hold -202.4 ps;
   tap spread 41.8 ps, insertion 622.4 ps and skew 270.9 ps at the slow corner.
