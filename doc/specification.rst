@@ -602,10 +602,11 @@ arrived 50 ps after its latest flop. Each level's views record its earliest,
 mean and latest register arrival, SRAMs included, at the slow and the fast
 corner.
 
-At the top, the tree builder puts a buffer at least every 40 um along its
-branches, for slew only, and still balances the top's registers. The top's
-registers spread over both bands, and its unbuffered branches of up to
-280 um gave 286 ps of clock slew.
+At the top, the tree builder left the last buffers of the small gated trees
+beside their clock gates, up to 138 um from the registers that they drive,
+which gave 286 ps of clock slew. The flow moves every clock buffer that
+stands more than 20 um from its loads onto their center after the tree is
+built, before the trim and the repairs.
 
 Every register's clock pin, flops and SRAM clock pins alike, in the
 partitions and in the top, is held to one arrival target per corner. This is

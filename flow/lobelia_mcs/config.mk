@@ -55,10 +55,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement 100
 # pins detached. The scripted H-tree to the partitions follows it, and the trim aligns the two.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
 export CLOCK_TRIM_TCL = $(FLOW_DIR)/scripts/top_htree.tcl
-# Put a buffer every 40 um along the tree's branches. The top's registers spread over both bands,
-# and its routed branches of up to 280 um gave leaf buffers 450 ps of input slew, 286 ps at 51 clock
-# pins, and 237 ps between the register file's gated and free branches (run top_route_3).
-export CTS_BUF_DISTANCE = 40
+# Move clock buffers that stand more than 20 um from the registers they drive onto them. The builder
+# left the last buffers of the top's small gated trees beside their clock gates, up to 138 um away,
+# which gave 221 ps of clock slew on estimates and 286 ps at 51 pins after routing (run top_route_3).
+# A buffer every 40 um along the branches (CTS_BUF_DISTANCE) changed the register arrivals by under
+# 1 ps, and balancing each gated tree against the free registers (CLOCK_GATE_BALANCE, script
+# clock_gate_balance.tcl) brought the worst gate from 61 to 45 ps off but left the spread at 235 ps,
+# so neither is used (run top_clock_1).
+export CLOCK_LOAD_REACH = 20
 # Split host_clk's leaves wider than 30 um. The host port's registers line the south edge at their
 # pins, and its leaves ran 118 um each (run top_route_2).
 export CLOCK_LEAF_SPLIT = host_clk

@@ -56,9 +56,9 @@ foreach net [$block getNets] {
   set xs {}
   set ys {}
   foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
@@ -78,8 +78,11 @@ foreach leaf $wide_leaves {
   lassign $leaf net loads along_x
   set index [expr {$along_x ? 0 : 1}]
   set ordered {}
+  # Measure from the clock pins, since an SRAM's pin lies far from its origin
   foreach iterm $loads {
-    lappend ordered [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+    set box [$iterm getBBox]
+    set position [expr {$along_x ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    lappend ordered [list $position $iterm]
   }
   set ordered [lsort -integer -index 0 $ordered]
   set groups {}
@@ -103,9 +106,9 @@ foreach leaf $wide_leaves {
     set sum_x 0
     set sum_y 0
     foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set count [llength $group]
     set buffer [odb::dbInst_create $block $leaf_master leafsplit_$added]

@@ -96,9 +96,66 @@ foreach entry $::sram_clock_pins {
   puts "Clock tree: $name clocked by $buffer_name from [$parent getName], the nearest leaf being $distance um away"
 }
 
+# Move each clock buffer that stands further than CLOCK_LOAD_REACH um from the registers it drives
+# onto their center, where a level sets it
+# The tree builder left the last buffers of small gated trees near their clock gate. At the top,
+# fourteen such buffers stood 26 to 138 um from their loads, and the register file's surface write
+# registers saw 221 ps of clock slew on estimates (run top_route_3).
+set moved 0
+set load_reach [expr {[info exists ::env(CLOCK_LOAD_REACH)] ? $::env(CLOCK_LOAD_REACH) : ""}]
+foreach net [$block getNets] {
+  if {$load_reach eq "" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[[$iterm getMTerm] getName] in {CLK clk}} {
+        incr registers
+      }
+    }
+  }
+  if {$driver eq "" || $registers == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[string match htree_* [$driver getName]] || [string match clkbuf_sram_* [$driver getName]] || [$driver isDoNotTouch]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set center_x [expr {$sum_x / [llength $loads]}]
+  set center_y [expr {$sum_y / [llength $loads]}]
+  lassign [$driver getLocation] x y
+  set distance [ord::dbu_to_microns [expr {abs($x - $center_x) + abs($y - $center_y)}]]
+  if {$distance <= $load_reach} {
+    continue
+  }
+  $driver setLocation $center_x $center_y
+  incr moved
+  puts "Clock tree: [$driver getName] moved $distance um onto its [llength $loads] loads"
+}
+if {$load_reach ne ""} {
+  puts "Clock tree: $moved clock buffers moved onto their loads"
+}
+
 # Split the wide leaves of the clocks that a level names
 if {[info exists ::env(CLOCK_LEAF_SPLIT)]} {
   source $::env(FLOW_DIR)/scripts/clock_leaf_split.tcl
+}
+
+# Balance the gated trees of the levels that ask for it against their free registers
+if {[info exists ::env(CLOCK_GATE_BALANCE)]} {
+  source $::env(FLOW_DIR)/scripts/clock_gate_balance.tcl
 }
 
 # Trim the top's branches against the partitions' insertion
