@@ -38,4 +38,5 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``top_route_3``, surface        signed off      -28.7 ps  -0.08 ns  +6.3 ps   0         0      5,520 um2
 ``top_route_3``, lane           signed off      +2.4 ps   0         +15.5 ps  0         0      7,386 um2
 ``top_route_3``, top            signed off      -101 ps   -1.69 ns  -44.8 ps  0                see record
+``top_clock_1``                 clock tree                                                     see record
 ==============================  ==============  ========  ========  ========  ========  =====  ============
