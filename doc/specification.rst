@@ -597,16 +597,19 @@ an SRAM arrives with its neighboring flops and keeps its clock gate. An SRAM
 with no such leaf within 20 um gets a leaf buffer of its own, driven from the
 net above the nearest leaf and placed halfway between that leaf's buffer and
 the SRAM's clock pin, so that no clock wire of the branch is longer than half
-the distance. Hung on leaves 70 to 83 um away, four of the surface's banks
+the distance. The net above is taken only through a buffer, never through a
+clock gate, so that an SRAM keeps the gate of its clock net. Hung on leaves 70 to 83 um away, four of the surface's banks
 arrived 50 ps after its latest flop. Each level's views record its earliest,
 mean and latest register arrival, SRAMs included, at the slow and the fast
 corner.
 
 At the top, the tree builder left the last buffers of the small gated trees
 beside their clock gates, up to 138 um from the registers that they drive,
-which gave 286 ps of clock slew. The flow moves every clock buffer that
-stands more than 20 um from its loads onto their center after the tree is
-built, before the trim and the repairs.
+which gave 286 ps of clock slew. After the tree is built and the SRAMs have
+joined it, the flow moves each buffer of the builder that drives register
+clock pins and stands more than 20 um from the center of its loads onto that
+center, before the trim and the repairs. The H-tree's buffers and the SRAMs'
+own leaf buffers stay where they are.
 
 Every register's clock pin, flops and SRAM clock pins alike, in the
 partitions and in the top, is held to one arrival target per corner. This is

@@ -70,16 +70,19 @@ foreach entry $::sram_clock_pins {
     puts "Clock tree: $name clocked from [$best getName], $distance um away"
     continue
   }
+  # Take the parent net only through a buffer, so that the SRAM never climbs above its clock gate
   set parent ""
   set leaf_buffer ""
   foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set leaf_buffer [$iterm getInst]
       set parent [[$leaf_buffer findITerm A] getNet]
     }
   }
-  if {$parent eq "" || $parent eq "NULL"} {
-    error "Clock tree: leaf [$best getName] of $name has no buffer to take a parent net from"
+  if {$parent eq ""} {
+    $pin connect $best
+    puts "Clock tree: $name clocked from [$best getName], $distance um away, whose driver is no buffer"
+    continue
   }
   set buffer_name clkbuf_sram_[string map {. _} $name]
   set buffer [odb::dbInst_create $block $sram_clock_master $buffer_name]
