@@ -152,3 +152,96 @@ IR runs belong to the full pass and have not been run yet.
        delay includes that deviation and is −40 ps.
      - flat timing and the clock scripts (``scripts/flat_timing.tcl``,
        ``scripts/clock_figures.tcl``), built but not yet run on a routed top
+
+Clock tree changes of the fourth pass
+-------------------------------------
+
+The changes to the Clock tree section for the fourth pass (the SRAMs' leaf
+buffers and the top's moved clock buffers) were reviewed twice against the
+requirements, each time by a reviewer given only the requirements and the
+changed section. Cases CT1-1 to CT1-4 come from the first review, CT2-1 to
+CT2-7 from the second, which read the section as revised after the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT1-1
+     - An SRAM buffer placed beside the pin leaves the whole 70 to 83 um wire
+       on the net above the leaf, so the far banks keep their late arrival and
+       the parent net's other leaves slow down.
+     - high
+     - The buffer stands halfway between the leaf's buffer and the pin, so
+       that neither net carries more than half of the wire.
+     - the surface's views of run ``top_route_4`` (SRAMs among the registers
+       whose arrival they record)
+   * - CT1-2
+     - An SRAM joined to the nearest leaf by distance alone could land on a
+       leaf behind another clock gate and lose edges.
+     - high
+     - The leaf must trace back to the SRAM's own clock net, gated or free,
+       which the script already required; the section now says so.
+     - sign-off's equivalence check of each level
+   * - CT1-3
+     - A wire-heavy SRAM branch scales less than the cells between corners
+       and can leave the fast corner's window.
+     - medium
+     - The halfway buffer makes the branch mostly cell delay. Each level's
+       views record its arrivals at the fast corner too.
+     - the views of run ``top_route_4``; the fast window is not checked by any
+       script
+   * - CT1-4
+     - A buffer every 40 um at the top makes arrival follow distance.
+     - medium
+     - The spacing is not used (it changed the arrivals by under 1 ps,
+       ``runs/top_clock_1.rst``).
+     - ``top_clock_1``
+   * - CT2-1
+     - Moving every far clock buffer could move the H-tree's root and taps.
+     - high
+     - Only the builder's buffers that drive register clock pins move. The
+       H-tree's buffers, dont-touch cells and the SRAM leaf buffers stay.
+     - the moved-buffer lines of the top's clock-tree log, run ``top_route_4``
+   * - CT2-2
+     - A moved buffer leaves the long wire on the clock gate's output, which
+       drives it weakly, and nothing rebalances the registers after the
+       repairs.
+     - medium
+     - Open. The gate stays in place. Its registers' arrivals are read in
+       flat timing and the clock figures.
+     - not covered; open in ``signoff/pending`` under the clock figures
+   * - CT2-3
+     - If a far SRAM's nearest leaf is driven by its clock gate, the net
+       above is ungated and the SRAM would be clocked every cycle.
+     - high
+     - The parent net is taken only through a buffer. Where the leaf's driver
+       is no buffer, the SRAM joins the leaf itself.
+     - sign-off's equivalence check; no level has this case today
+   * - CT2-4
+     - The far banks' arrival is not balanced after they join.
+     - medium
+     - Their arrivals are recorded at both corners in the views. No step
+       fails a level on them.
+     - the surface's views of run ``top_route_4``
+   * - CT2-5
+     - The top's move could pull an SRAM's halfway buffer back onto the SRAM.
+     - medium
+     - The move runs after the SRAMs join and leaves their buffers alone.
+     - the top's clock-tree log, run ``top_route_4``
+   * - CT2-6
+     - The fast corner's ±20 ps window does not follow from the slow one for
+       wire-heavy branches, and no step balances at the fast corner.
+     - medium
+     - Open. The fast target is not yet set.
+     - not covered
+   * - CT2-7
+     - With 5% OCV the latest register at 580 ps reads 609 ps, above the
+       595 ps limit.
+     - low
+     - Open. The clock figures measure insertion without derates.
+     - not covered
