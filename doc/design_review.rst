@@ -8,10 +8,9 @@ Cases DR-1 to DR-11 come from the first review. Cases R2-1 to R2-3 were found
 by reading the plan again after those fixes. The fix of R2-1 replaces the fix
 of DR-5.
 
-The testbench runs, the model's self-checks, the surface unit test, placed
-timing and the floorplan check named below have been run. The gate-level
-runs, the four-state reset simulation, flat timing, the clock scripts and the
-IR runs belong to the full pass and have not been run yet.
+Each test, run and check named under "Covered by" has been run, except
+where a case says otherwise. The runs that give figures are named in the
+case.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +78,7 @@ IR runs belong to the full pass and have not been run yet.
        tracks over the surface are kept clear of via stacks, and repeaters
        and pipeline registers sit in the channels.
      - the floorplan check in CI (routing layers, keep-outs), the top's
-       routing in the full pass
+       routing in runs ``top_route_2`` and ``top_route_3``
    * - DR-8
      - Interval encoding, bank residues, pairwise compares, grant and address
        multiplexer after one register take 1,537 ps in RVT at the slow
@@ -98,7 +97,8 @@ IR runs belong to the full pass and have not been run yet.
      - A partition's IR run is fed only at the landing points of the top's
        via stacks, and the stack pitch is chosen to keep the partition within
        1%.
-     - the partitions' IR runs of the full pass
+     - the partitions' IR runs in sign-off, runs ``top_route_2`` (lane
+       1.10% at its state SRAM) and ``top_route_3`` (surface)
    * - DR-10
      - The surface's 3,172 flop bits alone take 1,156 um2 as scan flops, half
        of the area that 0.12 um2 a cell gave its 20,000 cells.
@@ -151,7 +151,9 @@ IR runs belong to the full pass and have not been run yet.
        and within 20 ps of its own target at the fast corner. The input min
        delay includes that deviation and is −40 ps.
      - flat timing and the clock scripts (``scripts/flat_timing.tcl``,
-       ``scripts/clock_figures.tcl``), built but not yet run on a routed top
+       ``scripts/clock_figures.tcl``), run on the routed tops of
+       ``top_route_2`` and ``top_route_3``; the skew (270.9 ps in
+       ``top_route_3``) and flat hold are not yet met
 
 Clock tree changes of the fourth pass
 -------------------------------------
