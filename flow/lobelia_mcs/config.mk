@@ -49,6 +49,7 @@ export PLACE_DENSITY = 0.55
 # the legalizer's default reach (DPL-0036), so the legalizer searches 100 um. Run to 5%, global
 # placement diverged with cells trapped inside the partitions (GPL-0305).
 export DETAIL_PLACEMENT_ARGS = -max_displacement 100
+export ROUTE_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # Clock tree
 # The tree builder balances the top's own registers from the clk pin, with the partitions' clock
