@@ -43,6 +43,17 @@ define final_image
 	  openroad -no_splash -gui $(FLOW_DIR)/scripts/layout_image.tcl > final_image.log 2>&1
 endef
 
+# Swap cells of the routed level's failing setup paths to SLVT, where the level asks for it, and
+# write its final database, netlist and GDS again
+define vt_swap_eco
+	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_swap_eco.tcl RUN_LOG_NAME_STEM=6_9_vt_swap_eco CORNERS=slow)
+	if [ -f $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/vt_swap_eco.txt ]; then \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	    FLOW_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(BUILD_DIR)/$(1) VERILOG_FILES="$(2)" \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(NUM_CORES) do-6_report do-gds; \
+	fi
+endef
+
 # Write a partition's views, one corner a session
 define views
 	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow WRITE_VIEWS=1)
@@ -70,6 +81,7 @@ lane-place: lane-floorplan
 
 lane-final: lane-place
 	$(call orfs,mcs_lane,$(LANE_SOURCES),cts route finish)
+	$(call vt_swap_eco,mcs_lane,$(LANE_SOURCES))
 	$(call final_image,mcs_lane)
 
 lane-views: lane-final
@@ -88,6 +100,7 @@ surface-place: surface-floorplan
 
 surface-final: surface-place
 	$(call orfs,mcs_surface,$(SURFACE_SOURCES),cts route finish)
+	$(call vt_swap_eco,mcs_surface,$(SURFACE_SOURCES))
 	$(call final_image,mcs_surface)
 
 surface-views: surface-final

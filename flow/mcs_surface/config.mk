@@ -32,3 +32,6 @@ export PLACE_DENSITY = 0.60
 # Repair setup to 20 ps. Repaired to 0 on estimates, the routed surface lost 27 ps on the knot data
 # path from u_config.access_valid, whose 84-load fanout net the extracted wires slowed (run top_route_3).
 export SETUP_SLACK_MARGIN = 20
+# Swap cells of the routed surface's failing setup paths to SLVT until setup reaches 3 ps. The 20 ps
+# margin left -0.33 ps at one endpoint after routing (run top_route_4).
+export VT_ECO_SLACK_PS = 3
