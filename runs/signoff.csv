@@ -16,18 +16,18 @@ lobelia_mcs,timed_endpoints,21350
 lobelia_mcs,wire_length_um,453044
 mcs_lane,bench_issue_interval,5
 mcs_lane,bench_sustained_pct,98
-mcs_lane,cell_area_um2,7319.99
+mcs_lane,cell_area_um2,7392.48
 mcs_lane,core_area_um2,12027.1
 mcs_lane,die_area_um2,12086.9
 mcs_lane,excepted_endpoints,0
 mcs_lane,exceptions,2
-mcs_lane,hold_slack_ns,0.0071
+mcs_lane,hold_slack_ns,0.016905
 mcs_lane,period_ns,1.06667
-mcs_lane,power_mw,16.1708
-mcs_lane,setup_slack_ns,-0.028758
-mcs_lane,synth_cells,48173
+mcs_lane,power_mw,16.6637
+mcs_lane,setup_slack_ns,0.001111
+mcs_lane,synth_cells,49430
 mcs_lane,timed_endpoints,20902
-mcs_lane,wire_length_um,193533
+mcs_lane,wire_length_um,220162
 mcs_surface,bench_issue_interval,5
 mcs_surface,bench_sustained_pct,98
 mcs_surface,cell_area_um2,5331.69
