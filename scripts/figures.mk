@@ -40,3 +40,10 @@ ir-spread-%:
 	  IR_POWER=$(BUILD_DIR)/signoff/lobelia_mcs/power/instances.tsv \
 	  IR_SOURCES=$(PROJECT_DIR)/signoff/lobelia_mcs.power.toml IR_BLOCKS="$(IR_BLOCKS)" IR_OUT=$(BUILD_DIR)/ir/$* \
 	  openroad -no_splash -no_init -threads 2 -exit $(FIGURES_SCRIPTS)/ir_spread.tcl 2>&1 | tee $(BUILD_DIR)/ir/$*/ir_spread.log
+
+# Picture of the top's merged GDS, with the partitions' contents
+PYTHON_EXE ?= python3
+.PHONY: top-picture
+top-picture:
+	$(PYTHON_EXE) $(FIGURES_SCRIPTS)/gds_picture.py \
+	  $(BUILD_DIR)/lobelia_mcs/results/asap7/lobelia_mcs/base/6_final.gds $(BUILD_DIR)/lobelia_mcs/final_gds.png 1200
