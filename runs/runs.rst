@@ -39,4 +39,7 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``top_route_3``, lane           signed off      +2.4 ps   0         +15.5 ps  0         0      7,386 um2
 ``top_route_3``, top            signed off      -101 ps   -1.69 ns  -44.8 ps  0                see record
 ``top_clock_1``                 clock tree                                                     see record
+``top_route_4``, lane           signed off      +1.1 ps   0         +16.9 ps  0         0      7,393 um2
+``top_route_4``, surface        signed off      +11.5 ps  0         +14.5 ps  0         0      5,556 um2
+``top_route_4``, top            global route                                  225              stopped
 ==============================  ==============  ========  ========  ========  ========  =====  ============
