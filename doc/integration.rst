@@ -410,8 +410,10 @@ the surface, except on VSS in the third, where it lies in the unfed strip
 along the south edge. The last row is a what-if on the old layout, with the
 new M9 straps and bump pattern emulated by resistance, and its worst node is
 the step table SRAM. It is an estimate, and sign-off has not yet judged the
-new grid. Inside the partitions, sign-off gives the lane 1.10% on VDD and 1.08% on VSS at its
-state SRAM's supply node, against 1%, and the surface passes.
+new grid. On the third pass's top, with the new grid and bumps, sign-off 1.6d
+gives 1.70% on VDD and VSS at the step table SRAM, inside the top's 2%.
+Inside the partitions, sign-off gives the lane 0.56% on VDD and 0.61% on VSS
+at its state SRAM (run top_route_4), and the surface passes.
 
 Placing the block
 -----------------
@@ -474,59 +476,52 @@ drop have been analysed for the block alone in R0 with its own bump pattern.
 What is signed off
 ------------------
 
-The block is not signed off. Every figure below is from run top_route_2, the
-second full pass, which rebuilt all three levels from the RTL and ran the
-whole sign-off on each, and will be replaced by the next run's. Its steps were
-run one by one, not as one command from a clean checkout.
+The block is not signed off as a whole. The partitions' figures below come
+from run top_route_4, the fourth full pass, and the top's from run
+top_route_3, since the fourth pass's top stopped at global routing. The top of
+run top_route_3 was placed and routed on the partitions' clock-tree-stage
+views, not on the partitions below. The steps were run one by one, not as one
+command from a clean checkout.
 
 ==========================  ==================  =================  ==========================
 Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
+                            (top_route_4)       (top_route_4)      (top_route_3)
 ==========================  ==================  =================  ==========================
+verdict                     SIGNOFF PASS        OPEN               FAIL
 bench, gate-level runs,     pass                pass               pass
 equivalence, crossings,
 coverage, mutants
-routing and LVS             pass                pass               pass
-DRC                         pass                pass               4,100 V6 spacing markers
-setup, slow corner          -27.7 ps at 7       -6.5 ps at 26      -51.0 ps at 18 endpoints,
-                            endpoints           endpoints          ``res_valid`` -11.7 ps
-hold, fast corner           +8.4 ps             -1.5 ps at one     -25.5 ps at 80 endpoints
-                                                endpoint
-data slew, limit 320 ps     pass                up to 8 pins,      241 pins, worst 672.5 ps
-                                                worst 334.9 ps
-clock slew, limit 60 ps     pass                pass               266.8 ps at 58 pins,
-                                                                   typical corner
-IR drop, limit 1% or 2%     1.10% VDD,          pass               fails, see `IR drop
-                            1.08% VSS                              budget`_
-power                       pass                pass               pass
-scan shift                  4 chains pass       4 chains pass      22 chains pass
+routing and LVS             pass                pass               4 router violations, one
+                                                                   short into ``u_lane3``
+DRC                         pass                pass               2 M4 spacing markers
+setup, slow corner          +1.1 ps             +11.5 ps           -101.0 ps at 48 endpoints,
+                                                                   ``res_valid`` -91.3 ps
+hold, fast corner           +16.9 ps            +14.5 ps           -44.8 ps at 214 endpoints
+data slew, limit 320 ps     pass                pass               4,215 scan enable pins
+clock slew, limit 60 ps     pass (40.2 ps)      102.1 ps at 16     286.6 ps at 51 pins
+                                                pins
+IR drop, limit 1% or 2%     0.56% VDD,          pass               1.70% VDD and VSS
+                            0.61% VSS
+power                       16.66 mW            72.8 mW            pass
+scan shift                  4 chains pass       4 chains pass      22 chains pass (top_route_2)
 ==========================  ==================  =================  ==========================
 
-Across the levels, timed flat at both corners, the functional mode misses
-setup by 107.9 ps at the slow corner, on the start spot from the top into
-``u_lane1`` and ``u_lane3``, and hold by 23.3 ps (slow) and 64.6 ps (fast).
-The clock meets its insertion limit (579.9 ps against 595 ps) but not its tap
-spread (55.1 ps against 25 ps) or its skew across the levels (178.2 ps
-against 100 ps). One port register's clock comes 53.7 ps from the port registers' mean,
-against a limit of 53.3 ps.
+Across the levels, timed flat at both corners on the third pass's layouts,
+the functional mode misses setup by 222.3 ps at the slow corner, on the start
+spot from the top into ``u_lane1``, and hold by 65.5 ps (slow) and 89.7 ps
+(fast). The clock misses its insertion limit (622.4 ps against 595 ps), its
+tap spread (41.8 ps against 25 ps) and its skew across the levels (270.9 ps
+against 100 ps). The top's port registers on ``clk`` spread 74.1 ps from their
+mean, against a limit of 53.3 ps.
 
 These items bear on your integration:
 
-* ``res_valid`` comes 11.7 ps later than its budget allows.
-* The top's setup misses all start at ``scan_in[4]`` to ``scan_in[7]``. The
-  constraints of run top_route_2 gave the scan inputs a budget in the
-  functional mode. They are now held at 0 there, as you hold them, and the
-  next run is judged that way.
-* The top's hold misses, worst 25.5 ps, lie at ``scan_in[20]`` and at
-  ``host_wdata`` into the register port's request registers, in both modes.
-  Until the next run, your paths into these ports need that much minimum
-  delay at the fast corner.
-* The DRC markers lie in the via stacks from the top's M5 straps to its M8
-  straps. The grid now spaces those cuts, and the next top layout carries the
-  fix.
-* ``scan_in[21]`` drives the first flop of the host chain with no input
-  buffer.
-* The top's IR drop fails on every analysis of the old grid. The new grid and
-  bump pattern of `Supply`_ have not yet been built or signed off.
+* ``res_valid`` comes 91.3 ps later than its budget allows (run top_route_3).
+* The top's hold misses in the shift mode, worst 127.6 ps at ``scan_in[20]``,
+  need that much minimum delay on your scan paths at the fast corner until a
+  top layout closes them.
+* The scan enable of the third pass's top is unbuffered. The flow now buffers
+  it, and both partitions of the fourth pass pass the slew check with it.
 
 Hand-off views
 --------------
