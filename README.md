@@ -131,9 +131,9 @@ tests, the four-state check and the coverage run, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test. `.ci/run` installs what is missing and calls it. On a clean
-clone of commit `7d6b160` with HOME unset it passed in 26 minutes, at low
-priority beside this pass's top and two sign-off runs (about 21 minutes on an
-idle machine in the second pass).
+clone of commit `d046b5f` with HOME unset it passed in 22 minutes, at low
+priority beside this pass's top global route (26 minutes on `7d6b160` beside
+two sign-off runs as well).
 
 | Command | What it does |
 |---|---|
