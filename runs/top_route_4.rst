@@ -165,8 +165,13 @@ the stage stopped::
 
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-The flow now skips that repair at the top (``SKIP_ANTENNA_REPAIR = 1``; the
-kit has no antenna rules and no diode cell). The global route was started
-again from the clock tree stage and had not ended when this record was
-written, so the top has no routed layout, sign-off, flat timing or clock
-figures in this pass. The third pass's top figures stand in the README.
+The global route was started again from the clock tree stage with that
+repair skipped (``SKIP_ANTENNA_REPAIR = 1``; the kit has no antenna rules and
+no diode cell). It ran the repairs again, 885 buffers for slew and setup
+repair from -74.4 ps, and stopped the same way after the last incremental
+route, which followed power recovery and ended congested. An incremental
+route that ends congested leaves no routes for the estimate that closes the
+stage, so the antenna repair was not the cause. The top needs a first route
+without overflow, which this pass did not reach. The top has no routed
+layout, sign-off, flat timing or clock figures in this pass, and the third
+pass's top figures stand in the README.

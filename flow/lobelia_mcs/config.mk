@@ -84,9 +84,9 @@ export GRT_LAYER_ADJUSTMENT = 0.10
 # Let detailed routing take what overflow global routing leaves, which sign-off's routing check then
 # reports. Global routing of the top ended its 30 extra iterations still congested in the trial runs.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Skip the stock antenna repair after global routing. The kit has no antenna rules and no diode
-# cell, and after a route that ended congested the repair left no routes behind it, so that the
-# stage stopped on EST-0005 (top_clock_1 and this pass's first global route of the top).
+# Skip the stock antenna repair after global routing, since the kit has no antenna rules and no
+# diode cell. It was first taken for the cause of EST-0005 at the end of the stage, but the stage
+# stopped the same way without it (run top_route_4): see pre_global_route.tcl.
 export SKIP_ANTENNA_REPAIR = 1
 # Stop detailed routing after 20 iterations. The first routed run (top_route_1, run B) held 44
 # violations from the 12th to the 16th iteration without progress, and top_route_3 stopped at its 12th

@@ -96,10 +96,12 @@ Open, with each sign-off miss in `signoff/pending`:
 - Surface outline goal: the locked goal asks for at least 20,083 um2, but the
   frozen outline of 94.392 x 212.760 um is 20,082.84 um2. The item is pending
   as a misstated limit, so the surface cannot reach SIGNOFF PASS as locked.
-- Top of this pass: its first global route stopped on EST-0005 after the
-  stock antenna repair, which followed incremental routes that ended
-  congested (225 overflows in the first route, mostly M5). The flow now skips
-  that repair at the top (the kit has no antenna rules). The top's rows keep
+- Top of this pass: global routing stopped twice on EST-0005 at the end of
+  the stage. Its first route ended with 225 overflows, mostly vertical on
+  M5, the incremental routes after repair ended congested too, and an
+  incremental route that ends congested leaves no routes for the closing
+  parasitics estimate. The top needs a first route without overflow. The
+  top's rows keep
   the third pass's figures, which rest on the partitions' clock-tree-stage
   views: setup -101.0 ps, hold -44.8 ps, `res_valid` -91.3 ps, clock slew
   286.6 ps, port skew 74.1 ps, 4 router violations, one LVS short.
