@@ -68,6 +68,7 @@ ci: test verify
 ci-flow:
 	$(MAKE) -j1 NUM_CORES=6 early
 	python3 scripts/check_floorplan.py --selftest mcs_lane
+	python3 scripts/liberty_icg.py --selftest
 
 include flow/flow.mk
 include tests/verify.mk

@@ -623,6 +623,19 @@ each 40 ps ahead of the buffer or clock gate where it leaves the parent. One
 delay then serves every leaf below it, and no register leaves its clock gate.
 The top's tree is built so at the 99th percentile in run ``top_route_6``.
 
+The H-tree's branches are matched on estimates, and after routing the taps
+still differ, by 63 ps in run ``top_route_6``. The top's route ECO
+(``flow/scripts/route_eco.tcl``) therefore trims them on the extracted
+delays of the routed top. It times each H-tree buffer that drives partition
+clock pins at the slow corner, takes the latest of these taps as the target,
+and puts ``BUFx4_ASAP7_75t_L`` delay buffers ahead of each earlier tap
+buffer, one at a time, until the tap lies within half a buffer (12.5 ps) of
+the target. The buffers stand beside the tap buffer, and the ECO routes the
+changed nets and extracts the top again, so that the clock figures measure
+the trimmed taps. The resizer repairs no clock net, so in the same ECO a
+clock net whose sinks are slower than 256 ps (the slew limit less the flow's
+20% margin) gets a clock buffer halfway between its driver and those sinks.
+
 Every register's clock pin, flops and SRAM clock pins alike, in the
 partitions and in the top, is held to one arrival target per corner. This is
 checked on the registers themselves, not only at the taps, because matched

@@ -17,11 +17,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 1066.67
 export SYNTH_HIERARCHICAL = 0
 
 # Timing corners, with the macros' single views in both
+# The corners read the kit's sequential views through run-time copies (make liberty-views,
+# scripts/liberty_icg.py) whose clock gate arcs carry no condition. OpenSTA passes no rising edge
+# through an ICG whose SE is held at 1 when its arc carries (ENA) + (!ENA * SE), so in the shift mode
+# every gated register went untimed and kept its hold misses (sign-off -102.3 ps, run top_route_6).
+CLOCK_GATE_LIBS = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(BUILD_DIR)/liberty/$(notdir $(lib)),$(lib)))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(call CLOCK_GATE_LIBS,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(call CLOCK_GATE_LIBS,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 # The typical corner serves only the partitions' views, which sign-off reads for power and clock slew
-export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(call CLOCK_GATE_LIBS,$(TC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
@@ -60,8 +65,6 @@ export CAP_MARGIN = 20
 # Routing and reports
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
-# The route ECO (scripts/route_eco.tcl) is not part of the flow yet. On the routed top of run
-# top_route_2 its repair ran clean, but each detailed-route iteration swept the whole die in 30
-# minutes on 4 threads and stopped three times on scan enable pins without access point (DRT-1231),
-# so no repaired route exists (run top_eco_1).
+# The top runs the route ECO (scripts/route_eco.tcl) between detailed routing and the fillers
+# (make top-final). The partitions do not, since their routes met timing without it.
 export SKIP_REPORT_METRICS = 1

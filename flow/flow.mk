@@ -54,6 +54,20 @@ define vt_swap_eco
 	fi
 endef
 
+# Repair the routed level on its extraction and route the changed nets again (route_eco.tcl)
+# The stage keeps its input as 5_2_route_pre_eco.odb, and runs again only after a new global route.
+define route_eco
+	results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; \
+	if [ -f $$results/5_2_route_pre_eco.odb ] && [ $$results/5_2_route_pre_eco.odb -nt $$results/5_1_grt.odb ]; then \
+	  echo "Route ECO: $(1) already repaired"; \
+	else \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	    FLOW_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(BUILD_DIR)/$(1) VERILOG_FILES="$(2)" \
+	    DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(3) \
+	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco || exit 1; \
+	fi
+endef
+
 # Write a partition's views, one corner a session
 define views
 	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow WRITE_VIEWS=1)
@@ -66,12 +80,17 @@ export FLOW_DIR PROJECT_DIR BUILD_DIR
 .PHONY: lane-synth lane-floorplan lane-place lane-final lane-views
 .PHONY: surface-synth surface-floorplan surface-place surface-final surface-views top-synth
 .PHONY: top-final check-power-sources
-.PHONY: lane-clean surface-clean top-clean check-floorplan check-floorplan-selftest
+.PHONY: lane-clean surface-clean top-clean check-floorplan check-floorplan-selftest liberty-views
+
+# Write the corners' clock gate views (see common.mk)
+liberty-views:
+	python3 $(PROJECT_DIR)/scripts/liberty_icg.py $(BUILD_DIR)/liberty \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib)
 
 lane-synth:
 	$(call orfs,mcs_lane,$(LANE_SOURCES),synth)
 
-lane-floorplan: lane-synth
+lane-floorplan: lane-synth liberty-views
 	$(call orfs,mcs_lane,$(LANE_SOURCES),floorplan)
 
 lane-place: lane-floorplan
@@ -90,7 +109,7 @@ lane-views: lane-final
 surface-synth:
 	$(call orfs,mcs_surface,$(SURFACE_SOURCES),synth)
 
-surface-floorplan: surface-synth
+surface-floorplan: surface-synth liberty-views
 	$(call orfs,mcs_surface,$(SURFACE_SOURCES),floorplan)
 
 surface-place: surface-floorplan
@@ -113,8 +132,10 @@ top-synth:
 # The top's layout reads the partitions' final views
 # Detailed routing repeats exactly only at a fixed thread count, so the top runs on TOP_CORES.
 TOP_CORES ?= 10
-top-final: lane-views surface-views top-synth
-	$(call orfs,lobelia_mcs,$(TOP_SOURCES),floorplan place cts route finish NUM_CORES=$(TOP_CORES))
+top-final: lane-views surface-views top-synth liberty-views
+	$(call orfs,lobelia_mcs,$(TOP_SOURCES),floorplan place cts route NUM_CORES=$(TOP_CORES))
+	$(call route_eco,lobelia_mcs,$(TOP_SOURCES),$(TOP_CORES))
+	$(call orfs,lobelia_mcs,$(TOP_SOURCES),finish NUM_CORES=$(TOP_CORES))
 	$(call final_image,lobelia_mcs)
 
 # Check that the committed IR feed points still match the top's grid
@@ -139,11 +160,11 @@ check-floorplan-selftest:
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --selftest mcs_surface
 
 # Pass any stock target to one level, for example lane-orfs-clean_place after a change of settings
-lane-orfs-%:
+lane-orfs-%: liberty-views
 	$(call orfs,mcs_lane,$(LANE_SOURCES),$*)
 
-surface-orfs-%:
+surface-orfs-%: liberty-views
 	$(call orfs,mcs_surface,$(SURFACE_SOURCES),$*)
 
-top-orfs-%:
+top-orfs-%: liberty-views
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),$*)
