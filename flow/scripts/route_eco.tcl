@@ -10,42 +10,24 @@ set input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : 
 set output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "5_2_route.odb"}]
 set spef [file join $::env(OBJECTS_DIR) route_eco.spef]
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-set input_odb $::env(RESULTS_DIR)/$input
-
-# Carry the input over to the partitions' current LEF views
-# A partition rebuilt after the level was routed can change its abstract (the surface's obstructions
-# moved 36 nm between runs top_route_4 and top_route_5), and sign-off compares the abstract in the
-# database with the partition's LEF. The new abstracts must lie inside the old ones.
-if {[env_var_equals ECO_RELOAD_ABSTRACTS 1]} {
-  set ::env(ECO_RELOAD_INPUT) $input_odb
-  set ::env(ECO_RELOAD_DEF) [file join $::env(OBJECTS_DIR) route_eco_input.def]
-  set ::env(ECO_RELOAD_OUTPUT) [file join $::env(OBJECTS_DIR) route_eco_input.odb]
-  foreach step {write read} {
-    set ::env(ECO_RELOAD_STEP) $step
-    exec $openroad -exit -no_splash $::env(FLOW_DIR)/scripts/route_eco_reload.tcl \
-      > $::env(LOG_DIR)/5_4_route_eco_reload_$step.log 2>@1
-  }
-  set input_odb $::env(ECO_RELOAD_OUTPUT)
-  puts "Route ECO: $input read over the current LEF views into $input_odb"
-}
 
 # Time the input as sign-off does, one corner a session
 if {![env_var_equals ECO_CHECK_BEFORE 0]} {
   foreach corner $::env(CORNERS) {
-    eco_check $input_odb $corner before
+    eco_check $::env(RESULTS_DIR)/$input $corner before
   }
 }
 
 # Read the routed database with both corners
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $input_odb
+log_cmd read_db $::env(RESULTS_DIR)/$input
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Extract the routed parasitics and read the level's constraints
 # The port budgets count from the mean clock arrival, so the SDC is read after the parasitics.
-eco_extract $input_odb $spef
+eco_extract $::env(RESULTS_DIR)/$input $spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
@@ -312,6 +294,24 @@ if {$output eq $input} {
 }
 file copy -force $routed_odb $::env(RESULTS_DIR)/$output
 puts "Route ECO: $::env(RESULTS_DIR)/$output written"
+
+# Carry the repaired route over to the partitions' current LEF views
+# A partition rebuilt after the level was routed can change its abstract (the surface's obstructions
+# moved 36 nm between runs top_route_4 and top_route_5), and sign-off compares the abstract in the
+# database with the partition's LEF. The new abstracts must lie inside the old ones. This is done
+# last, since the DEF that carries the route over has no routing guides, and the detailed router
+# cannot move a net without them (301 violations held through four iterations in a trial).
+if {[env_var_equals ECO_RELOAD_ABSTRACTS 1]} {
+  set ::env(ECO_RELOAD_INPUT) $::env(RESULTS_DIR)/$output
+  set ::env(ECO_RELOAD_DEF) [file join $::env(OBJECTS_DIR) route_eco_output.def]
+  set ::env(ECO_RELOAD_OUTPUT) $::env(RESULTS_DIR)/$output
+  foreach step {write read} {
+    set ::env(ECO_RELOAD_STEP) $step
+    exec $openroad -exit -no_splash $::env(FLOW_DIR)/scripts/route_eco_reload.tcl \
+      > $::env(LOG_DIR)/5_4_route_eco_reload_$step.log 2>@1
+  }
+  puts "Route ECO: $output read over the current LEF views"
+}
 
 # Time the result as sign-off does, one corner a session
 foreach corner $::env(CORNERS) {
