@@ -105,6 +105,12 @@ export SKIP_ANTENNA_REPAIR = 1
 # one on the extracted delays, which after routing differed by 63 ps (run top_route_6).
 export ECO_RELOAD_ABSTRACTS = 1
 export ECO_TAP_TRIM = 1
+# Repair setup by sizing alone and leave slew to the stages before routing. The top's long nets
+# cross the lane columns, where no repeater can stand, so the ECO's repair_design buffers and its
+# clock wire buffers (ECO_CLOCK_WIRE) were legalized back to the ends of their nets, and the routed
+# slew rose from 566 ps to 1,046 ps, setup from -75.7 ps to -246.5 ps (run top_eco_2, first try).
+export ECO_REPAIR_DESIGN = 0
+export ECO_SETUP_SIZING_ONLY = 1
 # Stop detailed routing after 20 iterations. The first routed run (top_route_1, run B) held 44
 # violations from the 12th to the 16th iteration without progress, and top_route_3 stopped at its 12th
 # with 4 left. Sign-off's routing check reports what remains.

@@ -74,8 +74,10 @@ log_cmd global_route -start_incremental
 # Split overloaded clock leaves
 source $::env(FLOW_DIR)/scripts/route_eco_clock.tcl
 
-# Buffer slow clock wires
-source $::env(FLOW_DIR)/scripts/route_eco_clock_wire.tcl
+# Buffer slow clock wires, where the level asks for it
+if {[env_var_equals ECO_CLOCK_WIRE 1]} {
+  source $::env(FLOW_DIR)/scripts/route_eco_clock_wire.tcl
+}
 
 # Trim the H-tree taps on the extracted delays
 if {[env_var_equals ECO_TAP_TRIM 1]} {
@@ -129,7 +131,9 @@ set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
 regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> resistance capacitance
 close $handle
 set_wire_rc -signal -resistance [expr {$resistance * $wire_scale}] -capacitance [expr {$capacitance * $wire_scale}]
-eco_repair [list repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length 1000 -verbose]
+if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
+  eco_repair [list repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length 1000 -verbose]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 eco_drv_report "repaired design, estimated"
 
@@ -138,7 +142,11 @@ eco_drv_report "repaired design, estimated"
 # setup repair keeps every buffer.
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10}]
-eco_repair [list repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose]
+set setup_arguments [list -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose]
+if {[env_var_equals ECO_SETUP_SIZING_ONLY 1]} {
+  lappend setup_arguments -skip_buffering -skip_gate_cloning
+}
+eco_repair [list repair_timing {*}$setup_arguments]
 eco_repair [list repair_timing -hold -hold_margin $hold_margin -verbose]
 
 # Repair hold on the shift paths, from the shift mode's SDC, with the ECO's margin

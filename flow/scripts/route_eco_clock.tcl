@@ -52,7 +52,7 @@ foreach leaf $leaves {
   set source [$driver getInst]
   foreach iterm [$source getITerms] {
     if {[$iterm isInputSignal]} {
-      set input $iterm
+      set source_input $iterm
     }
   }
   set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_registers]
@@ -63,7 +63,7 @@ foreach leaf $leaves {
   }
   foreach iterm [$copy getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect [$input getNet]
+      $iterm connect [$source_input getNet]
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $registers_net
     }

@@ -66,17 +66,17 @@ foreach item $slow_nets {
   set buffer_y [expr {($driver_y + $y / $count) / 2}]
   set name [$net getName]_wire
   set buffer [odb::dbInst_create $block $clock_wire_master $name]
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
+  set wire_net [odb::dbNet_create $block ${name}_clk]
+  $wire_net setSigType CLOCK
   if {[$net getNonDefaultRule] ne "NULL"} {
-    $output setNonDefaultRule [$net getNonDefaultRule]
+    $wire_net setNonDefaultRule [$net getNonDefaultRule]
   }
   [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  [$buffer findITerm Y] connect $wire_net
   foreach sink $slow {
     set iterm [lindex $sink 0]
     $iterm disconnect
-    $iterm connect $output
+    $iterm connect $wire_net
   }
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
