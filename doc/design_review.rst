@@ -321,3 +321,98 @@ made yet, and run ``top_route_6`` was built with the script as reviewed.
      - low
      - Open. Use one test for both roles and check the quantile.
      - not covered
+
+Route ECO clock changes of the sixth pass
+-----------------------------------------
+
+The tap trim and the clock wire buffers that the top's route ECO adds
+(``flow/scripts/route_eco_tap_trim.tcl``,
+``flow/scripts/route_eco_clock_wire.tcl``, described in the Clock tree
+section of the specification) were reviewed once, by a reviewer given only
+the requirements, the changed section and the scripts. Its cases are CT4-1 to
+CT4-8. The reviewer ran no tool. Run ``top_eco_2`` was made with the scripts
+as reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT4-1
+     - The trim sizes its chains at the slow corner, where a ``BUFx4`` adds
+       about 25 ps, but the taps differ by routed wire at both corners, so the
+       fast corner's taps may stay apart by more than 25 ps.
+     - high
+     - Open. Choose each chain against the worse of the two corners, each
+       timed in a session of its own. The case holds: after the trim the taps
+       spread 6.7 ps at the slow corner and 32.6 ps at the fast one.
+     - the fast corner's tap spread in ``make clock-figures`` of run
+       ``top_eco_2``
+   * - CT4-2
+     - Inserting a buffer drops the extracted parasitics of the H-tree arm
+       above it, so the ECO's repairs time the lanes' clocks on Steiner
+       estimates of those arms.
+     - high
+     - Open. Route and extract the clock changes in a pass of their own before
+       the setup and hold repairs. In run ``top_eco_2`` the check after the
+       route read setup -22.1 ps against -3.1 ps on the estimates, and hold
+       +8.6 ps against +10.0 ps.
+     - the checks after the ECO's route, one corner a session, and sign-off
+       of run ``top_eco_2``
+   * - CT4-3
+     - The target is the latest tap, not the register arrival target less each
+       partition's mean insertion, so the lanes move later while the top's own
+       registers stay, which can cost setup on lane-to-top paths and hold on
+       top-to-lane paths.
+     - high
+     - Open. Set each tap's target from the register arrival target and align
+       the top's registers in the same ECO. In run ``top_eco_2`` no lane-to-top
+       or top-to-lane group lost its sign: the worst lane-to-top setup went
+       from +174.8 to +144.6 ps and top-to-lane hold from +270.1 to
+       +214.8 ps, while top-to-lane setup rose from -126.8 to -79.9 ps.
+     - ``make flat-timing`` of run ``top_eco_2``
+   * - CT4-4
+     - Nothing in the change fails: the trim stops quietly at eight buffers,
+       its end figure comes from pin loads before routing, and the clock wire
+       repair never measures again.
+     - medium
+     - Open. Measure tap spread and clock slew after the ECO's route and fail
+       over the limits. ``make clock-figures`` judges the spread today.
+     - not covered
+   * - CT4-5
+     - The trim reads ``arrival_max_rise`` with both corners loaded, where
+       several corners in one session can mix their clock latencies.
+     - medium
+     - Open. Time the taps with one corner loaded.
+     - not covered
+   * - CT4-6
+     - A clock wire buffer takes only the slow sinks and leaves their siblings
+       on the old net, so the registers under them move against the rest with
+       no balance after.
+     - medium
+     - Open. Buffer the whole net in series and balance below it. The top no
+       longer uses the step (``ECO_CLOCK_WIRE``), after its second try in run
+       ``top_eco_2`` raised the slew behind it from 435 to 993 ps.
+     - the second try of run ``top_eco_2``
+   * - CT4-7
+     - The 256 ps threshold is far above the 60 ps register clock pin limit,
+       and one buffer halfway is never checked again.
+     - medium
+     - Open. Sign-off's clock slew check holds the register clock pins, and
+       its data slew check the clock buffers' inputs. The top does not use
+       the step.
+     - sign-off of run ``top_eco_2``
+   * - CT4-8
+     - The halfway point can fall over a partition or an SRAM, and the trim
+       buffers are stacked on the tap buffer's site, so legalization can move
+       them several um.
+     - low
+     - Open. Place each new buffer on a free site along the routed path and
+       fail when legalization moves it far. The case holds: the second try of
+       run ``top_eco_2`` legalized ``net6781_wire`` 57 um back beside its
+       driver.
+     - the second try of run ``top_eco_2``

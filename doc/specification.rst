@@ -632,9 +632,15 @@ and puts ``BUFx4_ASAP7_75t_L`` delay buffers ahead of each earlier tap
 buffer, one at a time, until the tap lies within half a buffer (12.5 ps) of
 the target. The buffers stand beside the tap buffer, and the ECO routes the
 changed nets and extracts the top again, so that the clock figures measure
-the trimmed taps. The resizer repairs no clock net, so in the same ECO a
-clock net whose sinks are slower than 256 ps (the slew limit less the flow's
-20% margin) gets a clock buffer halfway between its driver and those sinks.
+the trimmed taps.
+
+The resizer repairs no clock net, so the ECO can also give a clock net whose
+sinks are slower than 256 ps (the slew limit less the flow's 20% margin) a
+clock buffer halfway between its driver and those sinks
+(``ECO_CLOCK_WIRE``). The top does not use it. Its slow clock nets run from
+the center band across the east lane column, where no cell can stand, so
+the buffers were legalized back beside their drivers and the routed slew
+rose (run ``top_eco_2``).
 
 Every register's clock pin, flops and SRAM clock pins alike, in the
 partitions and in the top, is held to one arrival target per corner. This is

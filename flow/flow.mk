@@ -136,6 +136,7 @@ top-final: lane-views surface-views top-synth liberty-views
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),floorplan place cts route NUM_CORES=$(TOP_CORES))
 	$(call route_eco,lobelia_mcs,$(TOP_SOURCES),$(TOP_CORES))
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),finish NUM_CORES=$(TOP_CORES))
+	$(call vt_swap_eco,lobelia_mcs,$(TOP_SOURCES))
 	$(call final_image,lobelia_mcs)
 
 # Check that the committed IR feed points still match the top's grid

@@ -111,6 +111,9 @@ export ECO_TAP_TRIM = 1
 # slew rose from 566 ps to 1,046 ps, setup from -75.7 ps to -246.5 ps (run top_eco_2, first try).
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_SIZING_ONLY = 1
+# Swap cells of the finished top's failing setup paths to SLVT until setup reaches 3 ps. After the
+# route ECO the final report's timing read -67.5 ps, and 13 swaps took it to -8.1 ps (run top_eco_2).
+export VT_ECO_SLACK_PS = 3
 # Stop detailed routing after 20 iterations. The first routed run (top_route_1, run B) held 44
 # violations from the 12th to the 16th iteration without progress, and top_route_3 stopped at its 12th
 # with 4 left. Sign-off's routing check reports what remains.
