@@ -112,21 +112,22 @@ lane clock pins, with a matched branch to the surface's clock pin at the
 center. Each partition then has its own tree from that pin. Beside the
 H-tree, the tree builder balances the top's own registers from the same pin,
 the flow then takes out its delay buffers and delays the early branches, and
-a trim delays whichever of the two trees comes out early. The plan is in
-the specification, Clock tree.
+a trim delays whichever of the two trees comes out early. After routing, the
+route ECO delays the early H-tree taps to the latest one on the extracted
+delays. The plan is in the specification, Clock tree.
 
 Your clock tree sees the block's registers at these arrivals after the
 ``clk`` pin. An arrival is the midpoint of the early and the late latency of
 the rising edge.
 
 =================================  ===============  ===============
-Point, run top_route_6             Slow (ps)        Fast (ps)
+Point, run top_eco_2               Slow (ps)        Fast (ps)
 =================================  ===============  ===============
-lane clock pins                    189.3 to 219.5   129.6 to 158.8
-surface clock pin                  248.9            192.0
-earliest register                  359.7            237.1
-mean of all registers              411.3            280.2
-latest register                    545.1            393.1
+lane clock pins                    242.0 to 248.2   159.2 to 174.7
+surface clock pin                  248.7            191.8
+earliest register                  375.6            248.2
+mean of all registers              440.4            296.5
+latest register                    545.3            393.2
 =================================  ===============  ===============
 
 The specification limits the latest arrival to 595 ps at the slow corner, and
@@ -134,7 +135,7 @@ plans every register at 550 ps ± 30 ps. Balance the generator's and the payoff
 block's registers to the block's port registers, for example by giving the
 ``clk`` pin a clock-tree sink offset equal to their arrival. The port budgets
 in `Timing budgets at the ports`_ count from that arrival. Sign-off takes it
-at the port registers' mean, which in run top_route_6 came at 446.8 ps at the
+at the port registers' mean, which in run top_eco_2 came at 447.1 ps at the
 slow corner. The Liberty
 view's clock-tree figures count only the top's part of the tree, with each
 partition's clock pin taken as a register (see `The top's timing model`_), so
@@ -411,7 +412,7 @@ the surface, except on VSS in the third, where it lies in the unfed strip
 along the south edge. The last row is a what-if on the old layout, with the
 new M9 straps and bump pattern emulated by resistance, and its worst node is
 the step table SRAM. It is an estimate, and sign-off has not yet judged the
-new grid. On the fifth pass's top (run top_route_6), sign-off draws each
+new grid. On the sixth pass's top (run top_eco_2), sign-off draws each
 partition's current at one node at the partition's center and gives 13.18% on
 VDD and 14.38% on VSS at the surface's node. With each partition's current
 spread over its via stacks (``make ir-spread``) the same layout gives 1.51% on
@@ -484,14 +485,13 @@ What is signed off
 
 The block is not signed off as a whole. The lane's figures below come from
 run top_route_4, the fourth full pass, the surface's from run top_route_5 and
-the top's from run top_route_6, both of the fifth pass. The top was placed
-and routed on the surface's views of the fourth pass, whose LEF differs from
-the final one only in obstructions that cover the new ones. The steps were
-run one by one, not as one command from a clean checkout.
+the top's from run top_eco_2, the sixth pass, which is the fifth pass's routed
+top repaired by the route ECO. The steps were run one by one, not as one
+command from a clean checkout.
 
 ==========================  ==================  =================  ==========================
 Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
-                            (top_route_4)       (top_route_5)      (top_route_6)
+                            (top_route_4)       (top_route_5)      (top_eco_2)
 ==========================  ==================  =================  ==========================
 verdict                     SIGNOFF PASS        OPEN               FAIL
 bench, gate-level runs,     pass                pass               pass
@@ -499,10 +499,10 @@ equivalence, crossings,
 coverage, mutants
 routing and LVS             pass                pass               pass
 DRC                         pass                pass               pass
-setup, slow corner          +1.1 ps             +5.9 ps            -75.7 ps at 15 endpoints,
-                                                                   ``res_valid`` -65.7 ps
-hold, fast corner           +16.9 ps            +15.3 ps           -39.4 ps at 106 endpoints
-data slew, limit 320 ps     pass                pass               27 pins, worst 566.1 ps
+setup, slow corner          +1.1 ps             +5.9 ps            -20.9 ps at 17 endpoints
+                                                                   (variate inputs)
+hold, fast corner           +16.9 ps            +15.3 ps           +8.6 ps
+data slew, limit 320 ps     pass                pass               27 pins, worst 564.5 ps
 clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (49.2 ps)
 IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
                             0.61% VSS           0.68% VSS          and 1.47% VSS spread
@@ -511,23 +511,21 @@ scan shift                  4 chains pass       4 chains pass      22 chains pas
 ==========================  ==================  =================  ==========================
 
 Across the levels, timed flat at both corners, the functional mode misses
-setup by 126.8 ps at the slow corner, on the start spot and last-step inputs
-from the top into ``u_lane1`` and ``u_lane3``, and hold by 29.0 ps (slow) and
-57.2 ps (fast). The latest register arrives at 545.1 ps, inside the 595 ps
-insertion limit. The clock misses its tap spread (59.6 ps against 25 ps) and
-its skew across the levels (185.4 ps at slow, 156.0 ps at fast, against 100
-ps). The top's port registers on ``clk`` spread 70.0 ps from their mean,
-against a limit of 53.3 ps.
+setup by 79.9 ps at the slow corner, on the start spot and last-step inputs
+from the top into ``u_lane1`` and ``u_lane3``. Hold is met in both modes at
+both corners. The latest register arrives at 545.3 ps, inside the 595 ps
+insertion limit. The taps spread 6.7 ps at the slow corner, inside the 25 ps
+limit, and 32.6 ps at the fast one. The skew across the levels misses (169.7
+ps at slow, 145.0 ps at fast, against 100 ps). The top's port registers on
+``clk`` spread 70.1 ps from their mean, against a limit of 53.3 ps.
 
 These items bear on your integration:
 
-* ``res_valid`` comes 65.7 ps later than its budget allows (run top_route_6).
-* The variate inputs miss hold by 39.4 ps at the fast corner. Until a top
-  layout closes them, your generator's ``var_valid`` and ``var_data`` need
-  that much minimum delay.
-* The top's hold misses in the shift mode, worst 102.3 ps at ``scan_in[20]``,
-  need that much minimum delay on your scan paths until a top layout closes
-  them.
+* The variate inputs miss setup by 20.9 ps at the slow corner (run
+  top_eco_2). Until a top layout closes them, your generator's ``var_valid``
+  and ``var_data`` must arrive that much earlier than the 694 ps budget
+  allows.
+* ``res_valid`` and the shift mode's hold now meet their budgets.
 
 Hand-off views
 --------------

@@ -46,4 +46,7 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``top_route_5``, surface        signed off      +5.9 ps   0         +15.3 ps  0         0      5,580 um2
 ``top_route_5``, top            signed off      -104 ps   -4.16 ns  -34.0 ps  233              see record
 ``top_route_6``, top            signed off      -75.7 ps  -0.50 ns  -39.4 ps  0                see record
+``top_eco_2``, first try        route ECO                                                      stopped
+``top_eco_2``, second try       route ECO       -246 ps   -6.68 ns  -162 ps                    see record
+``top_eco_2``, top              signed off      -20.9 ps  -0.16 ns  +8.6 ps   0         0      3,028 um2
 ==============================  ==============  ========  ========  ========  ========  =====  ============
