@@ -87,10 +87,10 @@ liberty-views:
 	python3 $(PROJECT_DIR)/scripts/liberty_icg.py $(BUILD_DIR)/liberty \
 	  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib)
 
-lane-synth:
+lane-synth: liberty-views
 	$(call orfs,mcs_lane,$(LANE_SOURCES),synth)
 
-lane-floorplan: lane-synth liberty-views
+lane-floorplan: lane-synth
 	$(call orfs,mcs_lane,$(LANE_SOURCES),floorplan)
 
 lane-place: lane-floorplan
@@ -106,10 +106,10 @@ lane-final: lane-place
 lane-views: lane-final
 	$(call views,mcs_lane,$(LANE_SOURCES))
 
-surface-synth:
+surface-synth: liberty-views
 	$(call orfs,mcs_surface,$(SURFACE_SOURCES),synth)
 
-surface-floorplan: surface-synth liberty-views
+surface-floorplan: surface-synth
 	$(call orfs,mcs_surface,$(SURFACE_SOURCES),floorplan)
 
 surface-place: surface-floorplan
@@ -126,13 +126,13 @@ surface-views: surface-final
 	$(call views,mcs_surface,$(SURFACE_SOURCES))
 
 # The top's synthesis needs no partition views, so early sign-off can start from its netlist
-top-synth:
+top-synth: liberty-views
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),$(BUILD_DIR)/lobelia_mcs/results/asap7/lobelia_mcs/base/1_2_yosys.v)
 
 # The top's layout reads the partitions' final views
 # Detailed routing repeats exactly only at a fixed thread count, so the top runs on TOP_CORES.
 TOP_CORES ?= 10
-top-final: lane-views surface-views top-synth liberty-views
+top-final: lane-views surface-views top-synth
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),floorplan place cts route NUM_CORES=$(TOP_CORES))
 	$(call route_eco,lobelia_mcs,$(TOP_SOURCES),$(TOP_CORES))
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),finish NUM_CORES=$(TOP_CORES))
