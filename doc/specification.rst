@@ -165,8 +165,11 @@ functional register, so they toggle in this mode and keep half a period of
 budget (533 ps on ``clk``, 2.5 ns on ``host_clk``) for whatever the chip
 connects to them. The flow and sign-off read the same functional SDC, with
 these values held by case analysis. The shift paths get their hold repair in
-the flow from the shift mode's SDC, which sign-off reads as well. The
-partitions' timing views are written with ``scan_en`` released, so that the
+the flow from the shift mode's SDC, which sign-off reads as well. With
+``scan_en`` held at 1, the kit's clock gate view passes no clock edge in
+OpenSTA, so the flow times its corners with copies of the kit's sequential
+views that drop the condition on the clock gates' clock-to-output arcs, and
+every gated register is timed in the shift mode. The partitions' timing views are written with ``scan_en`` released, so that the
 top's shift mode sees the partitions' scan arcs.
 
 Data flow
