@@ -493,7 +493,7 @@ command from a clean checkout.
 Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
                             (top_route_4)       (top_route_5)      (top_eco_2)
 ==========================  ==================  =================  ==========================
-verdict                     SIGNOFF PASS        OPEN               FAIL
+verdict                     SIGNOFF PASS        OPEN               OPEN
 bench, gate-level runs,     pass                pass               pass
 equivalence, crossings,
 coverage, mutants

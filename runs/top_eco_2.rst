@@ -160,7 +160,12 @@ power                                      155.4 mW         155.5 mW
 =========================================  ===============  ===============
 
 The record check compared the run with the top's figures of run
-``top_route_2``. ``runs/signoff.csv`` now holds this run's figures.
+``top_route_2``. ``runs/signoff.csv`` now holds this run's figures, and
+``signoff/pending`` drops the rows that the run made stale and states the
+setup miss. A second full run of the same layout (``-j 8``, beside CI) then
+said::
+
+    SIGNOFF OPEN lobelia_mcs (not signed off): 25 passed; open: ir, slack, clocks, electrical, levels
 
 Across the levels
 -----------------

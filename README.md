@@ -18,11 +18,11 @@ pending as a misstated limit). The top of this pass (run `top_eco_2`) is the
 fifth pass's routed top (run `top_route_6`) repaired by the route ECO, which
 now runs in the flow: the taps are trimmed on extracted delays, hold is
 repaired in both modes, and the route is carried over to the surface's
-current LEF view. Its sign-off fails on setup at the variate inputs
-(-20.9 ps), and its port skew, a few data slew pins, the surface's open
-verdict and its IR drop (a `tool:` row, since sign-off draws each
-partition's current at one node) stay open. Every miss is in
-`signoff/pending` and under Status.
+current LEF view. Its sign-off says SIGNOFF OPEN (25 checks pass): what
+fails is all pending, namely setup at the variate inputs (-20.9 ps), port
+skew, a few data slew pins, the surface's open verdict and the IR drop (a
+`tool:` row, since sign-off draws each partition's current at one node).
+Every miss is in `signoff/pending` and under Status.
 
 The picture is the top of run `top_eco_2` from its merged GDS
 (`make top-picture`), M1 to M7 of every cell, so the partitions' contents
@@ -42,7 +42,7 @@ which is unchanged since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS; surface OPEN (misstated outline goal only); top FAIL | `top_route_4`, `top_route_5`, `top_eco_2` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS; surface OPEN (misstated outline goal only); top OPEN (25 checks pass, every miss pending) | `top_route_4`, `top_route_5`, `top_eco_2` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
@@ -92,6 +92,9 @@ Closed:
 - Top abstract: the ECO carries the route over to the partitions' current
   LEF views, and sign-off's LEF comparison of `mcs_surface` passes.
 - Top routing: DRC, LVS and the router are clean on the repaired top.
+- Top sign-off: with `signoff/pending` and `runs/signoff.csv` brought up to
+  the run, a second full run of the same layout says SIGNOFF OPEN
+  lobelia_mcs, 25 checks passed, the record among them.
 - Clock across levels: the latest register of the design arrives at 545.3 ps,
   inside the 595 ps limit.
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
@@ -150,11 +153,10 @@ The test command is `make ci`. It runs the model's self-checks and the unit
 tests, the four-state check and the coverage run, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
-self-test. `.ci/run` installs what is missing and calls it. On a clean
-clone of commit `f48c9b0` with HOME unset it passed in 27 minutes, at low
-priority beside this pass's two top sign-off runs (26 minutes on `96c6711`).
-Later commits change only documents, records and a comment in the top's
-settings.
+self-test, and the self-test of the clock gate views. `.ci/run` installs
+what is missing and calls it. On a clean clone of commit `235c86f` with HOME
+unset it passed in 17 minutes, at low priority beside a top sign-off run.
+Later commits change only documents and records.
 
 | Command | What it does |
 |---|---|
@@ -162,7 +164,8 @@ settings.
 | `make verify` | four-state check with its self-test, and line and branch coverage |
 | `make function-mcs_lane` | lock, design, bench and mutants of one level |
 | `make lane-views`, `make surface-views` | a partition from RTL to GDS, with its LEF and a Liberty view for each corner |
-| `make top-final` | the top from RTL to GDS on the partitions' final views |
+| `make top-final` | the top from RTL to GDS on the partitions' final views, with the route ECO and the VT swap ECO |
+| `make liberty-views` | the corners' copies of the kit's sequential views without the clock gates' arc condition (every flow target writes them first) |
 | `make signoff` | every level to GDS, `signoff run` on each, then the scan shift, level figures, flat timing and clock figures |
 | `make scan-shift-LEVEL`, `make figures-LEVEL` | shift simulation through every chain, and utilization, SLVT and hold-buffer shares |
 | `make flat-timing`, `make clock-figures` | both levels timed flat per mode and corner, and the clock arrival figures |
