@@ -258,9 +258,441 @@ every port in ``shift`` mode          10 ns         3.0 ns      6968 ps
 The variate budget is long because the generator's rounding stage and the
 route from it take most of the cycle. Every output comes straight from a
 register and every input goes straight to one. The resets are asynchronous
-and have no budget. In run top_route_2, ``res_valid`` misses its output budget
-by 11.7 ps at the slow corner, so until the next run the payoff block sees it
-that much later than its 480 ps.
+and have no budget. In run top_eco_2, ``res_valid`` meets its budget, and the
+variate inputs miss theirs by 20.9 ps at the slow corner, so until a top
+layout closes them your generator's ``var_valid`` and ``var_data`` must
+arrive that much earlier than the 694 ps budget allows.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Inside the block, every crossing between two levels is budgeted at the
+partitions' ports: an input may arrive at most 666 ps and at least -40 ps
+after the partition's mean register clock arrival, and an output must leave
+by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
+specification, Timing budgets. The flat check (``make flat-timing``) times
+every partition port against these budgets. In run top_eco_2 all 3,757 timed
+ports pass at both corners. The other 65 have no arrival on ``clk`` in the
+functional mode: the 25 scan ports, and ``step_row[15:6]`` of each lane,
+which was not traced further. The table gives each port group's latest arrival at the
+slow corner and its earliest at the fast one, in ps, with the budget in
+brackets. It was written by ``scripts/port_budget_table.py`` from the flat
+check's port reports of run top_eco_2, and the lane rows cover all four
+lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 8 14 14
+
+   * - Level
+     - Ports
+     - Way
+     - Pins
+     - Latest, slow (budget)
+     - Earliest, fast (budget)
+   * - lane
+     - ``cfg_busy``
+     - output
+     - 4
+     - 201.9 (368.7)
+     - 76.4 (0.0)
+   * - lane
+     - ``cfg_last_step``
+     - input
+     - 32
+     - 550.2 (666.0)
+     - 60.9 (-40.0)
+   * - lane
+     - ``cfg_spot``
+     - input
+     - 128
+     - 630.7 (666.0)
+     - 69.2 (-40.0)
+   * - lane
+     - ``cfg_start``
+     - input
+     - 4
+     - 303.0 (666.0)
+     - 151.3 (-40.0)
+   * - lane
+     - ``cfg_step_done``
+     - output
+     - 4
+     - 171.2 (368.7)
+     - 57.4 (0.0)
+   * - lane
+     - ``req_credit``
+     - input
+     - 4
+     - 281.6 (666.0)
+     - 133.4 (-40.0)
+   * - lane
+     - ``req_j``
+     - output
+     - 24
+     - 220.6 (368.7)
+     - 67.1 (0.0)
+   * - lane
+     - ``req_valid``
+     - output
+     - 4
+     - 190.9 (368.7)
+     - 76.7 (0.0)
+   * - lane
+     - ``req_x``
+     - output
+     - 64
+     - 234.8 (368.7)
+     - 53.8 (0.0)
+   * - lane
+     - ``res_credit``
+     - input
+     - 4
+     - 634.9 (666.0)
+     - 103.2 (-40.0)
+   * - lane
+     - ``res_data``
+     - output
+     - 256
+     - 202.1 (368.7)
+     - 49.9 (0.0)
+   * - lane
+     - ``res_valid``
+     - output
+     - 4
+     - 160.8 (368.7)
+     - 68.9 (0.0)
+   * - lane
+     - ``ret_node``
+     - input
+     - 1024
+     - 339.2 (666.0)
+     - 97.7 (-40.0)
+   * - lane
+     - ``ret_u``
+     - input
+     - 64
+     - 268.6 (666.0)
+     - 107.0 (-40.0)
+   * - lane
+     - ``ret_valid``
+     - input
+     - 4
+     - 239.0 (666.0)
+     - 122.1 (-40.0)
+   * - lane
+     - ``ret_width``
+     - input
+     - 64
+     - 272.3 (666.0)
+     - 107.0 (-40.0)
+   * - lane
+     - ``rst_n``
+     - input
+     - 4
+     - 421.3 (666.0)
+     - 104.0 (-40.0)
+   * - lane
+     - ``scan_out``
+     - output
+     - 16
+     - 188.3 (368.7)
+     - 49.6 (0.0)
+   * - lane
+     - ``step_index``
+     - output
+     - 32
+     - 198.0 (368.7)
+     - 59.9 (0.0)
+   * - lane
+     - ``step_req``
+     - output
+     - 4
+     - 176.9 (368.7)
+     - 57.6 (0.0)
+   * - lane
+     - ``step_row``
+     - input
+     - 472
+     - 200.2 (666.0)
+     - 21.4 (-40.0)
+   * - lane
+     - ``step_valid``
+     - input
+     - 4
+     - 271.8 (666.0)
+     - 74.8 (-40.0)
+   * - lane
+     - ``var_credit``
+     - output
+     - 4
+     - 192.5 (368.7)
+     - 73.2 (0.0)
+   * - lane
+     - ``var_data``
+     - input
+     - 128
+     - 253.9 (666.0)
+     - 36.8 (-40.0)
+   * - lane
+     - ``var_valid``
+     - input
+     - 4
+     - 392.3 (666.0)
+     - 109.7 (-40.0)
+   * - surface
+     - ``cfg_addr``
+     - input
+     - 11
+     - 254.0 (666.0)
+     - 87.9 (-40.0)
+   * - surface
+     - ``cfg_conflict``
+     - output
+     - 1
+     - 135.8 (368.7)
+     - 61.6 (0.0)
+   * - surface
+     - ``cfg_done``
+     - output
+     - 1
+     - 133.7 (368.7)
+     - 62.5 (0.0)
+   * - surface
+     - ``cfg_knot``
+     - input
+     - 1
+     - 206.1 (666.0)
+     - 96.3 (-40.0)
+   * - surface
+     - ``cfg_rdata``
+     - output
+     - 64
+     - 219.2 (368.7)
+     - 25.5 (0.0)
+   * - surface
+     - ``cfg_valid``
+     - input
+     - 1
+     - 71.0 (666.0)
+     - -15.2 (-40.0)
+   * - surface
+     - ``cfg_wdata``
+     - input
+     - 64
+     - 455.0 (666.0)
+     - 68.4 (-40.0)
+   * - surface
+     - ``cfg_write``
+     - input
+     - 1
+     - 215.7 (666.0)
+     - 100.3 (-40.0)
+   * - surface
+     - ``lane0_req_credit``
+     - output
+     - 1
+     - 164.5 (368.7)
+     - 62.7 (0.0)
+   * - surface
+     - ``lane0_req_j``
+     - input
+     - 6
+     - 189.1 (666.0)
+     - 40.9 (-40.0)
+   * - surface
+     - ``lane0_req_valid``
+     - input
+     - 1
+     - 149.6 (666.0)
+     - 48.8 (-40.0)
+   * - surface
+     - ``lane0_req_x``
+     - input
+     - 16
+     - 201.1 (666.0)
+     - 61.9 (-40.0)
+   * - surface
+     - ``lane0_ret_node``
+     - output
+     - 256
+     - 172.9 (368.7)
+     - 53.1 (0.0)
+   * - surface
+     - ``lane0_ret_u``
+     - output
+     - 16
+     - 171.9 (368.7)
+     - 60.8 (0.0)
+   * - surface
+     - ``lane0_ret_valid``
+     - output
+     - 1
+     - 161.1 (368.7)
+     - 68.6 (0.0)
+   * - surface
+     - ``lane0_ret_width``
+     - output
+     - 16
+     - 188.2 (368.7)
+     - 63.1 (0.0)
+   * - surface
+     - ``lane1_req_credit``
+     - output
+     - 1
+     - 179.9 (368.7)
+     - 73.6 (0.0)
+   * - surface
+     - ``lane1_req_j``
+     - input
+     - 6
+     - 175.7 (666.0)
+     - 17.9 (-40.0)
+   * - surface
+     - ``lane1_req_valid``
+     - input
+     - 1
+     - 148.3 (666.0)
+     - 38.9 (-40.0)
+   * - surface
+     - ``lane1_req_x``
+     - input
+     - 16
+     - 182.3 (666.0)
+     - 36.2 (-40.0)
+   * - surface
+     - ``lane1_ret_node``
+     - output
+     - 256
+     - 178.2 (368.7)
+     - 56.0 (0.0)
+   * - surface
+     - ``lane1_ret_u``
+     - output
+     - 16
+     - 156.5 (368.7)
+     - 61.7 (0.0)
+   * - surface
+     - ``lane1_ret_valid``
+     - output
+     - 1
+     - 138.6 (368.7)
+     - 62.5 (0.0)
+   * - surface
+     - ``lane1_ret_width``
+     - output
+     - 16
+     - 160.6 (368.7)
+     - 68.7 (0.0)
+   * - surface
+     - ``lane2_req_credit``
+     - output
+     - 1
+     - 162.6 (368.7)
+     - 71.2 (0.0)
+   * - surface
+     - ``lane2_req_j``
+     - input
+     - 6
+     - 141.3 (666.0)
+     - 18.7 (-40.0)
+   * - surface
+     - ``lane2_req_valid``
+     - input
+     - 1
+     - 128.3 (666.0)
+     - 34.4 (-40.0)
+   * - surface
+     - ``lane2_req_x``
+     - input
+     - 16
+     - 172.1 (666.0)
+     - 28.6 (-40.0)
+   * - surface
+     - ``lane2_ret_node``
+     - output
+     - 256
+     - 219.7 (368.7)
+     - 38.4 (0.0)
+   * - surface
+     - ``lane2_ret_u``
+     - output
+     - 16
+     - 195.3 (368.7)
+     - 48.5 (0.0)
+   * - surface
+     - ``lane2_ret_valid``
+     - output
+     - 1
+     - 133.9 (368.7)
+     - 62.3 (0.0)
+   * - surface
+     - ``lane2_ret_width``
+     - output
+     - 16
+     - 142.8 (368.7)
+     - 47.1 (0.0)
+   * - surface
+     - ``lane3_req_credit``
+     - output
+     - 1
+     - 155.9 (368.7)
+     - 66.1 (0.0)
+   * - surface
+     - ``lane3_req_j``
+     - input
+     - 6
+     - 130.3 (666.0)
+     - 4.9 (-40.0)
+   * - surface
+     - ``lane3_req_valid``
+     - input
+     - 1
+     - 108.9 (666.0)
+     - 15.2 (-40.0)
+   * - surface
+     - ``lane3_req_x``
+     - input
+     - 16
+     - 165.3 (666.0)
+     - 21.8 (-40.0)
+   * - surface
+     - ``lane3_ret_node``
+     - output
+     - 256
+     - 241.6 (368.7)
+     - 60.0 (0.0)
+   * - surface
+     - ``lane3_ret_u``
+     - output
+     - 16
+     - 150.5 (368.7)
+     - 37.8 (0.0)
+   * - surface
+     - ``lane3_ret_valid``
+     - output
+     - 1
+     - 118.0 (368.7)
+     - 53.4 (0.0)
+   * - surface
+     - ``lane3_ret_width``
+     - output
+     - 16
+     - 129.5 (368.7)
+     - 40.8 (0.0)
+   * - surface
+     - ``rst_n``
+     - input
+     - 1
+     - 423.7 (666.0)
+     - 198.8 (-40.0)
+   * - surface
+     - ``scan_out``
+     - output
+     - 4
+     - 188.3 (368.7)
+     - 47.4 (0.0)
+
 
 Scan
 ----
