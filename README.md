@@ -106,7 +106,8 @@ Closed:
   databases of runs `top_route_4` (lane), `top_route_5` (surface) and
   `top_eco_2` (top), 32 files, with the working tree at `f16eb5f` and changed
   documents and settings only. The integration notes are in
-  `doc/integration.rst`.
+  `doc/integration.rst`, with the partition port budgets against the flat
+  check's arrivals of run `top_eco_2` (all 3,757 timed ports pass).
 
 Open, with each sign-off miss in `signoff/pending`:
 
@@ -156,7 +157,9 @@ placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
 what is missing and calls it. On a clean clone of commit `235c86f` with HOME
 unset it passed in 17 minutes, at low priority beside a top sign-off run.
-Later commits change only documents and records.
+Later commits change only documents, records and a script that writes a
+table of the integration notes (`scripts/port_budget_table.py`), which CI
+does not run.
 
 | Command | What it does |
 |---|---|
