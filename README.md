@@ -18,11 +18,11 @@ pending as a misstated limit). The top of this pass (run `top_eco_2`) is the
 fifth pass's routed top (run `top_route_6`) repaired by the route ECO, which
 now runs in the flow: the taps are trimmed on extracted delays, hold is
 repaired in both modes, and the route is carried over to the surface's
-current LEF view. Its sign-off says SIGNOFF OPEN (25 checks pass): what
-fails is all pending, namely setup at the variate inputs (-20.9 ps), port
-skew, a few data slew pins, the surface's open verdict and the IR drop (a
-`tool:` row, since sign-off draws each partition's current at one node).
-Every miss is in `signoff/pending` and under Status.
+current LEF view. Its sign-off says SIGNOFF OPEN with 25 checks passed, and
+everything that fails there is pending. That is setup at the variate inputs
+(-20.9 ps), port skew, a few data slew pins, the surface's open verdict and
+the IR drop, a `tool:` row since sign-off draws each partition's current at
+one node. Every miss is in `signoff/pending` and under Status.
 
 The picture is the top of run `top_eco_2` from its merged GDS
 (`make top-picture`), M1 to M7 of every cell, so the partitions' contents
