@@ -273,8 +273,9 @@ by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
 specification, Timing budgets. The flat check (``make flat-timing``) times
 every partition port against these budgets. In run top_eco_2 all 3,757 timed
 ports pass at both corners. The other 65 have no arrival on ``clk`` in the
-functional mode: the 25 scan ports, and ``step_row[15:6]`` of each lane,
-which was not traced further. The table gives each port group's latest arrival at the
+functional mode. These are the 25 scan ports and ``step_row[15:6]`` of
+each lane, which the lane does not read, since its step buffer keeps only
+bits 127 to 16 and 5 to 0 of a row, so the pins have no load inside it. The table gives each port group's latest arrival at the
 slow corner and its earliest at the fast one, in ps, with the budget in
 brackets. It was written by ``scripts/port_budget_table.py`` from the flat
 check's port reports of run top_eco_2, and the lane rows cover all four
