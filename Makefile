@@ -42,22 +42,47 @@ early: lane-place surface-synth top-synth
 	signoff run signoff/mcs_surface.toml --early $(SURFACE_SYNTH) --out build/signoff-early/mcs_surface
 	signoff run signoff/lobelia_mcs.toml --early $(TOP_SYNTH) --out build/signoff-early/lobelia_mcs
 
-# Full sign-off of every level from the RTL: layouts, the command on each level, then the
-# project's own checks of the routed levels
-# Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS := "signoff run signoff/mcs_lane.toml -j 4" \
-  "signoff run signoff/mcs_surface.toml -j 4" \
-  "signoff run signoff/lobelia_mcs.toml -j 4" \
-  "$(MAKE) scan-shift-mcs_lane scan-shift-mcs_surface scan-shift-lobelia_mcs" \
+# Full sign-off of every level from the RTL
+# The lane and the surface build side by side, and each partition's sign-off runs while the top
+# builds. The top's sign-off waits for both, since its levels check reads their reports. The
+# project's own checks of the routed levels follow. Every step runs, and the target fails at the
+# end if any of them failed.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 10
+SIGNOFF_STATUS := build/signoff-status
+SIGNOFF_STEPS := "$(MAKE) scan-shift-mcs_lane scan-shift-mcs_surface scan-shift-lobelia_mcs" \
   "$(MAKE) figures-mcs_lane figures-mcs_surface figures-lobelia_mcs" \
-  "$(MAKE) flat-timing clock-figures"
+  "$(MAKE) flat-timing clock-figures" \
+  "$(MAKE) ir-spread"
 
-signoff: top-final check-power-sources
+.PHONY: signoff-levels signoff-mcs_lane signoff-mcs_surface signoff-lobelia_mcs
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-levels; echo $$? > $(SIGNOFF_STATUS)/layouts
 	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; $$step || { echo "== failed: $$step"; failed=1; }; \
 	done; \
+	for level in layouts $(LEVELS); do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+	  echo "== $$level: exit status $$status"; \
+	  [ "$$status" = 0 ] || failed=1; \
+	done; \
 	exit $$failed
+
+signoff-levels: signoff-lobelia_mcs
+
+# Run one level's sign-off and keep its exit status, so that the other levels go on
+signoff-mcs_lane: lane-views
+signoff-mcs_surface: surface-views
+signoff-lobelia_mcs: top-final check-power-sources signoff-mcs_lane signoff-mcs_surface
+signoff-mcs_lane signoff-mcs_surface signoff-lobelia_mcs: signoff-%:
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/$*.toml -j $(if $(filter lobelia_mcs,$*),$(TOP_SIGNOFF_CORES),$(SIGNOFF_CORES)); \
+	  echo $$? > $(SIGNOFF_STATUS)/$*
 
 # Continuous integration
 # The three function runs take three cores each and the flow six, side by side.

@@ -416,3 +416,94 @@ as reviewed.
        run ``top_eco_2`` legalized ``net6781_wire`` 57 um back beside its
        driver.
      - the second try of run ``top_eco_2``
+
+Route ECO clock moves of the seventh pass
+-----------------------------------------
+
+The clock moves that the top's route ECO makes
+(``flow/scripts/route_eco_clock_moves.tcl``, ``flow/lobelia_mcs/clock_moves.tcl``,
+described in the Clock tree section of the specification) were reviewed
+once, by a reviewer given only the requirements, the changed section and the
+scripts. Its cases are CT5-1 to CT5-9. The reviewer ran no tool. The review
+saw the first form of the step, which moved the loads in the same session as
+the trim and the repairs. Case CT5-2 led to the moves pass of its own before
+the second try of run ``top_eco_3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT5-1
+     - The moves name instances that the tree builder and the resizer made in
+       run ``top_route_6``. A rebuild renumbers them, so the ECO stops on a
+       missing pin or, worse, moves whatever now carries the name.
+     - high
+     - Open. Find the loads by register name and the donor by a query near
+       the loads, and fail unless the registers found match the expected
+       groups and counts. Today the step fails only on a missing pin.
+     - not covered
+   * - CT5-2
+     - The STA times a moved net on its pins alone, and the trim and every
+       repair ran on those optimistic clocks in the same session.
+     - high
+     - Done. The ECO runs a moves pass of its own (``ECO_PASS = moves``),
+       which routes its changes, and the repair pass trims and repairs on
+       that route's extraction.
+     - second try of run ``top_eco_3``
+   * - CT5-3
+     - The step targets the slow corner and a group's mean arrival only, and
+       not at all where a move gives its count of delay buffers.
+     - high
+     - Open. The run record gives every moved group's earliest and latest
+       register at both corners against the mean, measured after routing,
+       but the ECO does not fail on them.
+     - run ``top_eco_3``, port register tables
+   * - CT5-4
+     - The moves aim at the mean before the trim, and the trim then shifts
+       the partitions' registers against the moved ones.
+     - medium
+     - Partly done. The repair pass reads the SDC again after extraction, so
+       its port budgets count from the mean of the moved and trimmed route.
+       The moves still aim at the mean before the trim.
+     - second try of run ``top_eco_3``
+   * - CT5-5
+     - Moved registers share less clock path with their neighbors, so hold
+       with OCV at the fast corner gets worse, also into the lanes.
+     - medium
+     - Open. The repair pass repairs hold on the moved route, and sign-off and
+       the flat check judge it. No group was moved together with all the
+       registers that launch into it.
+     - sign-off and ``make flat-timing`` of run ``top_eco_3``
+   * - CT5-6
+     - The setup repair keeps the hold buffers on the variate inputs while
+       their capture clock moves earlier, and the word gate's enable check
+       is not reported.
+     - medium
+     - Open. The repair pass sizes the setup paths, and sign-off judges the
+       gating checks. No hold buffer is removed.
+     - sign-off of run ``top_eco_3``
+   * - CT5-7
+     - A second-level gate tree buffer now drives the registers of its two
+       leaves directly, and no step checks the slew of the merged nets.
+     - medium
+     - Open. Sign-off's clock slew check holds the register clock pins.
+     - sign-off of run ``top_eco_3``
+   * - CT5-8
+     - The chain stands at one fixed point, its displacement after
+       legalization is not checked, and its nets get no clock rule.
+     - low
+     - Open.
+     - not covered
+   * - CT5-9
+     - Loads are not checked for partition pins or H-tree cells, and driver
+       removal goes one level up only. Two files quoted different figures for
+       one measurement.
+     - low
+     - Open, apart from the quotes, which now give the aimed and the routed
+       arrival.
+     - not covered

@@ -637,6 +637,27 @@ the target. The buffers stand beside the tap buffer, and the ECO routes the
 changed nets and extracts the top again, so that the clock figures measure
 the trimmed taps.
 
+The tree builder also leaves branches that cross a partition unbuffered,
+since no buffer can stand over a lane or the surface. Such a branch carries
+about 100 to 130 ps of wire delay, which stays the same at the fast corner
+while the gates around it speed up, so the registers behind it arrive late
+against the mean at both corners. Where a level lists them
+(``ECO_CLOCK_MOVES``), the route ECO moves such late clock loads onto an
+earlier clock net of the same clock
+(``flow/scripts/route_eco_clock_moves.tcl``). A move names a donor pin and
+the loads. The drivers that are left without loads are removed, and where
+the donor is early, a driver and delay buffers stand ahead of the loads. The
+ECO times a moved net on its pins alone, so the moves run in a pass of their
+own, which routes them, and the trim and the repairs follow in a second
+pass on that route's extraction. A chain's length comes from a routed
+measurement for the same reason. The top moves three groups
+(``flow/lobelia_mcs/clock_moves.tcl``). The result collector's queue 0 and 1
+registers, fed from the east channel across the south-east lane, take the
+``clk`` branch that runs down the east band, through two delay buffers and a
+driver. The variate word gate takes the net above its leaf buffer, and the
+word registers the nets above their leaf buffers. The variate valid register
+takes the net above its own leaf buffer.
+
 The resizer repairs no clock net, so the ECO can also give a clock net whose
 sinks are slower than 256 ps (the slew limit less the flow's 20% margin) a
 clock buffer halfway between its driver and those sinks

@@ -105,6 +105,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # one on the extracted delays, which after routing differed by 63 ps (run top_route_6).
 export ECO_RELOAD_ABSTRACTS = 1
 export ECO_TAP_TRIM = 1
+# Move the late port registers' clock loads onto earlier nets ahead of the trim (clock_moves.tcl).
+# The result collector's and the variate registers sat up to 70 ps after the mean on branches that
+# cross a partition unbuffered (run top_eco_2).
+export ECO_CLOCK_MOVES = $(FLOW_DIR)/lobelia_mcs/clock_moves.tcl
 # Repair setup by sizing alone and leave slew to the stages before routing. The top's long nets
 # cross the lane columns, where no repeater can stand, so the ECO's repair_design buffers and its
 # clock wire buffers (ECO_CLOCK_WIRE) were legalized back to the ends of their nets, and the routed
