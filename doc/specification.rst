@@ -650,13 +650,16 @@ the donor is early, a driver and delay buffers stand ahead of the loads. The
 ECO times a moved net on its pins alone, so the moves run in a pass of their
 own, which routes them, and the trim and the repairs follow in a second
 pass on that route's extraction. A chain's length comes from a routed
-measurement for the same reason. The top moves three groups
+measurement for the same reason. The top moves four groups
 (``flow/lobelia_mcs/clock_moves.tcl``). The result collector's queue 0 and 1
 registers, fed from the east channel across the south-east lane, take the
 ``clk`` branch that runs down the east band, through two delay buffers and a
 driver. The variate word gate takes the net above its leaf buffer, and the
-word registers the nets above their leaf buffers. The variate valid register
-takes the net above its own leaf buffer.
+word registers the nets above their leaf buffers. The variate valid and
+ready registers and the core reset synchronizer's second stage take the
+nets above their own leaf buffers. In run ``top_eco_3`` the moves took the
+port skew from 70.1 to 46.2 ps at the slow corner and from 78.8 to 52.0 ps
+at the fast one, measured on the routed moves pass.
 
 The resizer repairs no clock net, so the ECO can also give a clock net whose
 sinks are slower than 256 ps (the slew limit less the flow's 20% margin) a

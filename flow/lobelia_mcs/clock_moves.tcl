@@ -39,8 +39,15 @@ foreach leaf {0 1 2 3 4 5 6 7} {
     nets_of [list clkbuf_3_${leaf}__f_u_variate_distributor.u_word_gate.gated_clk/Y]]
 }
 
-# Clock the variate valid register one level earlier
+# Clock the variate valid and ready registers and the core reset synchronizer one level earlier
+# Their leaf buffers hang on the west channel's branch, which crosses the surface. With the result
+# collector's registers moved, the mean came 10 ps earlier, and the ready register and the
+# synchronizer's second stage stood 62 ps after it (run top_eco_3, moves pass of the second try).
 lappend clock_moves {
   donor clkbuf_leaf_19_clk_regs/A
   pins {u_variate_distributor.valid_sampled$_SDFF_PN0_/CLK}
+}
+lappend clock_moves {
+  donor clkbuf_leaf_20_clk_regs/A
+  pins {u_variate_distributor.ready$_SDFF_PN0_/CLK u_reset.u_core_sync.stage2$_DFF_P_/CLK}
 }
