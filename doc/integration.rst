@@ -121,13 +121,13 @@ Your clock tree sees the block's registers at these arrivals after the
 the rising edge.
 
 =================================  ===============  ===============
-Point, run top_eco_2               Slow (ps)        Fast (ps)
+Point, run top_eco_3               Slow (ps)        Fast (ps)
 =================================  ===============  ===============
-lane clock pins                    242.0 to 248.2   159.2 to 174.7
-surface clock pin                  248.7            191.8
-earliest register                  375.6            248.2
-mean of all registers              440.4            296.5
-latest register                    545.3            393.2
+lane clock pins                    242.0 to 249.1   159.2 to 175.6
+surface clock pin                  248.8            191.8
+earliest register                  375.4            248.1
+mean of all registers              439.3            295.4
+latest register                    546.4            394.1
 =================================  ===============  ===============
 
 The specification limits the latest arrival to 595 ps at the slow corner, and
@@ -135,7 +135,7 @@ plans every register at 550 ps ± 30 ps. Balance the generator's and the payoff
 block's registers to the block's port registers, for example by giving the
 ``clk`` pin a clock-tree sink offset equal to their arrival. The port budgets
 in `Timing budgets at the ports`_ count from that arrival. Sign-off takes it
-at the port registers' mean, which in run top_eco_2 came at 447.1 ps at the
+at the port registers' mean, which in run top_eco_3 came at 436.7 ps at the
 slow corner. The Liberty
 view's clock-tree figures count only the top's part of the tree, with each
 partition's clock pin taken as a register (see `The top's timing model`_), so
@@ -271,14 +271,14 @@ partitions' ports: an input may arrive at most 666 ps and at least -40 ps
 after the partition's mean register clock arrival, and an output must leave
 by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
 specification, Timing budgets. The flat check (``make flat-timing``) times
-every partition port against these budgets. In run top_eco_2 all 3,757 timed
+every partition port against these budgets. In run top_eco_3 all 3,757 timed
 ports pass at both corners. The other 65 have no arrival on ``clk`` in the
 functional mode. These are the 25 scan ports and ``step_row[15:6]`` of
 each lane, which the lane does not read, since its step buffer keeps only
 bits 127 to 16 and 5 to 0 of a row, so the pins have no load inside it. The table gives each port group's latest arrival at the
 slow corner and its earliest at the fast one, in ps, with the budget in
 brackets. It was written by ``scripts/port_budget_table.py`` from the flat
-check's port reports of run top_eco_2, and the lane rows cover all four
+check's port reports of run top_eco_3, and the lane rows cover all four
 lanes.
 
 .. list-table::
@@ -301,32 +301,32 @@ lanes.
      - ``cfg_last_step``
      - input
      - 32
-     - 550.2 (666.0)
-     - 60.9 (-40.0)
+     - 550.1 (666.0)
+     - 60.1 (-40.0)
    * - lane
      - ``cfg_spot``
      - input
      - 128
-     - 630.7 (666.0)
-     - 69.2 (-40.0)
+     - 629.4 (666.0)
+     - 68.4 (-40.0)
    * - lane
      - ``cfg_start``
      - input
      - 4
-     - 303.0 (666.0)
-     - 151.3 (-40.0)
+     - 302.4 (666.0)
+     - 150.2 (-40.0)
    * - lane
      - ``cfg_step_done``
      - output
      - 4
-     - 171.2 (368.7)
+     - 171.1 (368.7)
      - 57.4 (0.0)
    * - lane
      - ``req_credit``
      - input
      - 4
-     - 281.6 (666.0)
-     - 133.4 (-40.0)
+     - 280.7 (666.0)
+     - 132.7 (-40.0)
    * - lane
      - ``req_j``
      - output
@@ -349,8 +349,8 @@ lanes.
      - ``res_credit``
      - input
      - 4
-     - 634.9 (666.0)
-     - 103.2 (-40.0)
+     - 637.7 (666.0)
+     - 101.4 (-40.0)
    * - lane
      - ``res_data``
      - output
@@ -361,38 +361,38 @@ lanes.
      - ``res_valid``
      - output
      - 4
-     - 160.8 (368.7)
+     - 161.6 (368.7)
      - 68.9 (0.0)
    * - lane
      - ``ret_node``
      - input
      - 1024
-     - 339.2 (666.0)
-     - 97.7 (-40.0)
+     - 339.3 (666.0)
+     - 97.0 (-40.0)
    * - lane
      - ``ret_u``
      - input
      - 64
-     - 268.6 (666.0)
-     - 107.0 (-40.0)
+     - 267.6 (666.0)
+     - 107.1 (-40.0)
    * - lane
      - ``ret_valid``
      - input
      - 4
-     - 239.0 (666.0)
-     - 122.1 (-40.0)
+     - 238.1 (666.0)
+     - 121.4 (-40.0)
    * - lane
      - ``ret_width``
      - input
      - 64
-     - 272.3 (666.0)
-     - 107.0 (-40.0)
+     - 271.3 (666.0)
+     - 106.3 (-40.0)
    * - lane
      - ``rst_n``
      - input
      - 4
-     - 421.3 (666.0)
-     - 104.0 (-40.0)
+     - 420.1 (666.0)
+     - 103.8 (-40.0)
    * - lane
      - ``scan_out``
      - output
@@ -415,14 +415,14 @@ lanes.
      - ``step_row``
      - input
      - 472
-     - 200.2 (666.0)
+     - 207.5 (666.0)
      - 21.4 (-40.0)
    * - lane
      - ``step_valid``
      - input
      - 4
-     - 271.8 (666.0)
-     - 74.8 (-40.0)
+     - 272.6 (666.0)
+     - 74.7 (-40.0)
    * - lane
      - ``var_credit``
      - output
@@ -433,20 +433,20 @@ lanes.
      - ``var_data``
      - input
      - 128
-     - 253.9 (666.0)
-     - 36.8 (-40.0)
+     - 270.1 (666.0)
+     - 36.5 (-40.0)
    * - lane
      - ``var_valid``
      - input
      - 4
-     - 392.3 (666.0)
-     - 109.7 (-40.0)
+     - 391.4 (666.0)
+     - 108.3 (-40.0)
    * - surface
      - ``cfg_addr``
      - input
      - 11
-     - 254.0 (666.0)
-     - 87.9 (-40.0)
+     - 255.2 (666.0)
+     - 88.8 (-40.0)
    * - surface
      - ``cfg_conflict``
      - output
@@ -463,8 +463,8 @@ lanes.
      - ``cfg_knot``
      - input
      - 1
-     - 206.1 (666.0)
-     - 96.3 (-40.0)
+     - 207.3 (666.0)
+     - 97.2 (-40.0)
    * - surface
      - ``cfg_rdata``
      - output
@@ -476,19 +476,19 @@ lanes.
      - input
      - 1
      - 71.0 (666.0)
-     - -15.2 (-40.0)
+     - -15.3 (-40.0)
    * - surface
      - ``cfg_wdata``
      - input
      - 64
-     - 455.0 (666.0)
-     - 68.4 (-40.0)
+     - 456.8 (666.0)
+     - 69.2 (-40.0)
    * - surface
      - ``cfg_write``
      - input
      - 1
-     - 215.7 (666.0)
-     - 100.3 (-40.0)
+     - 216.8 (666.0)
+     - 101.1 (-40.0)
    * - surface
      - ``lane0_req_credit``
      - output
@@ -499,20 +499,20 @@ lanes.
      - ``lane0_req_j``
      - input
      - 6
-     - 189.1 (666.0)
-     - 40.9 (-40.0)
+     - 190.1 (666.0)
+     - 41.6 (-40.0)
    * - surface
      - ``lane0_req_valid``
      - input
      - 1
-     - 149.6 (666.0)
-     - 48.8 (-40.0)
+     - 150.6 (666.0)
+     - 49.5 (-40.0)
    * - surface
      - ``lane0_req_x``
      - input
      - 16
-     - 201.1 (666.0)
-     - 61.9 (-40.0)
+     - 202.1 (666.0)
+     - 62.6 (-40.0)
    * - surface
      - ``lane0_ret_node``
      - output
@@ -553,8 +553,8 @@ lanes.
      - ``lane1_req_valid``
      - input
      - 1
-     - 148.3 (666.0)
-     - 38.9 (-40.0)
+     - 148.2 (666.0)
+     - 38.8 (-40.0)
    * - surface
      - ``lane1_req_x``
      - input
@@ -595,25 +595,25 @@ lanes.
      - ``lane2_req_j``
      - input
      - 6
-     - 141.3 (666.0)
-     - 18.7 (-40.0)
+     - 142.3 (666.0)
+     - 19.4 (-40.0)
    * - surface
      - ``lane2_req_valid``
      - input
      - 1
-     - 128.3 (666.0)
-     - 34.4 (-40.0)
+     - 129.4 (666.0)
+     - 35.2 (-40.0)
    * - surface
      - ``lane2_req_x``
      - input
      - 16
-     - 172.1 (666.0)
-     - 28.6 (-40.0)
+     - 173.1 (666.0)
+     - 29.3 (-40.0)
    * - surface
      - ``lane2_ret_node``
      - output
      - 256
-     - 219.7 (368.7)
+     - 219.6 (368.7)
      - 38.4 (0.0)
    * - surface
      - ``lane2_ret_u``
@@ -632,7 +632,7 @@ lanes.
      - output
      - 16
      - 142.8 (368.7)
-     - 47.1 (0.0)
+     - 47.2 (0.0)
    * - surface
      - ``lane3_req_credit``
      - output
@@ -644,7 +644,7 @@ lanes.
      - input
      - 6
      - 130.3 (666.0)
-     - 4.9 (-40.0)
+     - 4.8 (-40.0)
    * - surface
      - ``lane3_req_valid``
      - input
@@ -667,7 +667,7 @@ lanes.
      - ``lane3_ret_u``
      - output
      - 16
-     - 150.5 (368.7)
+     - 150.7 (368.7)
      - 37.8 (0.0)
    * - surface
      - ``lane3_ret_valid``
@@ -679,21 +679,20 @@ lanes.
      - ``lane3_ret_width``
      - output
      - 16
-     - 129.5 (368.7)
+     - 129.6 (368.7)
      - 40.8 (0.0)
    * - surface
      - ``rst_n``
      - input
      - 1
-     - 423.7 (666.0)
-     - 198.8 (-40.0)
+     - 423.5 (666.0)
+     - 198.7 (-40.0)
    * - surface
      - ``scan_out``
      - output
      - 4
      - 188.3 (368.7)
      - 47.4 (0.0)
-
 
 Scan
 ----
@@ -918,13 +917,14 @@ What is signed off
 
 The block is not signed off as a whole. The lane's figures below come from
 run top_route_4, the fourth full pass, the surface's from run top_route_5 and
-the top's from run top_eco_2, the sixth pass, which is the fifth pass's routed
-top repaired by the route ECO. The steps were run one by one, not as one
-command from a clean checkout.
+the top's from run top_eco_3, the seventh pass, which is the fifth pass's
+routed top repaired by the route ECO in a clock moves pass and a repair
+pass. The steps were run one by one, not as one command from a clean
+checkout.
 
 ==========================  ==================  =================  ==========================
 Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
-                            (top_route_4)       (top_route_5)      (top_eco_2)
+                            (top_route_4)       (top_route_5)      (top_eco_3)
 ==========================  ==================  =================  ==========================
 verdict                     SIGNOFF PASS        OPEN               OPEN
 bench, gate-level runs,     pass                pass               pass
@@ -932,33 +932,36 @@ equivalence, crossings,
 coverage, mutants
 routing and LVS             pass                pass               pass
 DRC                         pass                pass               pass
-setup, slow corner          +1.1 ps             +5.9 ps            -20.9 ps at 17 endpoints
+setup, slow corner          +1.1 ps             +5.9 ps            -27.8 ps at 36 endpoints
                                                                    (variate inputs)
-hold, fast corner           +16.9 ps            +15.3 ps           +8.6 ps
-data slew, limit 320 ps     pass                pass               27 pins, worst 564.5 ps
+hold, fast corner           +16.9 ps            +15.3 ps           +5.6 ps
+data slew, limit 320 ps     pass                pass               19 pins, worst 567.9 ps
 clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (49.2 ps)
+port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (51.8 ps at FF)
 IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
                             0.61% VSS           0.68% VSS          and 1.47% VSS spread
+                                                                   (run top_eco_2)
 power                       16.66 mW            72.8 mW            pass
 scan shift                  4 chains pass       4 chains pass      22 chains pass
 ==========================  ==================  =================  ==========================
 
 Across the levels, timed flat at both corners, the functional mode misses
-setup by 79.9 ps at the slow corner, on the start spot and last-step inputs
+setup by 78.0 ps at the slow corner, on the start spot and last-step inputs
 from the top into ``u_lane1`` and ``u_lane3``. Hold is met in both modes at
-both corners. The latest register arrives at 545.3 ps, inside the 595 ps
-insertion limit. The taps spread 6.7 ps at the slow corner, inside the 25 ps
-limit, and 32.6 ps at the fast one. The skew across the levels misses (169.7
-ps at slow, 145.0 ps at fast, against 100 ps). The top's port registers on
-``clk`` spread 70.1 ps from their mean, against a limit of 53.3 ps.
+both corners. The latest register arrives at 546.4 ps, inside the 595 ps
+insertion limit. The taps spread 7.1 ps at the slow corner, inside the 25 ps
+limit, and 32.6 ps at the fast one. The skew across the levels misses (170.9
+ps at slow, 146.1 ps at fast, against 100 ps). The top's port registers on
+``clk`` now lie within 45.1 ps of their mean at the slow corner and 51.8 ps
+at the fast one, inside the 53.3 ps limit.
 
 These items bear on your integration:
 
-* The variate inputs miss setup by 20.9 ps at the slow corner (run
-  top_eco_2). Until a top layout closes them, your generator's ``var_valid``
+* The variate inputs miss setup by 27.8 ps at the slow corner (run
+  top_eco_3). Until a top layout closes them, your generator's ``var_valid``
   and ``var_data`` must arrive that much earlier than the 694 ps budget
   allows.
-* ``res_valid`` and the shift mode's hold now meet their budgets.
+* ``res_valid`` and the shift mode's hold meet their budgets.
 
 Hand-off views
 --------------

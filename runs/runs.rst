@@ -49,4 +49,7 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``top_eco_2``, first try        route ECO                                                      stopped
 ``top_eco_2``, second try       route ECO       -246 ps   -6.68 ns  -162 ps                    see record
 ``top_eco_2``, top              signed off      -20.9 ps  -0.16 ns  +8.6 ps   0         0      3,028 um2
+``top_eco_3``, first try        route ECO       -66.1 ps  -0.17 ns  -46.4 ps                   see record
+``top_eco_3``, second try       signed off      -27.9 ps  -0.54 ns  +6.0 ps   0         0      see record
+``top_eco_3``, top              signed off      -27.8 ps  -0.55 ns  +5.6 ps   0         0      3,032 um2
 ==============================  ==============  ========  ========  ========  ========  =====  ============
