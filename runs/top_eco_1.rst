@@ -6,8 +6,8 @@ hold on a routed level from its own extraction, and routes again only the nets
 that the repair changed. This record gives its first run on the top. The input
 is the top's detailed route of the previous pass
 (``/var/cache/lobelia/pass2/.../5_2_route.odb``, run ``top_route_2``), copied
-into ``/var/cache/lobelia/helper_eco``. The stage ran through ORFS's ``run``
-target with 4 threads, at commit ``6343754`` (``dd880b8`` by the end) with the lead's uncommitted SDC
+into a trial folder under ``/var/cache/lobelia``. The stage ran through ORFS's ``run``
+target with 4 threads, at commit ``6343754`` (``dd880b8`` by the end) with an uncommitted SDC
 (``scan_en`` and ``scan_in`` held at 0 in the functional mode, ``SHIFT_SDC``)
 and this record's scripts uncommitted.
 
@@ -190,7 +190,7 @@ Run the stage on ``5_2_route.odb``, ahead of the fillers. The stock
 ``route`` and ``finish`` targets then place the fillers, extract and report
 from the repaired route. On ``6_final.odb`` the stage would have to remove the
 fillers, place them again and write the GDS and final report anew. The
-``flow.mk`` and ``common.mk`` text is in the helper's report.
+``flow.mk`` and ``common.mk`` text was not committed with this record.
 
 What was not run
 ----------------
