@@ -644,20 +644,31 @@ while the gates around it speed up, so the registers behind it arrive late
 against the mean at both corners. Where a level lists them
 (``ECO_CLOCK_MOVES``), the route ECO moves such late clock loads onto an
 earlier clock net of the same clock
-(``flow/scripts/route_eco_clock_moves.tcl``). A move names a donor pin and
-the loads. The drivers that are left without loads are removed, and where
-the donor is early, a driver and delay buffers stand ahead of the loads. The
-ECO times a moved net on its pins alone, so the moves run in a pass of their
-own, which routes them, and the trim and the repairs follow in a second
-pass on that route's extraction. A chain's length comes from a routed
-measurement for the same reason. The top moves four groups
-(``flow/lobelia_mcs/clock_moves.tcl``). The result collector's queue 0 and 1
-registers, fed from the east channel across the south-east lane, take the
-``clk`` branch that runs down the east band, through two delay buffers and a
-driver. The variate word gate takes the net above its leaf buffer, and the
-word registers the nets above their leaf buffers. The variate valid and
-ready registers and the core reset synchronizer's second stage take the
-nets above their own leaf buffers. In run ``top_eco_3`` the moves took the
+(``flow/scripts/route_eco_clock_moves.tcl``). A move finds its loads by the
+names of registers and clock gates, which a rebuild keeps, and its donor in
+the clock tree around them, since a rebuild renames the tree builder's
+buffers. An up move hands a clock pin to the net ahead of its buffer. A
+leaves move does so for every buffer of a clock gate's tree that drives
+registers. A late move takes the leaf buffers of the named registers that
+arrive more than a given time after the mean, with the other loads of their
+nets, to the nearest buffer of the ungated ``clk`` tree to a given point, and
+fails if those loads clock any register that it does not name. Each move
+checks the counts that the list gives. The drivers that are left without
+loads are removed, and where the donor is early, a driver and delay buffers
+stand ahead of the loads. The ECO times a moved net on its pins alone, so
+the moves run in a pass of their own, which routes them, and the trim and
+the repairs follow in a second pass on that route's extraction. A chain's
+length comes from a routed measurement for the same reason. The top moves
+four groups (``flow/lobelia_mcs/clock_moves.tcl``). The result collector's
+registers that arrive more than 40 ps late, in run ``top_route_6`` its
+queue 0 and 1 registers fed from the east channel across the south-east
+lane, take the ``clk`` branch that runs down the east band, through two
+delay buffers and a driver. The variate word gate takes the net above its
+leaf buffer, and the word registers the nets above their leaf buffers. The
+variate valid and ready registers and the core reset synchronizer's second
+stage take the nets above their own leaf buffers. On run ``top_route_6``'s
+route the queries find the same 12 donors and the same loads as the list of
+names that run ``top_eco_3`` used (resolve-only run of the moves pass). In run ``top_eco_3`` the moves took the
 port skew from 70.1 to 46.2 ps at the slow corner and from 78.8 to 52.0 ps
 at the fast one, measured on the routed moves pass.
 

@@ -78,6 +78,240 @@ proc move_arrival {pins corner} {
 
 set mean [mean_clock_arrival clk $move_corner]
 puts [format "Clock moves: mean clock arrival %.1f ps at the %s corner" $mean $move_corner]
+
+# Name the single input pin of a clock buffer
+proc move_buffer_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|HB)} $master]} {
+    error "Clock moves: [$inst getName] ($master) is not a buffer, so its loads cannot move up"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "Clock moves: buffer [$inst getName] has no input pin"
+}
+
+# Find the driver of the net that a pin is on
+proc move_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "Clock moves: the net of [move_pin_name $iterm] has no driving cell"
+}
+
+# Tell whether a clock pin sees the clock port through buffers and inverters alone
+proc move_ungated {iterm} {
+  for {set level 0} {$level < 64} {incr level} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set iterm [move_buffer_input_any $driver]
+  }
+  return 0
+}
+
+# Name the single input pin of a buffer or inverter
+proc move_buffer_input_any {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "Clock moves: [$inst getName] has no input pin"
+}
+
+# Check a count that the move expects
+proc move_expect {move key found what} {
+  if {[dict exists $move $key] && [dict get $move $key] != $found} {
+    error "Clock moves: found $found $what where the list expects [dict get $move $key]"
+  }
+}
+
+# Resolve the moves that name registers or clock gates into donors and loads
+# An up move hands each pin to the net ahead of its buffer. A leaves move does so for every buffer of
+# a clock gate's tree that drives registers. A late move takes the leaf buffers of the named
+# registers that arrive more than late_by ps after the mean, with every load of the nets they are
+# on, to the clock buffer nearest to the given point. Each checks the counts that the list gives,
+# since a rebuild renames the tree builder's buffers but keeps the registers' names.
+set resolved {}
+foreach move $clock_moves {
+  if {[dict exists $move up]} {
+    set groups [dict create]
+    set count 0
+    foreach pattern [dict get $move up] {
+      set pins [get_pins -quiet $pattern]
+      if {![llength $pins]} {
+        error "Clock moves: no pin matches $pattern"
+      }
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set input [move_buffer_input [move_driver $iterm]]
+        dict lappend groups [move_pin_name $input] [move_pin_name $iterm]
+        incr count
+      }
+    }
+    move_expect $move expect_pins $count "pins to move up"
+    dict for {donor pins} $groups {
+      lappend resolved [dict create donor $donor pins $pins]
+    }
+    puts "Clock moves: $count pins move up to [dict size $groups] nets ahead of their buffers"
+  } elseif {[dict exists $move leaves_of]} {
+    set root [move_iterm [dict get $move leaves_of]]
+    set pending [list [$root getNet]]
+    set leaves {}
+    set registers 0
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[[$inst getMaster] isSequential]} {
+          incr registers
+          set driver [move_driver $load]
+          if {$driver ni $leaves} {
+            lappend leaves $driver
+          }
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    move_expect $move expect_registers $registers "registers behind [dict get $move leaves_of]"
+    foreach leaf $leaves {
+      if {[$leaf getName] eq [[$root getInst] getName]} {
+        error "Clock moves: [dict get $move leaves_of] drives registers directly"
+      }
+      set output [lindex [lmap iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+      }] 0]
+      lappend resolved [dict create donor [move_pin_name [move_buffer_input $leaf]] \
+        nets_of [list [move_pin_name $output]]]
+    }
+    puts "Clock moves: [llength $leaves] leaf buffers behind [dict get $move leaves_of], $registers registers"
+  } elseif {[dict exists $move late]} {
+    set pattern [dict get $move late]
+    set leaves [dict create]
+    foreach pin [get_pins -quiet $pattern] {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend leaves [[move_driver $iterm] getName] [move_pin_name $iterm]
+    }
+    if {![dict size $leaves]} {
+      error "Clock moves: no register clock pin matches $pattern"
+    }
+    set late_nets {}
+    set late_registers 0
+    dict for {leaf pins} $leaves {
+      if {[move_arrival $pins $move_corner] > $mean + [dict get $move late_by]} {
+        set input [move_buffer_input [[ord::get_db_block] findInst $leaf]]
+        if {[$input getNet] ni $late_nets} {
+          lappend late_nets [$input getNet]
+        }
+        incr late_registers [llength $pins]
+      }
+    }
+    if {![llength $late_nets]} {
+      puts "Clock moves: no leaf buffer of $pattern arrives more than [dict get $move late_by] ps after the mean"
+      continue
+    }
+    # Keep the nets nearest the root, since a net whose driver sits on another late net moves with it
+    set top_nets {}
+    foreach net $late_nets {
+      set driver_input [move_buffer_input [move_driver [lindex [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }] 0]]]
+      if {[$driver_input getNet] ni $late_nets} {
+        lappend top_nets $net
+      }
+    }
+    set late_nets $top_nets
+    # Take the nearest buffer of the clk tree that is not on the late nets as the donor
+    # The H-tree's buffers are left out, since their taps are trimmed to each other.
+    lassign [dict get $move near] near_x near_y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match htree_* [$inst getName]]} {
+        continue
+      }
+      set input [move_buffer_input $inst]
+      if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" || [$input getNet] in $late_nets} {
+        continue
+      }
+      if {![move_ungated $input]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lappend candidates [list [expr {abs($x / double($dbu) - $near_x) + abs($y / double($dbu) - $near_y)}] $input]
+    }
+    set best ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate best_distance input
+      if {![catch {move_arrival [list [move_pin_name $input]] $move_corner}]} {
+        set best $input
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "Clock moves: no buffer of the clk tree near [dict get $move near]"
+    }
+    set loads {}
+    foreach net $late_nets {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [move_pin_name $load]
+        }
+      }
+    }
+    # Fail where a load would carry registers that the move does not name
+    foreach load $loads {
+      foreach register [move_registers [move_iterm $load]] {
+        if {![string match $pattern $register]} {
+          error "Clock moves: $load also clocks $register, which $pattern does not name"
+        }
+      }
+    }
+    puts [format "Clock moves: %d late leaf buffers of %s (%d registers) on %d nets, donor %s at %.1f um from the point" \
+      [llength $loads] $pattern $late_registers [llength $late_nets] [move_pin_name $best] $best_distance]
+    set explicit [dict create donor [move_pin_name $best] pins $loads at [dict get $move near]]
+    if {[dict exists $move delays]} {
+      dict set explicit delays [dict get $move delays]
+    }
+    lappend resolved $explicit
+  } else {
+    lappend resolved $move
+  }
+}
+set clock_moves $resolved
+if {[env_var_equals ECO_CLOCK_MOVES_RESOLVE_ONLY 1]} {
+  foreach move $clock_moves {
+    puts "Clock moves: resolved $move"
+  }
+  puts "Clock moves: resolved only, as ECO_CLOCK_MOVES_RESOLVE_ONLY asks"
+  exit
+}
+
 set move_count 0
 foreach move $clock_moves {
   set donor_iterm [move_iterm [dict get $move donor]]
