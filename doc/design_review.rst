@@ -443,10 +443,15 @@ the second try of run ``top_eco_3``.
        run ``top_route_6``. A rebuild renumbers them, so the ECO stops on a
        missing pin or, worse, moves whatever now carries the name.
      - high
-     - Open. Find the loads by register name and the donor by a query near
-       the loads, and fail unless the registers found match the expected
-       groups and counts. Today the step fails only on a missing pin.
-     - not covered
+     - Done in part. The moves find their loads by register and clock gate
+       names and their donors in the tree around them (up, leaves and late
+       moves), check the pin and register counts that the list gives, and the
+       late move fails if its loads clock a register that it does not name.
+       On run ``top_route_6``'s route they resolve to the same 12 donors and
+       loads as the names did. The late move's donor is the nearest ungated
+       ``clk`` buffer to a fixed point, and its chain length was measured on
+       that run only. No rebuilt top has run the moves.
+     - resolve-only moves pass on run ``top_route_6``'s route
    * - CT5-2
      - The STA times a moved net on its pins alone, and the trim and every
        repair ran on those optimistic clocks in the same session.
@@ -484,9 +489,12 @@ the second try of run ``top_eco_3``.
        their capture clock moves earlier, and the word gate's enable check
        is not reported.
      - medium
-     - Open. The repair pass sizes the setup paths, and sign-off judges the
-       gating checks. No hold buffer is removed.
-     - sign-off of run ``top_eco_3``
+     - Done in part. The route ECO's closing pass removes hold buffers from
+       paths that fail setup at the slow corner while the fast corner's hold,
+       timed one corner a session, stays above a target
+       (``flow/scripts/route_eco_unbuffer.tcl``). Sign-off judges the gating
+       checks, which are not reported on their own.
+     - run ``top_eco_4``
    * - CT5-7
      - A second-level gate tree buffer now drives the registers of its two
        leaves directly, and no step checks the slew of the merged nets.

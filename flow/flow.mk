@@ -55,24 +55,28 @@ define vt_swap_eco
 endef
 
 # Repair the routed level on its extraction and route the changed nets again (route_eco.tcl)
-# The moves pass moves the clock loads that the level lists and routes them, and the repair pass
-# repairs that route. The stage keeps its input as 5_2_route_pre_eco.odb, and runs again only after
+# The moves pass moves the clock loads that the level lists and routes them, the repair pass
+# repairs that route, and the closing pass takes hold buffers off failing setup paths and sizes up
+# the drivers of slow data nets where the level asks for it. The stage keeps its input as 5_2_route_pre_eco.odb, and runs again only after
 # a new global route.
 define route_eco
 	results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; \
 	if [ -f $$results/5_2_route_pre_eco.odb ] && [ $$results/5_2_route_pre_eco.odb -nt $$results/5_1_grt.odb ]; then \
 	  echo "Route ECO: $(1) already repaired"; \
 	else \
-	  for pass in moves repair; do \
-	    if [ $$pass = moves ]; then passes="ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_route_moved.odb"; \
-	    else passes="ECO_INPUT=5_2_route_moved.odb ECO_OUTPUT=5_2_route_repaired.odb ECO_CHECK_BEFORE=0"; fi; \
+	  for pass in moves repair closing; do \
+	    case $$pass in \
+	      moves) passes="ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_route_moved.odb";; \
+	      repair) passes="ECO_INPUT=5_2_route_moved.odb ECO_OUTPUT=5_2_route_repaired.odb ECO_CHECK_BEFORE=0";; \
+	      closing) passes="ECO_INPUT=5_2_route_repaired.odb ECO_OUTPUT=5_2_route_closed.odb ECO_CHECK_BEFORE=0";; \
+	    esac; \
 	    $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	      FLOW_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(BUILD_DIR)/$(1) VERILOG_FILES="$(2)" \
 	      DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(3) ECO_PASS=$$pass $$passes \
 	      run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_$$pass || exit 1; \
 	  done; \
 	  mv $$results/5_2_route.odb $$results/5_2_route_pre_eco.odb; \
-	  mv $$results/5_2_route_repaired.odb $$results/5_2_route.odb; \
+	  mv $$results/5_2_route_closed.odb $$results/5_2_route.odb; \
 	fi
 endef
 

@@ -109,6 +109,18 @@ export ECO_TAP_TRIM = 1
 # The result collector's and the variate registers sat up to 70 ps after the mean on branches that
 # cross a partition unbuffered (run top_eco_2).
 export ECO_CLOCK_MOVES = $(FLOW_DIR)/lobelia_mcs/clock_moves.tcl
+# Take hold buffers off the paths that fail setup after the repair, timed one corner a session,
+# down to 5 ps of predicted hold at the fast corner. The repair pass's hold repair, timing both
+# corners in one session, put three more on each variate input path, which then failed setup by up
+# to 27.8 ps at 36 endpoints with 18 to 30 ps of hold to spare (run top_eco_3). The prediction
+# takes the buffer's whole early delay with its output wire, and at a target of 10 ps four of those
+# paths would have kept failing.
+export ECO_UNBUFFER = 1
+export ECO_UNBUFFER_HOLD_TARGET = 5
+# Size up the drivers of the data nets over the slew limit in the same closing pass. Of the 19 pins
+# over it in run top_eco_3, 11 hang on single drive inverters and three-drive buffers, on nets of
+# 170 to 210 um across the surface.
+export ECO_SLEW_SIZING = 1
 # Repair setup by sizing alone and leave slew to the stages before routing. The top's long nets
 # cross the lane columns, where no repeater can stand, so the ECO's repair_design buffers and its
 # clock wire buffers (ECO_CLOCK_WIRE) were legalized back to the ends of their nets, and the routed

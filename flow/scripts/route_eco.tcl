@@ -11,14 +11,16 @@ set output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT)
 set spef [file join $::env(OBJECTS_DIR) route_eco.spef]
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 set eco_pass [expr {[env_var_exists_and_non_empty ECO_PASS] ? $::env(ECO_PASS) : "repair"}]
-if {$eco_pass ni {moves repair}} {
-  error "Route ECO: ECO_PASS is $eco_pass, expected moves or repair"
+if {$eco_pass ni {moves repair closing}} {
+  error "Route ECO: ECO_PASS is $eco_pass, expected moves, repair or closing"
 }
+set closing_pass [expr {[env_var_equals ECO_UNBUFFER 1] || [env_var_equals ECO_SLEW_SIZING 1]}]
 
-# Pass the route on unchanged when the level lists no clock moves
-if {$eco_pass eq "moves" && ![env_var_exists_and_non_empty ECO_CLOCK_MOVES]} {
+# Pass the route on unchanged when the level lists no clock moves or asks for no closing pass
+if {($eco_pass eq "moves" && ![env_var_exists_and_non_empty ECO_CLOCK_MOVES])
+    || ($eco_pass eq "closing" && !$closing_pass)} {
   file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
-  puts "Route ECO: the level lists no clock moves, [file tail $output] is a copy of [file tail $input]"
+  puts "Route ECO: the level asks for no $eco_pass pass, [file tail $output] is a copy of [file tail $input]"
   exit
 }
 
@@ -82,13 +84,21 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
 log_cmd global_route -start_incremental
 
-# Move late clock loads onto earlier clock nets in the moves pass, or repair in the repair pass
+# Move late clock loads onto earlier clock nets in the moves pass, repair in the repair pass, and
+# in the closing pass remove hold buffers from failing setup paths and size up slow data drivers
 # The moves pass routes and extracts its changes before any repair, since the STA times a moved
 # clock net on its pins alone, and the trim and the repairs would otherwise see those clocks early.
 if {$eco_pass eq "moves"} {
   source $::env(FLOW_DIR)/scripts/route_eco_clock_moves.tcl
-} else {
+} elseif {$eco_pass eq "repair"} {
   source $::env(FLOW_DIR)/scripts/route_eco_repair.tcl
+} else {
+  if {[env_var_equals ECO_UNBUFFER 1]} {
+    source $::env(FLOW_DIR)/scripts/route_eco_unbuffer.tcl
+  }
+  if {[env_var_equals ECO_SLEW_SIZING 1]} {
+    source $::env(FLOW_DIR)/scripts/route_eco_slew_sizing.tcl
+  }
 }
 
 # Legalize the new and resized cells only
@@ -236,8 +246,10 @@ puts "Route ECO: $::env(RESULTS_DIR)/$output written"
 # moved 36 nm between runs top_route_4 and top_route_5), and sign-off compares the abstract in the
 # database with the partition's LEF. The new abstracts must lie inside the old ones. This is done
 # last, since the DEF that carries the route over has no routing guides, and the detailed router
-# cannot move a net without them (301 violations held through four iterations in a trial).
-if {$eco_pass eq "repair" && [env_var_equals ECO_RELOAD_ABSTRACTS 1]} {
+# cannot move a net without them (301 violations held through four iterations in a trial). So it
+# comes in the last pass only.
+set last_pass [expr {$closing_pass ? "closing" : "repair"}]
+if {$eco_pass eq $last_pass && [env_var_equals ECO_RELOAD_ABSTRACTS 1]} {
   set ::env(ECO_RELOAD_INPUT) $::env(RESULTS_DIR)/$output
   set ::env(ECO_RELOAD_DEF) [file join $::env(OBJECTS_DIR) route_eco_output.def]
   set ::env(ECO_RELOAD_OUTPUT) $::env(RESULTS_DIR)/$output

@@ -1,0 +1,150 @@
+# Route ECO slew sizing
+
+# Size up the drivers of data nets whose pins, the partitions' input pins among them, see more than
+# the slew limit less a margin, on the routed database's extracted parasitics, a round at a time
+# until the pins pass or the driver has no larger twin of its kind and threshold voltage. A twin
+# that takes little off the net's worst pin is taken back. Clock nets are left alone, since
+# a faster clock driver moves the registers behind it. route_eco.tcl sources this in its closing
+# pass, after any hold buffer removal, and then legalizes the resized cells and routes their nets
+# again.
+#
+# The top's long nets cross the partitions, where no repeater can stand, and the buffers that
+# repair_design put on them were legalized back to the nets' ends (run top_eco_2). Most of the 19
+# pins over the limit in run top_eco_3 hang on single drive inverters and small buffers.
+set sizing_rounds [expr {[env_var_exists_and_non_empty ECO_SLEW_SIZING_ROUNDS] ? $::env(ECO_SLEW_SIZING_ROUNDS) : 10}]
+
+# List the pins over the slew limit
+proc sizing_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      set pin [lindex $line 0]
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0 && ![llength $pins]} {
+    error "Route ECO: slew sizing read no pin from the slew report of [sta::max_slew_violation_count] violations"
+  }
+  # Add the hardened partitions' input pins over the limit
+  # Their timing views carry no slew limit, so the report leaves them out, but the cells behind them
+  # see the slew (121 pins over the limit in the flat check of run top_eco_3, up to 1,286 ps).
+  set limit [sta::max_slew_check_limit]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -quiet [$inst getName]/* -filter "direction == input"] {
+      if {[get_property $pin slew_max] > $limit} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+
+# Worst slew over a net's pins
+proc sizing_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# List the larger twins of a cell, of the same kind and threshold voltage, smallest first
+proc sizing_twins {master} {
+  if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> kind drive suffix flavor]} {
+    return {}
+  }
+  set own [expr {$drive + ($suffix eq "f" ? 0.5 : 0.0)}]
+  set twins {}
+  foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$flavor] {
+    set name [get_name $cell]
+    if {![regexp "^${kind}x(\\d+)(f?)_ASAP7_75t_${flavor}\$" $name -> other other_suffix]} {
+      continue
+    }
+    set weight [expr {$other + ($other_suffix eq "f" ? 0.5 : 0.0)}]
+    if {$weight > $own && ![get_property $cell dont_use]} {
+      lappend twins [list $weight $name]
+    }
+  }
+  return [lmap twin [lsort -real -index 0 $twins] {lindex $twin 1}]
+}
+
+# Size until each net is a margin under the limit, since the nets are routed again after sizing
+# The margin is kept by watching the nets that were over the limit, not by a tighter limit: with
+# set_max_transition on the design, every partition pin counts too.
+set sizing_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_SIZING_MARGIN] ? $::env(ECO_SLEW_SIZING_MARGIN) : 10.0}]
+set limit [sta::max_slew_check_limit]
+set sizing_limit [expr {$limit - $sizing_margin}]
+puts [format "Route ECO: slew sizing to %.1f ps" $sizing_limit]
+
+set sized {}
+set watched [dict create]
+set given_up {}
+for {set round 1} {$round <= $sizing_rounds} {incr round} {
+  set violators [sizing_violators]
+  puts "Route ECO: slew sizing round $round, [llength $violators] pins over the limit"
+
+  # Watch each violating net's driver from now on
+  foreach name $violators {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "Route ECO: slew sizing, $name has no single driver and stays"
+      continue
+    }
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "Route ECO: slew sizing, $name is on clock net [get_full_name $net] and stays"
+      continue
+    }
+    if {[get_full_name $driver] ni $given_up} {
+      dict set watched [get_full_name $driver] $net
+    }
+  }
+
+  # Size each watched driver over the margin up to the smallest of its next three twins that takes 4%
+  # off the net's worst pin or brings it under the limit, and stop watching a driver that no twin
+  # helps. On the start spot nets across the lanes each step took under 2% off about 1,200 ps, since
+  # their wire sets the slew.
+  set changed 0
+  dict for {driver_name net} $watched {
+    set before [sizing_net_slew $net]
+    if {$before <= $sizing_limit} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_pins $driver_name]]
+    set master [get_property $cell ref_name]
+    set twins [lrange [sizing_twins $master] 0 2]
+    set taken ""
+    foreach twin $twins {
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      set after [sizing_net_slew $net]
+      if {$after <= 0.96 * $before || ($before > $limit && $after <= $limit)} {
+        set taken $twin
+        break
+      }
+    }
+    if {$taken eq ""} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      puts [format "Route ECO: slew sizing, %s (%s) gains nothing from %s, left at %.1f ps" \
+        [get_full_name $cell] $master [expr {[llength $twins] ? [join $twins {, }] : "no larger twin"}] $before]
+      dict unset watched $driver_name
+      lappend given_up $driver_name
+      continue
+    }
+    puts [format "Route ECO: slew sizing, %s %s to %s, worst pin %.1f -> %.1f ps" \
+      [get_full_name $cell] $master $taken $before $after]
+    lappend sized [get_full_name $cell]
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+set sized [lsort -unique $sized]
+eco_drv_report "slew sizing, [llength $sized] drivers sized"
