@@ -84,6 +84,21 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 sta::redirect_file_end
 
+# Count the pins over the slew limit, the partitions' own cells among them
+# Sign-off's electrical check of the top counts the top's cells alone, since the partitions' timing
+# views carry no slew limit on their ports. Here a top net's loads inside a partition count too.
+set slew_count [sta::max_slew_violation_count]
+set worst_slew [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]
+if {abs($worst_slew) < 1e-3} {
+  set worst_slew [expr {$worst_slew * 1e12}]
+}
+flat::say [format "slew: %d pins over the limit, worst %.1f ps" $slew_count $worst_slew]
+flat::check "pins over the slew limit" $slew_count <= 0 count
+note [format "Pins over the slew limit: %d, worst %.1f ps\n" $slew_count $worst_slew]
+sta::redirect_file_append_begin $report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+
 # Sort startpoints and endpoints by level
 # A group runs from register clock pins to register data and check pins. Paths from and to the top's
 # ports belong to no group and count only in the whole design's figures.
