@@ -147,162 +147,168 @@ proc move_expect {move key found what} {
 # registers that arrive more than late_by ps after the mean, with every load of the nets they are
 # on, to the clock buffer nearest to the given point. Each checks the counts that the list gives,
 # since a rebuild renames the tree builder's buffers but keeps the registers' names.
-set resolved {}
-foreach move $clock_moves {
-  if {[dict exists $move up]} {
-    set groups [dict create]
-    set count 0
-    foreach pattern [dict get $move up] {
-      set pins [get_pins -quiet $pattern]
-      if {![llength $pins]} {
-        error "Clock moves: no pin matches $pattern"
-      }
-      foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        set input [move_buffer_input [move_driver $iterm]]
-        dict lappend groups [move_pin_name $input] [move_pin_name $iterm]
-        incr count
-      }
-    }
-    move_expect $move expect_pins $count "pins to move up"
-    dict for {donor pins} $groups {
-      lappend resolved [dict create donor $donor pins $pins]
-    }
-    puts "Clock moves: $count pins move up to [dict size $groups] nets ahead of their buffers"
-  } elseif {[dict exists $move leaves_of]} {
-    set root [move_iterm [dict get $move leaves_of]]
-    set pending [list [$root getNet]]
-    set leaves {}
-    set registers 0
-    while {[llength $pending]} {
-      set pending [lassign $pending net]
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-          continue
+# The resolution runs in a procedure of its own, since route_eco.tcl sources this file at the top
+# level, where names such as input and output hold its database files.
+proc move_resolve {clock_moves mean move_corner} {
+  set resolved {}
+  foreach move $clock_moves {
+    if {[dict exists $move up]} {
+      set groups [dict create]
+      set count 0
+      foreach pattern [dict get $move up] {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+          error "Clock moves: no pin matches $pattern"
         }
-        set inst [$load getInst]
-        if {[[$inst getMaster] isSequential]} {
-          incr registers
-          set driver [move_driver $load]
-          if {$driver ni $leaves} {
-            lappend leaves $driver
+        foreach pin $pins {
+          set iterm [sta::sta_to_db_pin $pin]
+          set input [move_buffer_input [move_driver $iterm]]
+          dict lappend groups [move_pin_name $input] [move_pin_name $iterm]
+          incr count
+        }
+      }
+      move_expect $move expect_pins $count "pins to move up"
+      dict for {donor pins} $groups {
+        lappend resolved [dict create donor $donor pins $pins]
+      }
+      puts "Clock moves: $count pins move up to [dict size $groups] nets ahead of their buffers"
+    } elseif {[dict exists $move leaves_of]} {
+      set root [move_iterm [dict get $move leaves_of]]
+      set pending [list [$root getNet]]
+      set leaves {}
+      set registers 0
+      while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
           }
-        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend pending [$output getNet]
+          set inst [$load getInst]
+          if {[[$inst getMaster] isSequential]} {
+            incr registers
+            set driver [move_driver $load]
+            if {$driver ni $leaves} {
+              lappend leaves $driver
+            }
+          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+              }
             }
           }
         }
       }
-    }
-    move_expect $move expect_registers $registers "registers behind [dict get $move leaves_of]"
-    foreach leaf $leaves {
-      if {[$leaf getName] eq [[$root getInst] getName]} {
-        error "Clock moves: [dict get $move leaves_of] drives registers directly"
-      }
-      set output [lindex [lmap iterm [$leaf getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set iterm
-      }] 0]
-      lappend resolved [dict create donor [move_pin_name [move_buffer_input $leaf]] \
-        nets_of [list [move_pin_name $output]]]
-    }
-    puts "Clock moves: [llength $leaves] leaf buffers behind [dict get $move leaves_of], $registers registers"
-  } elseif {[dict exists $move late]} {
-    set pattern [dict get $move late]
-    set leaves [dict create]
-    foreach pin [get_pins -quiet $pattern] {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend leaves [[move_driver $iterm] getName] [move_pin_name $iterm]
-    }
-    if {![dict size $leaves]} {
-      error "Clock moves: no register clock pin matches $pattern"
-    }
-    set late_nets {}
-    set late_registers 0
-    dict for {leaf pins} $leaves {
-      if {[move_arrival $pins $move_corner] > $mean + [dict get $move late_by]} {
-        set input [move_buffer_input [[ord::get_db_block] findInst $leaf]]
-        if {[$input getNet] ni $late_nets} {
-          lappend late_nets [$input getNet]
+      move_expect $move expect_registers $registers "registers behind [dict get $move leaves_of]"
+      foreach leaf $leaves {
+        if {[$leaf getName] eq [[$root getInst] getName]} {
+          error "Clock moves: [dict get $move leaves_of] drives registers directly"
         }
-        incr late_registers [llength $pins]
+        set output [lindex [lmap iterm [$leaf getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set iterm
+        }] 0]
+        lappend resolved [dict create donor [move_pin_name [move_buffer_input $leaf]] \
+          nets_of [list [move_pin_name $output]]]
       }
-    }
-    if {![llength $late_nets]} {
-      puts "Clock moves: no leaf buffer of $pattern arrives more than [dict get $move late_by] ps after the mean"
-      continue
-    }
-    # Keep the nets nearest the root, since a net whose driver sits on another late net moves with it
-    set top_nets {}
-    foreach net $late_nets {
-      set driver_input [move_buffer_input [move_driver [lindex [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-      }] 0]]]
-      if {[$driver_input getNet] ni $late_nets} {
-        lappend top_nets $net
+      puts "Clock moves: [llength $leaves] leaf buffers behind [dict get $move leaves_of], $registers registers"
+    } elseif {[dict exists $move late]} {
+      set pattern [dict get $move late]
+      set leaves [dict create]
+      foreach pin [get_pins -quiet $pattern] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend leaves [[move_driver $iterm] getName] [move_pin_name $iterm]
       }
-    }
-    set late_nets $top_nets
-    # Take the nearest buffer of the clk tree that is not on the late nets as the donor
-    # The H-tree's buffers are left out, since their taps are trimmed to each other.
-    lassign [dict get $move near] near_x near_y
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set candidates {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match htree_* [$inst getName]]} {
-        continue
+      if {![dict size $leaves]} {
+        error "Clock moves: no register clock pin matches $pattern"
       }
-      set input [move_buffer_input $inst]
-      if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" || [$input getNet] in $late_nets} {
-        continue
-      }
-      if {![move_ungated $input]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      lappend candidates [list [expr {abs($x / double($dbu) - $near_x) + abs($y / double($dbu) - $near_y)}] $input]
-    }
-    set best ""
-    foreach candidate [lsort -real -index 0 $candidates] {
-      lassign $candidate best_distance input
-      if {![catch {move_arrival [list [move_pin_name $input]] $move_corner}]} {
-        set best $input
-        break
-      }
-    }
-    if {$best eq ""} {
-      error "Clock moves: no buffer of the clk tree near [dict get $move near]"
-    }
-    set loads {}
-    foreach net $late_nets {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [move_pin_name $load]
+      set late_nets {}
+      set late_registers 0
+      dict for {leaf pins} $leaves {
+        if {[move_arrival $pins $move_corner] > $mean + [dict get $move late_by]} {
+          set input [move_buffer_input [[ord::get_db_block] findInst $leaf]]
+          if {[$input getNet] ni $late_nets} {
+            lappend late_nets [$input getNet]
+          }
+          incr late_registers [llength $pins]
         }
       }
-    }
-    # Fail where a load would carry registers that the move does not name
-    foreach load $loads {
-      foreach register [move_registers [move_iterm $load]] {
-        if {![string match $pattern $register]} {
-          error "Clock moves: $load also clocks $register, which $pattern does not name"
+      if {![llength $late_nets]} {
+        puts "Clock moves: no leaf buffer of $pattern arrives more than [dict get $move late_by] ps after the mean"
+        continue
+      }
+      # Keep the nets nearest the root, since a net whose driver sits on another late net moves with it
+      set top_nets {}
+      foreach net $late_nets {
+        set driver_input [move_buffer_input [move_driver [lindex [lmap iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set iterm
+        }] 0]]]
+        if {[$driver_input getNet] ni $late_nets} {
+          lappend top_nets $net
         }
       }
+      set late_nets $top_nets
+      # Take the nearest buffer of the clk tree that is not on the late nets as the donor
+      # The H-tree's buffers are left out, since their taps are trimmed to each other.
+      lassign [dict get $move near] near_x near_y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set candidates {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match htree_* [$inst getName]]} {
+          continue
+        }
+        set input [move_buffer_input $inst]
+        if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" || [$input getNet] in $late_nets} {
+          continue
+        }
+        if {![move_ungated $input]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        lappend candidates [list [expr {abs($x / double($dbu) - $near_x) + abs($y / double($dbu) - $near_y)}] $input]
+      }
+      set best ""
+      foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate best_distance input
+        if {![catch {move_arrival [list [move_pin_name $input]] $move_corner}]} {
+          set best $input
+          break
+        }
+      }
+      if {$best eq ""} {
+        error "Clock moves: no buffer of the clk tree near [dict get $move near]"
+      }
+      set loads {}
+      foreach net $late_nets {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [move_pin_name $load]
+          }
+        }
+      }
+      # Fail where a load would carry registers that the move does not name
+      foreach load $loads {
+        foreach register [move_registers [move_iterm $load]] {
+          if {![string match $pattern $register]} {
+            error "Clock moves: $load also clocks $register, which $pattern does not name"
+          }
+        }
+      }
+      puts [format "Clock moves: %d late leaf buffers of %s (%d registers) on %d nets, donor %s at %.1f um from the point" \
+        [llength $loads] $pattern $late_registers [llength $late_nets] [move_pin_name $best] $best_distance]
+      set explicit [dict create donor [move_pin_name $best] pins $loads at [dict get $move near]]
+      if {[dict exists $move delays]} {
+        dict set explicit delays [dict get $move delays]
+      }
+      lappend resolved $explicit
+    } else {
+      lappend resolved $move
     }
-    puts [format "Clock moves: %d late leaf buffers of %s (%d registers) on %d nets, donor %s at %.1f um from the point" \
-      [llength $loads] $pattern $late_registers [llength $late_nets] [move_pin_name $best] $best_distance]
-    set explicit [dict create donor [move_pin_name $best] pins $loads at [dict get $move near]]
-    if {[dict exists $move delays]} {
-      dict set explicit delays [dict get $move delays]
-    }
-    lappend resolved $explicit
-  } else {
-    lappend resolved $move
   }
+  return $resolved
 }
+set resolved [move_resolve $clock_moves $mean $move_corner]
 set clock_moves $resolved
 if {[env_var_equals ECO_CLOCK_MOVES_RESOLVE_ONLY 1]} {
   foreach move $clock_moves {
