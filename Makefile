@@ -46,7 +46,8 @@ early: lane-place surface-synth top-synth
 # The lane and the surface build side by side, and each partition's sign-off runs while the top
 # builds. The top's sign-off waits for both, since its levels check reads their reports. The
 # project's own checks of the routed levels follow. Every step runs, and the target fails at the
-# end if any of them failed.
+# end if any of them failed. The levels run with -k, so that a level whose build fails leaves the
+# others' builds and sign-offs going.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 10
@@ -61,7 +62,7 @@ SIGNOFF_STEPS := "$(MAKE) scan-shift-mcs_lane scan-shift-mcs_surface scan-shift-
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j $(SIGNOFF_JOBS) signoff-levels; echo $$? > $(SIGNOFF_STATUS)/layouts
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-levels; echo $$? > $(SIGNOFF_STATUS)/layouts
 	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; $$step || { echo "== failed: $$step"; failed=1; }; \
