@@ -46,16 +46,3 @@ lappend clock_moves {
   up {u_variate_distributor.valid_sampled$_*/CLK u_variate_distributor.ready$_*/CLK u_reset.u_core_sync.stage2$_*/CLK}
   expect_pins 3
 }
-
-# Clock the register file's access gate and its registers one level earlier
-# The access registers sat 70 ps after the mean, 516 to 522 ps at the slow corner, and the step
-# table's address path from access_address to the step server's sram_address registers, which
-# sit near the mean, failed setup by 11.4 ps (run top_eco_4, first try).
-lappend clock_moves {
-  up {u_register_file.u_access_gate.u_cell/CLK}
-  expect_pins 1
-}
-lappend clock_moves {
-  leaves_of u_register_file.u_access_gate.u_cell/GCLK
-  expect_registers 49
-}
