@@ -66,8 +66,9 @@ proc sizing_twins {master} {
     if {![regexp "^${kind}x(\\d+)(f?)_ASAP7_75t_${flavor}\$" $name -> other other_suffix]} {
       continue
     }
+    # Take each twin once, since each corner's library holds a copy of it
     set weight [expr {$other + ($other_suffix eq "f" ? 0.5 : 0.0)}]
-    if {$weight > $own && ![get_property $cell dont_use]} {
+    if {$weight > $own && ![get_property $cell dont_use] && [lsearch -exact -index 1 $twins $name] < 0} {
       lappend twins [list $weight $name]
     }
   }
