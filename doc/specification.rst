@@ -668,7 +668,14 @@ leaf buffer, and the word registers the nets above their leaf buffers. The
 variate valid and ready registers and the core reset synchronizer's second
 stage take the nets above their own leaf buffers. On run ``top_route_6``'s
 route the queries find the same 12 donors and the same loads as the list of
-names that run ``top_eco_3`` used (resolve-only run of the moves pass). In run ``top_eco_3`` the moves took the
+names that run ``top_eco_3`` used (resolve-only run of the moves pass).
+The repair pass times both corners in one session, where their clock
+latencies mix, and in run ``top_eco_3`` its hold repair left the variate
+input paths with more hold buffers than they needed once their clock had
+moved earlier. A closing pass therefore times the hold buffers one corner a
+session, as sign-off does, and removes those on paths that fail setup at
+the slow corner while the fast corner's hold stays at 5 ps or more
+(``flow/scripts/route_eco_unbuffer.tcl``). In run ``top_eco_3`` the moves took the
 port skew from 70.1 to 46.2 ps at the slow corner and from 78.8 to 52.0 ps
 at the fast one, measured on the routed moves pass.
 

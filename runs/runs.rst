@@ -52,4 +52,8 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``top_eco_3``, first try        route ECO       -66.1 ps  -0.17 ns  -46.4 ps                   see record
 ``top_eco_3``, second try       signed off      -27.9 ps  -0.54 ns  +6.0 ps   0         0      see record
 ``top_eco_3``, top              signed off      -27.8 ps  -0.55 ns  +5.6 ps   0         0      3,032 um2
+``top_eco_4``, second try       route ECO       -24.0 ps  -0.07 ns  +3.9 ps                    see record
+``top_eco_4``, top              signed off      -11.4 ps  -0.01 ns  +4.3 ps   0         0      3,029 um2
+``clean_checkout_1``, lane      signed off      +1.1 ps   0         +16.9 ps  0         0      7,392 um2
+``clean_checkout_1``, surface   signed off      +9.0 ps   0         +15.5 ps  0         0      5,580 um2
 ==============================  ==============  ========  ========  ========  ========  =====  ============
