@@ -121,13 +121,13 @@ Your clock tree sees the block's registers at these arrivals after the
 the rising edge.
 
 =================================  ===============  ===============
-Point, run top_eco_3               Slow (ps)        Fast (ps)
+Point, run top_eco_4               Slow (ps)        Fast (ps)
 =================================  ===============  ===============
-lane clock pins                    242.0 to 249.1   159.2 to 175.6
+lane clock pins                    242.0 to 249.1   159.2 to 175.5
 surface clock pin                  248.8            191.8
-earliest register                  375.4            248.1
+earliest register                  375.5            248.1
 mean of all registers              439.3            295.4
-latest register                    546.4            394.1
+latest register                    546.4            394.2
 =================================  ===============  ===============
 
 The specification limits the latest arrival to 595 ps at the slow corner, and
@@ -135,7 +135,7 @@ plans every register at 550 ps ± 30 ps. Balance the generator's and the payoff
 block's registers to the block's port registers, for example by giving the
 ``clk`` pin a clock-tree sink offset equal to their arrival. The port budgets
 in `Timing budgets at the ports`_ count from that arrival. Sign-off takes it
-at the port registers' mean, which in run top_eco_3 came at 436.7 ps at the
+at the port registers' mean, which in run top_eco_4 came at 436.8 ps at the
 slow corner. The Liberty
 view's clock-tree figures count only the top's part of the tree, with each
 partition's clock pin taken as a register (see `The top's timing model`_), so
@@ -258,10 +258,9 @@ every port in ``shift`` mode          10 ns         3.0 ns      6968 ps
 The variate budget is long because the generator's rounding stage and the
 route from it take most of the cycle. Every output comes straight from a
 register and every input goes straight to one. The resets are asynchronous
-and have no budget. In run top_eco_2, ``res_valid`` meets its budget, and the
-variate inputs miss theirs by 20.9 ps at the slow corner, so until a top
-layout closes them your generator's ``var_valid`` and ``var_data`` must
-arrive that much earlier than the 694 ps budget allows.
+and have no budget. In run top_eco_4, ``res_valid`` and the variate inputs
+meet their budgets, the variate inputs with 4.0 ps to spare at the slow
+corner.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -271,14 +270,14 @@ partitions' ports: an input may arrive at most 666 ps and at least -40 ps
 after the partition's mean register clock arrival, and an output must leave
 by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
 specification, Timing budgets. The flat check (``make flat-timing``) times
-every partition port against these budgets. In run top_eco_3 all 3,757 timed
+every partition port against these budgets. In run top_eco_4 all 3,757 timed
 ports pass at both corners. The other 65 have no arrival on ``clk`` in the
 functional mode. These are the 25 scan ports and ``step_row[15:6]`` of
 each lane, which the lane does not read, since its step buffer keeps only
 bits 127 to 16 and 5 to 0 of a row, so the pins have no load inside it. The table gives each port group's latest arrival at the
 slow corner and its earliest at the fast one, in ps, with the budget in
 brackets. It was written by ``scripts/port_budget_table.py`` from the flat
-check's port reports of run top_eco_3, and the lane rows cover all four
+check's port reports of run top_eco_4, and the lane rows cover all four
 lanes.
 
 .. list-table::
@@ -301,20 +300,20 @@ lanes.
      - ``cfg_last_step``
      - input
      - 32
-     - 550.1 (666.0)
+     - 550.3 (666.0)
      - 60.1 (-40.0)
    * - lane
      - ``cfg_spot``
      - input
      - 128
-     - 629.4 (666.0)
-     - 68.4 (-40.0)
+     - 629.5 (666.0)
+     - 68.5 (-40.0)
    * - lane
      - ``cfg_start``
      - input
      - 4
-     - 302.4 (666.0)
-     - 150.2 (-40.0)
+     - 302.7 (666.0)
+     - 150.3 (-40.0)
    * - lane
      - ``cfg_step_done``
      - output
@@ -349,8 +348,8 @@ lanes.
      - ``res_credit``
      - input
      - 4
-     - 637.7 (666.0)
-     - 101.4 (-40.0)
+     - 640.8 (666.0)
+     - 101.5 (-40.0)
    * - lane
      - ``res_data``
      - output
@@ -415,13 +414,13 @@ lanes.
      - ``step_row``
      - input
      - 472
-     - 207.5 (666.0)
+     - 207.9 (666.0)
      - 21.4 (-40.0)
    * - lane
      - ``step_valid``
      - input
      - 4
-     - 272.6 (666.0)
+     - 272.8 (666.0)
      - 74.7 (-40.0)
    * - lane
      - ``var_credit``
@@ -433,14 +432,14 @@ lanes.
      - ``var_data``
      - input
      - 128
-     - 270.1 (666.0)
+     - 270.5 (666.0)
      - 36.5 (-40.0)
    * - lane
      - ``var_valid``
      - input
      - 4
-     - 391.4 (666.0)
-     - 108.3 (-40.0)
+     - 391.6 (666.0)
+     - 108.4 (-40.0)
    * - surface
      - ``cfg_addr``
      - input
@@ -451,8 +450,8 @@ lanes.
      - ``cfg_conflict``
      - output
      - 1
-     - 135.8 (368.7)
-     - 61.6 (0.0)
+     - 135.4 (368.7)
+     - 61.5 (0.0)
    * - surface
      - ``cfg_done``
      - output
@@ -463,26 +462,26 @@ lanes.
      - ``cfg_knot``
      - input
      - 1
-     - 207.3 (666.0)
-     - 97.2 (-40.0)
+     - 207.5 (666.0)
+     - 97.3 (-40.0)
    * - surface
      - ``cfg_rdata``
      - output
      - 64
-     - 219.2 (368.7)
+     - 219.1 (368.7)
      - 25.5 (0.0)
    * - surface
      - ``cfg_valid``
      - input
      - 1
-     - 71.0 (666.0)
-     - -15.3 (-40.0)
+     - 69.7 (666.0)
+     - -15.8 (-40.0)
    * - surface
      - ``cfg_wdata``
      - input
      - 64
      - 456.8 (666.0)
-     - 69.2 (-40.0)
+     - 68.8 (-40.0)
    * - surface
      - ``cfg_write``
      - input
@@ -547,8 +546,8 @@ lanes.
      - ``lane1_req_j``
      - input
      - 6
-     - 175.7 (666.0)
-     - 17.9 (-40.0)
+     - 175.6 (666.0)
+     - 17.8 (-40.0)
    * - surface
      - ``lane1_req_valid``
      - input
@@ -559,7 +558,7 @@ lanes.
      - ``lane1_req_x``
      - input
      - 16
-     - 182.3 (666.0)
+     - 182.2 (666.0)
      - 36.2 (-40.0)
    * - surface
      - ``lane1_ret_node``
@@ -643,20 +642,20 @@ lanes.
      - ``lane3_req_j``
      - input
      - 6
-     - 130.3 (666.0)
+     - 130.2 (666.0)
      - 4.8 (-40.0)
    * - surface
      - ``lane3_req_valid``
      - input
      - 1
-     - 108.9 (666.0)
-     - 15.2 (-40.0)
+     - 108.8 (666.0)
+     - 15.1 (-40.0)
    * - surface
      - ``lane3_req_x``
      - input
      - 16
-     - 165.3 (666.0)
-     - 21.8 (-40.0)
+     - 165.2 (666.0)
+     - 21.7 (-40.0)
    * - surface
      - ``lane3_ret_node``
      - output
@@ -917,14 +916,15 @@ What is signed off
 
 The block is not signed off as a whole. The lane's figures below come from
 run top_route_4, the fourth full pass, the surface's from run top_route_5 and
-the top's from run top_eco_3, the seventh pass, which is the fifth pass's
-routed top repaired by the route ECO in a clock moves pass and a repair
-pass. The steps were run one by one, not as one command from a clean
-checkout.
+the top's from run top_eco_4, the eighth pass, which is the fifth pass's
+routed top repaired by the route ECO in a clock moves pass, a repair pass
+and a closing pass. The steps were run one by one, not as one command from
+a clean checkout. A rebuild of the lane from a clean checkout gave the same
+figures and SIGNOFF PASS (``runs/clean_checkout_1.rst``).
 
 ==========================  ==================  =================  ==========================
 Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
-                            (top_route_4)       (top_route_5)      (top_eco_3)
+                            (top_route_4)       (top_route_5)      (top_eco_4)
 ==========================  ==================  =================  ==========================
 verdict                     SIGNOFF PASS        OPEN               OPEN
 bench, gate-level runs,     pass                pass               pass
@@ -932,36 +932,38 @@ equivalence, crossings,
 coverage, mutants
 routing and LVS             pass                pass               pass
 DRC                         pass                pass               pass
-setup, slow corner          +1.1 ps             +5.9 ps            -27.8 ps at 36 endpoints
-                                                                   (variate inputs)
-hold, fast corner           +16.9 ps            +15.3 ps           +5.6 ps
-data slew, limit 320 ps     pass                pass               19 pins, worst 567.9 ps
+setup, slow corner          +1.1 ps             +5.9 ps            -11.4 ps at 1 endpoint
+                                                                   (step table address)
+hold, fast corner           +16.9 ps            +15.3 ps           +4.3 ps
+data slew, limit 320 ps     pass                pass               5 pins, worst 558.1 ps
 clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (49.2 ps)
-port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (51.8 ps at FF)
+port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (52.2 ps at FF)
 IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
                             0.61% VSS           0.68% VSS          and 1.47% VSS spread
-                                                                   (run top_eco_2)
+                                                                   (run top_eco_4)
 power                       16.66 mW            72.8 mW            pass
 scan shift                  4 chains pass       4 chains pass      22 chains pass
 ==========================  ==================  =================  ==========================
 
 Across the levels, timed flat at both corners, the functional mode misses
-setup by 78.0 ps at the slow corner, on the start spot and last-step inputs
+setup by 78.2 ps at the slow corner, on the start spot and last-step inputs
 from the top into ``u_lane1`` and ``u_lane3``. Hold is met in both modes at
-both corners. The latest register arrives at 546.4 ps, inside the 595 ps
-insertion limit. The taps spread 7.1 ps at the slow corner, inside the 25 ps
-limit, and 32.6 ps at the fast one. The skew across the levels misses (170.9
-ps at slow, 146.1 ps at fast, against 100 ps). The top's port registers on
-``clk`` now lie within 45.1 ps of their mean at the slow corner and 51.8 ps
-at the fast one, inside the 53.3 ps limit.
+both corners. Counted flat, with the partitions' own cells, 99 pins exceed
+the 320 ps slew limit at the slow corner, up to 1,285.7 ps at the lanes'
+start spot inputs. The latest register arrives at 546.4 ps, inside the
+595 ps insertion limit. The taps spread 7.1 ps at the slow corner, inside
+the 25 ps limit, and 32.7 ps at the fast one. The skew across the levels
+misses (170.9 ps at slow, 146.0 ps at fast, against 100 ps). The top's port
+registers on ``clk`` lie within the 53.3 ps limit of their mean at every
+corner.
 
 These items bear on your integration:
 
-* The variate inputs miss setup by 27.8 ps at the slow corner (run
-  top_eco_3). Until a top layout closes them, your generator's ``var_valid``
-  and ``var_data`` must arrive that much earlier than the 694 ps budget
-  allows.
-* ``res_valid`` and the shift mode's hold meet their budgets.
+* The variate inputs, ``res_valid`` and the shift mode's hold meet their
+  budgets (run top_eco_4).
+* The lanes' start spot and last step inputs see up to 1,285.7 ps of slew
+  inside the block. Sign-off's top-level check does not count the
+  partitions' pins, and the flat check does.
 
 Hand-off views
 --------------

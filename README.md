@@ -9,35 +9,39 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-The design is not signed off as a whole. This is the seventh full pass
-(`runs/top_eco_3.rst`). The lane (`mcs_lane`) is signed off: `signoff run`
-says SIGNOFF PASS on its layout of the fourth pass (run `top_route_4`). The
-surface passes every check but a locked goal on its outline that misstates
-the frozen outline (SIGNOFF OPEN on its layout of run `top_route_5`,
-pending as a misstated limit). The top of this pass (run `top_eco_3`) is the
-fifth pass's routed top (run `top_route_6`) repaired by the route ECO, which
-now runs in two passes. The first moves late clock loads onto earlier clock
-nets and routes them, and the second trims the taps and repairs hold in both
-modes on that route. The moves close the top's port skew (45.1 ps at the slow
-corner and 51.8 ps at the fast one against 53.3 ps, was 70.1 and 78.8 ps)
-and take the data slew pins from 27 to 19. Everything
-that fails at the top is pending: setup at the variate inputs (-27.8 ps),
-the slew pins, the surface's open verdict and the IR drop, a `tool:` row
-since sign-off draws each partition's current at one node. Every miss is in
-`signoff/pending` and under Status.
+The design is not signed off as a whole. This is the eighth full pass
+(`runs/top_eco_4.rst`). The lane (`mcs_lane`) is signed off: `signoff run`
+says SIGNOFF PASS on its layout of the fourth pass (run `top_route_4`), and
+again on the same layout rebuilt from a clean checkout
+(`runs/clean_checkout_1.rst`). The surface passes every check but a locked
+goal on its outline that misstates the frozen outline (SIGNOFF OPEN on its
+layout of run `top_route_5` and on its clean rebuild, pending as a
+misstated limit). The top of this pass (run `top_eco_4`) is the fifth
+pass's routed top (run `top_route_6`) repaired by the route ECO in three
+passes. The first moves late clock loads onto earlier clock nets and routes
+them, the second trims the taps and repairs hold in both modes, and the
+third, new in this pass, takes hold buffers off the paths that fail setup
+and sizes up the drivers of slow data nets. The closing pass takes the
+top's setup from -27.8 ps at 36 endpoints to -11.4 ps at one, every variate
+input passing, and the data slew pins from 19 to 5. Everything that fails
+at the top is pending: that setup endpoint, the slew pins, the surface's
+open verdict and the IR drop, a `tool:` row since sign-off draws each
+partition's current at one node. Every miss is in `signoff/pending` and
+under Status.
 
-The picture is the top of run `top_eco_3` from its merged GDS
+The picture is the top of run `top_eco_4` from its merged GDS
 (`make top-picture`), M1 to M7 of every cell, so the partitions' contents
 show. The H-tree is not marked in it.
 
-![Top level, routed, with the partitions' contents](runs/top_eco_3_gds.png)
+![Top level, routed, with the partitions' contents](runs/top_eco_4_gds.png)
 
 ## Targets and results
 
-Each row names the run that made its figures. The top of run `top_eco_3` is
-the route of run `top_route_6` (flow of `d1a5825`, branch balance as
-`c58b7ad` sets it) repaired in two ECO passes and finished with the flow of
-`1848058` (the fourth clock move), on 10 threads. The surface is run
+Each row names the run that made its figures. The top of run `top_eco_4` is
+run `top_eco_3`'s repaired route (flow of `1848058`) taken through the
+closing pass of `ba192c1` in the first form of its slew sizing, which
+watched the top's own pins and took any step that gained 2 ps, and
+finished with the stock stages, on 10 threads. The surface is run
 `top_route_5`'s (flow of `96c6711`) and the lane run `top_route_4`'s (flow
 of `6698114`).
 Bench and coverage figures are sign-off's and `make verify`'s on the RTL,
@@ -45,26 +49,26 @@ which is unchanged since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS; surface OPEN (misstated outline goal only); top OPEN (26 checks pass, clocks among them; every miss pending) | `top_route_4`, `top_route_5`, `top_eco_3` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN (26 checks pass, clocks among them; every miss pending) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `top_eco_4` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
 | Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` | `make xprop` |
 | Setup / hold slack, lane | 0 | +1.1 ps / +16.9 ps | `top_route_4` |
 | Setup / hold slack, surface | 0 | +5.9 ps (after the VT swap ECO, -5.58 ps before) / +15.3 ps | `top_route_5` |
-| Setup / hold slack, top with partition views | 0 | -27.8 ps (36 endpoints, variate inputs; -20.9 ps in `top_eco_2`, -75.7 ps in `top_route_6`) / +5.6 ps at FF (-39.4 ps in `top_route_6`); `res_valid` passes; shift hold +5.6 ps | `top_eco_3` (`top_eco_2`, `top_route_6`) |
-| Flat timing, func mode, slow / fast corner | 0 | setup -78.0 ps (top into `u_lane1`, `u_lane3`) / +115.3 ps; hold +29.1 ps / +5.6 ps; shift mode hold +29.1 ps / +5.6 ps | `top_eco_3`, `make flat-timing` |
-| Data slew | 320 ps | lane and surface pass; top 19 pins up to 567.9 ps at SS, 6 at TT, 5 at FF (nets across the surface; 27 pins in `top_eco_2`) | `top_route_4`, `top_route_5`, `top_eco_3` |
-| Clock slew, TT | 60 ps | lane 40.2 ps; surface 38.7 ps; top 49.2 ps | `top_route_4`, `top_route_5`, `top_eco_3` |
-| Port skew, `clk` | 53.3 ps | lane 17.7 ps; surface 36.9 ps; top 45.1 ps SS, 48.5 ps TT, 51.8 ps FF (70.1 ps at 76 of 166 port registers in `top_eco_2`) | `top_route_4`, `top_route_5`, `top_eco_3` |
-| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `top_route_4`, `top_route_5`, `top_eco_3` |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`, run `top_eco_2`); sign-off's figures are the same on `top_eco_3` | `top_route_4`, `top_route_5`, `top_eco_3` |
-| Power, reference workload | | lane 16.66 mW, surface 72.8 mW, whole design 155.2 mW | `top_route_4`, `top_route_5`, `top_eco_3` |
-| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 64.8%, 16.1%, 9.58%; surface 56.3%, 8.26%, 9.06%; top 77.7%, 6.95%, 7.08% | `top_route_4`, `top_route_5`, `top_eco_3` |
+| Setup / hold slack, top with partition views | 0 | -11.4 ps (1 endpoint, step table address; -27.8 ps at 36 in `top_eco_3`, -75.7 ps in `top_route_6`) / +4.3 ps at FF (-39.4 ps in `top_route_6`); variate inputs and `res_valid` pass; shift hold +4.3 ps | `top_eco_4` (`top_eco_3`, `top_route_6`) |
+| Flat timing, func mode, slow / fast corner | 0 | setup -78.2 ps (top into `u_lane1`, `u_lane3`) / +115.9 ps; hold +28.4 ps / +6.2 ps; shift mode hold +28.4 ps / +6.2 ps | `top_eco_4`, `make flat-timing` |
+| Data slew | 320 ps | lane and surface pass; top 5 pins up to 558.1 ps at SS, 5 at TT, 4 at FF (nets across the surface; 19 pins in `top_eco_3`); counted flat with the partitions' own cells, 99 pins up to 1,285.7 ps at SS | `top_route_4`, `top_route_5`, `top_eco_4` |
+| Clock slew, TT | 60 ps | lane 40.2 ps; surface 38.7 ps; top 49.2 ps | `top_route_4`, `top_route_5`, `top_eco_4` |
+| Port skew, `clk` | 53.3 ps | lane 17.7 ps; surface 36.9 ps; top 45.1 ps SS, 48.5 ps TT, 52.2 ps FF (70.1 ps at 76 of 166 port registers in `top_eco_2`) | `top_route_4`, `top_route_5`, `top_eco_4` |
+| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `top_route_4`, `top_route_5`, `top_eco_4` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.48% with each partition's current spread over its via stacks (`make ir-spread`) | `top_route_4`, `top_route_5`, `top_eco_4` |
+| Power, reference workload | | lane 16.66 mW, surface 72.8 mW, whole design 155.2 mW | `top_route_4`, `top_route_5`, `top_eco_4` |
+| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 64.8%, 16.1%, 9.58%; surface 56.3%, 8.26%, 9.06%; top 77.7%, 6.97%, 6.99% | `top_route_4`, `top_route_5`, `top_eco_4` |
 | Register insertion inside a partition, slow | 550 ps target overall | lane 176.3 to 212.5 ps, surface 201.0 to 283.8 ps | `top_route_4`, `top_route_5` |
-| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 7.1 ps, 546.4 ps, 170.9 ps (59.6 ps, 545.1 ps, 185.4 ps before the trim) | `top_eco_3` (`top_route_6`), `make clock-figures` |
-| Tap spread, skew across levels, fast | 25 ps, 100 ps | 32.6 ps, 146.1 ps (62.4 ps, 156.0 ps) | `top_eco_3` (`top_route_6`), `make clock-figures` |
-| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the surface's 4 chains | `make scan-shift-LEVEL`, `top_eco_3`, `top_route_5` |
+| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 7.1 ps, 546.4 ps, 170.9 ps (59.6 ps, 545.1 ps, 185.4 ps before the trim) | `top_eco_4` (`top_route_6`), `make clock-figures` |
+| Tap spread, skew across levels, fast | 25 ps, 100 ps | 32.7 ps, 146.0 ps (62.4 ps, 156.0 ps) | `top_eco_4` (`top_route_6`), `make clock-figures` |
+| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the surface's 4 chains | `make scan-shift-LEVEL`, `top_eco_4`, `top_route_5` |
 | Mutants caught (all / control) | 85% / 70% | surface 86.7% / 70.0% by its own bench; every level passes sign-off's mutants check | `signoff run` |
 
 ## Status
@@ -72,9 +76,22 @@ which is unchanged since `81876fe`. Records are in `runs/`.
 Closed:
 
 - Lane: signed off on the fourth pass's layout (`SIGNOFF PASS mcs_lane`, 28
-  checks), its figures recorded in `runs/signoff.csv`.
+  checks), its figures recorded in `runs/signoff.csv`. Rebuilt from a clean
+  checkout of `102c457` by `make signoff`, it passed again with the same
+  figures (`runs/clean_checkout_1.rst`).
 - Surface: every check passes but the misstated outline goal. Figures
-  recorded in `runs/signoff.csv`.
+  recorded in `runs/signoff.csv`. Its clean rebuild gave the same verdict
+  and passed the record check.
+- Setup at the variate inputs: the route ECO's new closing pass
+  (`flow/scripts/route_eco_unbuffer.tcl`) times the hold buffers one corner
+  a session and takes them off the paths that fail setup while the fast
+  corner's hold stays at 5 ps or more. The repair pass, which times both
+  corners in one session, had put three more on each variate input. 40
+  came off, and every variate input passes (+4.0 ps setup, +4.3 ps hold;
+  -27.8 ps at 35 of them in run `top_eco_3`).
+- Top slew pins from 19 to 5: the closing pass sizes up the drivers of data
+  nets over the limit (`flow/scripts/route_eco_slew_sizing.tcl`), most of
+  them single-drive inverters into the surface's configuration inputs.
 - Port skew at the top: the route ECO's moves pass moves late clock loads
   onto earlier nets of the same clock (`flow/scripts/route_eco_clock_moves.tcl`,
   the top's list in `flow/lobelia_mcs/clock_moves.tcl`) and routes them
@@ -85,8 +102,12 @@ Closed:
   78.8 ps), and the seven collector leaf buffers that saw 433 ps of slew are
   gone (`runs/top_eco_3.rst`).
 - Route ECO in the flow: `make top-final` runs `flow/scripts/route_eco.tcl`
-  in a moves pass and a repair pass between detailed routing and the
-  fillers, and the VT swap ECO after the finish. On run `top_route_6`'s route it added 409 hold buffers, resized 29
+  in a moves pass, a repair pass and a closing pass between detailed
+  routing and the fillers, and the VT swap ECO after the finish. The clock
+  moves find their loads by register names and their donors in the tree
+  around them, so that a rebuilt top can run them; on run `top_route_6`'s
+  route they resolve to the same donors and loads as the list of names
+  that run `top_eco_3` used. On run `top_route_6`'s route it added 409 hold buffers, resized 29
   cells and trimmed the taps, then routed the 859 changed nets clean in 30
   minutes. The top's hold now passes at every corner in both modes (fast
   -39.4 ps and shift -102.3 ps before), `res_valid` passes, and setup went
@@ -104,23 +125,21 @@ Closed:
 - Top abstract: the ECO carries the route over to the partitions' current
   LEF views, and sign-off's LEF comparison of `mcs_surface` passes.
 - Top routing: DRC, LVS and the router are clean on the repaired top of run
-  `top_eco_3`.
-- Top sign-off: with `signoff/pending` and `runs/signoff.csv` brought up to
-  run `top_eco_3`, a second full run of the same layout says SIGNOFF OPEN
-  lobelia_mcs, 26 checks passed, clocks and the record among them.
+  `top_eco_4`.
+- Top sign-off: on run `top_eco_4` it says SIGNOFF OPEN lobelia_mcs, 26
+  checks passed, clocks and the record among them, every miss pending.
 - Clock across levels: the latest register of the design arrives at 546.4 ps,
   inside the 595 ps limit.
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
-  the top's ports of run `top_eco_3`.
+  the top's ports of run `top_eco_4`.
 - Constraints: the flow and sign-off read the same SDC in each mode.
 - Hand-off: `make handoff` writes GDS, LEF, Liberty (slow, fast, typical),
   netlists, SPEF and SDC of all three levels with a manifest, and the pin
   order of the top's edges (`scripts/pin_order.py`). It was built from the
   databases of runs `top_route_4` (lane), `top_route_5` (surface) and
-  `top_eco_3` (top), 32 files, with the working tree at `b42e476` and changed
-  documents and settings only (the fourth clock move). The integration notes
-  are in `doc/integration.rst`, with the partition port budgets against the
-  flat check's arrivals of run `top_eco_3` (all 3,757 timed ports pass).
+  `top_eco_4` (top). The integration notes are in `doc/integration.rst`,
+  with the partition port budgets against the flat check's arrivals of run
+  `top_eco_4` (all 3,757 timed ports pass).
 
 Open, with each sign-off miss in `signoff/pending`:
 
@@ -128,44 +147,55 @@ Open, with each sign-off miss in `signoff/pending`:
   frozen outline of 94.392 x 212.760 um is 20,082.84 um2. The item is pending
   as a misstated limit, so the surface cannot reach SIGNOFF PASS as locked,
   and the top's levels check stays open with it.
-- Top setup: -27.8 ps at 36 variate input registers (-20.9 ps at 17 in run
-  `top_eco_2`). The flow put hold buffers on those inputs for their late
-  clock. The clock moves now bring that clock earlier, but the buffers stay,
-  since the repair sizes setup only and removes no buffer (review case
-  CT5-6), and the same buffers are about 2.6 times as slow at the slow corner.
-- Top electrical: 19 data pins up to 567.9 ps of slew at SS (6 at TT, 5 at
-  FF) on nets from the east channel across the surface, where no repeater
-  can stand, and at the input of the variate branch's own surface crossing.
-  The ECO's slew repair placed its repeaters over the partitions, and
-  legalization put them back at the nets' ends, which made the routed slew
-  worse (second try in `runs/top_eco_2.rst`), so the top does not use it.
+- Top setup: -11.4 ps at one endpoint, from the register file's access
+  registers to the step server's `sram_address[2]`. The access registers
+  sit 70 ps after the mean clock arrival, and every cell between is SLVT.
+  A clock move of the access gate and its leaves was tried and dropped: the
+  gate tree's root buffer then drove all 49 registers at 136.6 ps of clock
+  slew, and the path still failed (second try in `runs/top_eco_4.rst`).
+- Top electrical: 5 data pins up to 558.1 ps of slew at SS (5 at TT, 4 at
+  FF): the far pins of `net9994`, whose 430 um route zigzags across the
+  surface around the grid's via stacks, where no repeater can stand, and
+  the clock nets `net6784` and `net6786` across the surface, which the
+  sizing leaves alone.
+- Slew inside the partitions: sign-off's top-level check counts only the
+  top's cells, since the partitions' views carry no slew limit on their
+  ports. The flat check now counts their cells too and fails: 99 pins over
+  320 ps at the slow corner, up to 1,285.7 ps, at the lanes' start spot and
+  last step inputs, whose broadcast nets cross the lane columns. Sizing
+  their drivers takes under 2% a step off; they need repeaters or a
+  register stage.
 - Top IR: sign-off draws each partition's current at one node at its center,
   so it reports 13.18% VDD and 14.38% VSS at the surface's node. This is a
   `tool:` row in `signoff/pending` with the CSV evidence, and `make ir-spread`
-  stands in for it (1.51% and 1.47%, run `top_eco_2`). Tried again on run
-  `top_eco_3`, sign-off gives the same figures.
-- Clocks across the levels: skew 170.9 ps at slow and 146.1 ps at fast, bound
-  by the top's own registers, which spread from 375.4 to 546.4 ps after
-  routing. The clock moves brought the late port registers to the mean but
-  left the top's earliest registers where they were. The
-  fast corner's taps spread 32.6 ps, since the trim is sized at the slow
-  corner (review case CT4-1).
-- Flat timing: func setup -78.0 ps from the register file's start spot into
+  stands in for it (1.51% and 1.48% on run `top_eco_4`). Tried again on
+  runs `top_eco_3` and `top_eco_4`, sign-off gives the same figures.
+- Clocks across the levels: skew 170.9 ps at slow and 146.0 ps at fast. The
+  partitions alone span 128 ps at the slow corner (lanes 412 to 453 ps,
+  surface 459 to 540 ps, with taps matched within 7.1 ps), since the
+  surface's tree is about 70 ps longer than the lane's, and the top's own
+  registers spread from 375.5 to 546.4 ps. Meeting 100 ps needs the
+  partitions rebuilt to one insertion target. The fast corner's taps spread
+  32.7 ps, since the trim is sized at the slow corner (review case CT4-1).
+- Flat timing: func setup -78.2 ps from the register file's start spot into
   the east lanes, where one stage, from a `BUFx5` in the center band to the
   lane's first input buffer, takes 629 ps. In the shift mode, the flat
   check's partition budgets fail: the lanes' inputs arrive up to 3,193.5 ps
-  against their 3,000 ps and the surface's earliest input at -33.6 ps
-  against 0 (the same in run `top_eco_2`, where this was not listed). Setup
-  and hold themselves pass in the shift mode.
-- Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8 and CT5-1,
-  CT5-3 to CT5-9 are open (`doc/design_review.rst`). The clock moves name
-  instances of run `top_route_6` (CT5-1), so a rebuild from a clean checkout
-  stops in the moves pass until they are found by query.
-- The route ECO of run `top_eco_3` ran on a copy of run `top_route_6`'s build
-  folder, which also holds run `top_eco_2`'s ECO log, so `make
-  figures-lobelia_mcs` lists that log's hold buffers beside this run's.
-- `make signoff` has not been run from a clean checkout as one command, and
-  release 1.0 has not been made.
+  against their 3,000 ps and the surface's earliest input at -34.3 ps
+  against 0. Setup and hold themselves pass in the shift mode.
+- Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8 and CT5-3
+  to CT5-5, CT5-7 to CT5-9 are open, and CT5-1 and CT5-6 are done in part
+  (`doc/design_review.rst`). The clock moves by register name have not run
+  on a rebuilt top.
+- The top of run `top_eco_4` ran the closing pass in the first form of its
+  slew sizing. The committed form (4% a step, the partitions' pins, each
+  larger cell once) ran only in the second try, whose access move failed.
+  The ECO ran on copies of run `top_route_6`'s build folder.
+- `make signoff` from a clean checkout built and signed off the lane and the
+  surface, but the top was not built: the first start lost the surface's
+  detailed route to the kernel's out-of-memory kill, with three top ECO runs
+  of the same session beside it. One clean run of all three levels takes
+  about 6 hours on this machine on its own. Release 1.0 has not been made.
 
 ## Tools
 
@@ -181,12 +211,11 @@ tests, the four-state check and the coverage run, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `235c86f` with HOME
-unset it passed in 17 minutes, at low priority beside a top sign-off run.
-Later commits change documents, records, a script that writes a table of
-the integration notes (`scripts/port_budget_table.py`), the route ECO and
-the top's settings, which CI does not run, and the `signoff` target of the
-Makefile. CI's own targets and the flow stages it runs are unchanged.
+what is missing and calls it. On a clean clone of commit `102c457` with HOME
+unset it passed in 15 minutes (903 s). Later commits change the route ECO,
+the top's settings and clock moves, the flat check, the `signoff` target of
+the Makefile, documents and records, none of which CI runs. CI's own
+targets and the flow stages it runs are unchanged.
 
 | Command | What it does |
 |---|---|
@@ -198,7 +227,7 @@ Makefile. CI's own targets and the flow stages it runs are unchanged.
 | `make liberty-views` | the corners' copies of the kit's sequential views without the clock gates' arc condition (every flow target writes them first) |
 | `make signoff` | every level to GDS, the lane and the surface side by side, `signoff run` on each (the partitions' during the top's build), then the scan shift, level figures, flat timing, clock figures and `make ir-spread` |
 | `make scan-shift-LEVEL`, `make figures-LEVEL` | shift simulation through every chain, and utilization, SLVT and hold-buffer shares |
-| `make flat-timing`, `make clock-figures` | both levels timed flat per mode and corner, and the clock arrival figures |
+| `make flat-timing`, `make clock-figures` | both levels timed flat per mode and corner, with the pins over the slew limit, and the clock arrival figures |
 | `make early` | early sign-off of every level |
 | `make handoff` | the hand-off views of all three levels with a manifest, and the pin order (`make handoff-selftest` shows each step failing on a bad input) |
 
