@@ -146,8 +146,30 @@ behind them failed by 24.0 ps. The VT swap ECO
 swapped 17 cells and reached -6.15 ps on the final report's timing.
 
 The second try was not signed off, since its clock slew fails. The access
-move is dropped from the top's list (``024d498``), and the first try is the
-top of this run.
+move is dropped from the top's list (``024d498``).
+
+The third try ran the committed closing pass (``04a2394``) on the same
+repaired route as the first try, which is what the committed flow makes of
+run ``top_route_6``, since the moves by name resolve to the first try's
+moves and the repair pass is unchanged::
+
+    Route ECO: 40 hold buffers removed from 39 failing paths, 40 nets joined
+    Route ECO: slew sizing, 54 drivers sized, 5 pins over the slew limit (worst 567.9 ps against 320.0 ps)
+    Route ECO: 148 nets to route again
+    Route ECO: attempt 1 took 26 minutes
+    Route ECO: after, func mode, slow corner, setup WNS -34.5 ps TNS -56.5 ps (4 endpoints), hold WNS 28.3 ps ...
+    Route ECO: after, slow corner, 7 pins over the slew limit (worst 617.6 ps against 320.0 ps)
+    Route ECO: after, func mode, fast corner, ... hold WNS 4.1 ps TNS 0.0 ps (0 endpoints)
+
+``net9994``'s far pins again came out slower after the pass than before it
+(617.6 ps against 567.9 ps), with its driver unchanged this time, and
+``read_data[26]`` behind them failed by 34.5 ps. Two pins that the sizing
+had not touched rose to 320.1 and 321.0 ps. The VT swap ECO swapped 12
+cells, and the finished top, timed one corner a session as sign-off does,
+fails setup at one endpoint, ``sram_address[2]``, by 9.1 ps. The third try
+was not signed off in this session. It has two more slew pins than the
+first try and 2.3 ps more setup slack, so the first try stays the top of
+this run.
 
 Sign-off
 --------
@@ -234,10 +256,10 @@ top of the first try.
 What was not done
 -----------------
 
-- The committed closing pass (4% rule, the partitions' pins, each twin
-  once) and the moves found by register names ran together only in the
-  second try, whose access move failed its clock slew. The top of this run
-  was made with the first form of the slew sizing.
+- The top of this run was made with the first form of the slew sizing.
+  The committed form ran in the third try, which was not signed off.
+- The route of ``net9994`` across the surface changed in each closing pass,
+  and why its far pins got slower was not traced.
 - The moves resolved by name were checked on run ``top_route_6``'s route
   only, not on a rebuilt top.
 - ``sram_address[2]`` still fails by 11.4 ps, and the access registers

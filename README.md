@@ -137,7 +137,8 @@ Closed:
   netlists, SPEF and SDC of all three levels with a manifest, and the pin
   order of the top's edges (`scripts/pin_order.py`). It was built from the
   databases of runs `top_route_4` (lane), `top_route_5` (surface) and
-  `top_eco_4` (top). The integration notes are in `doc/integration.rst`,
+  `top_eco_4` (top), 32 files, at `bc7c864` with a clean tree. The
+  integration notes are in `doc/integration.rst`,
   with the partition port budgets against the flat check's arrivals of run
   `top_eco_4` (all 3,757 timed ports pass).
 
@@ -189,8 +190,10 @@ Open, with each sign-off miss in `signoff/pending`:
   on a rebuilt top.
 - The top of run `top_eco_4` ran the closing pass in the first form of its
   slew sizing. The committed form (4% a step, the partitions' pins, each
-  larger cell once) ran only in the second try, whose access move failed.
-  The ECO ran on copies of run `top_route_6`'s build folder.
+  larger cell once) ran in the third try, which was not signed off: timed
+  one corner a session it fails setup by 9.1 ps at one endpoint, with 7
+  slew pins up to 617.6 ps. The ECO ran on copies of run `top_route_6`'s
+  build folder.
 - `make signoff` from a clean checkout built and signed off the lane and the
   surface, but the top was not built: the first start lost the surface's
   detailed route to the kernel's out-of-memory kill, with three top ECO runs
