@@ -88,7 +88,7 @@ Closed:
   corner's hold stays at 5 ps or more. The repair pass, which times both
   corners in one session, had put three more on each variate input. 40
   came off, and every variate input passes (+4.0 ps setup, +4.3 ps hold;
-  -27.8 ps at 35 of them in run `top_eco_3`).
+  35 of them failed by up to 27.8 ps in run `top_eco_3`).
 - Top slew pins from 19 to 5: the closing pass sizes up the drivers of data
   nets over the limit (`flow/scripts/route_eco_slew_sizing.tcl`), most of
   them single-drive inverters into the surface's configuration inputs.
