@@ -142,7 +142,8 @@ proc move_expect {move key found what} {
 }
 
 # Resolve the moves that name registers or clock gates into donors and loads
-# An up move hands each pin to the net ahead of its buffer. A leaves move does so for every buffer of
+# An up move hands each pin to the net ahead of its buffer, or as many buffers ahead as its levels
+# say. A leaves move does so for every buffer of
 # a clock gate's tree that drives registers. A late move takes the leaf buffers of the named
 # registers that arrive more than late_by ps after the mean, with every load of the nets they are
 # on, to the clock buffer nearest to the given point. Each checks the counts that the list gives,
@@ -155,6 +156,7 @@ proc move_resolve {clock_moves mean move_corner} {
     if {[dict exists $move up]} {
       set groups [dict create]
       set count 0
+      set levels [expr {[dict exists $move levels] ? [dict get $move levels] : 1}]
       foreach pattern [dict get $move up] {
         set pins [get_pins -quiet $pattern]
         if {![llength $pins]} {
@@ -162,7 +164,10 @@ proc move_resolve {clock_moves mean move_corner} {
         }
         foreach pin $pins {
           set iterm [sta::sta_to_db_pin $pin]
-          set input [move_buffer_input [move_driver $iterm]]
+          set input $iterm
+          for {set level 0} {$level < $levels} {incr level} {
+            set input [move_buffer_input [move_driver $input]]
+          }
           dict lappend groups [move_pin_name $input] [move_pin_name $iterm]
           incr count
         }
@@ -171,7 +176,7 @@ proc move_resolve {clock_moves mean move_corner} {
       dict for {donor pins} $groups {
         lappend resolved [dict create donor $donor pins $pins]
       }
-      puts "Clock moves: $count pins move up to [dict size $groups] nets ahead of their buffers"
+      puts "Clock moves: $count pins move up $levels buffers to [dict size $groups] nets"
     } elseif {[dict exists $move leaves_of]} {
       set root [move_iterm [dict get $move leaves_of]]
       set pending [list [$root getNet]]
@@ -364,8 +369,9 @@ foreach move $clock_moves {
     $load connect $donor_net
   }
 
-  # Remove the drivers left without loads
-  foreach net $old_nets {
+  # Remove the drivers left without loads, and the buffers ahead of them that then drive nothing
+  while {[llength $old_nets]} {
+    set old_nets [lassign $old_nets net]
     set left 0
     set drivers {}
     foreach iterm [$net getITerms] {
@@ -375,10 +381,21 @@ foreach move $clock_moves {
         incr left
       }
     }
-    if {$left == 0} {
+    if {$left == 0 && ![llength [$net getBTerms]]} {
       foreach driver $drivers {
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            lappend inputs [$iterm getNet]
+          }
+        }
         puts "Clock moves: [$driver getName] drives nothing now and is removed"
         odb::dbInst_destroy $driver
+        foreach input $inputs {
+          if {$input ni $old_nets && $input ne $donor_net} {
+            lappend old_nets $input
+          }
+        }
       }
       odb::dbNet_destroy $net
     }
