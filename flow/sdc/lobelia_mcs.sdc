@@ -56,6 +56,20 @@ set_input_delay {*}$host_outside -min 0 [get_ports {host_req host_we host_addr* 
 set_output_delay {*}$host_outside -max 2500 [get_ports {host_ack host_rdata*}]
 set_output_delay {*}$host_outside -min 0 [get_ports {host_ack host_rdata*}]
 
+# Lane configuration
+# The start spot and last step registers change only by a register write while no run is busy, and
+# the register file cannot raise lane_start at the edge of such a write or the edge after it. Each
+# lane reads its copies only once its registered start is high. tests/formal/lane_configuration.sv
+# proves the register file's part, and the top bench checks the same on every lane
+# (tests/top/top_tb.v). Those registers alone drive the lanes' configuration pins, so the
+# exceptions name the pins. Named by their registers, they lost their start points when the flow
+# resized the registers.
+set lane_configuration [get_pins {u_lane*/cfg_spot* u_lane*/cfg_last_step*}]
+# Give the paths to the lanes' configuration inputs two cycles for setup, as proved above.
+set_multicycle_path 2 -setup -through $lane_configuration
+# Keep their hold check at the launch edge.
+set_multicycle_path 1 -hold -through $lane_configuration
+
 # Scan ports in this mode
 # The chip holds scan_en and every scan input at 0 in the functional mode. The scan flops then capture
 # their functional inputs, and the partitions' views, which carry the shift arcs as well, see constant

@@ -150,6 +150,31 @@ module top_tb;
     end
   end
 
+  // Watch the lane configuration, whose paths to the lanes the top's SDC gives two cycles
+  // Count an edge that changes the start spot or the last step while a lane reports busy, and a
+  // start pulse at that edge or the next.
+  integer     configuration_changes = 0;
+  integer     configuration_errors = 0;
+  integer     configuration_age = 2;
+  reg  [39:0] configuration_before;
+  reg  [3:0]  lane_busy_before = 4'd0;
+
+  always @(posedge clk) begin
+    #1;
+    if ({dut.last_step, dut.start_spot} !== configuration_before) begin
+      configuration_changes = configuration_changes + 1;
+      configuration_age = 0;
+      if (lane_busy_before != 4'd0 || dut.lane_busy != 4'd0)
+        configuration_errors = configuration_errors + 1;
+    end else if (configuration_age < 2) begin
+      configuration_age = configuration_age + 1;
+    end
+    if (configuration_age < 2 && dut.lane_start)
+      configuration_errors = configuration_errors + 1;
+    configuration_before = {dut.last_step, dut.start_spot};
+    lane_busy_before = dut.lane_busy;
+  end
+
   reg  [31:0] value;
   reg  [31:0] row_word [0:3];
   reg  [127:0] row_seen;
@@ -459,6 +484,8 @@ module top_tb;
     check(value == 32'h4C4D4353, "access served after the host reset");
 
     check(access_timeouts == 0, "no register access timed out");
+    $display("  lane configuration changed at %0d edges", configuration_changes);
+    check(configuration_changes > 0 && configuration_errors == 0, "lane settings settle two edges before a start");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
