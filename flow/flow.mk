@@ -142,8 +142,9 @@ top-synth: liberty-views
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),$(BUILD_DIR)/lobelia_mcs/results/asap7/lobelia_mcs/base/1_2_yosys.v)
 
 # The top's layout reads the partitions' final views
-# Detailed routing repeats exactly only at a fixed thread count, so the top runs on TOP_CORES.
-TOP_CORES ?= 10
+# Detailed routing repeats exactly only at a fixed thread count, so the top runs on TOP_CORES. The top
+# builds after both partitions, beside nothing but their sign-offs, so it takes 14 of the 15 cores.
+TOP_CORES ?= 14
 top-final: lane-views surface-views top-synth
 	$(call orfs,lobelia_mcs,$(TOP_SOURCES),floorplan place cts route NUM_CORES=$(TOP_CORES))
 	$(call route_eco,lobelia_mcs,$(TOP_SOURCES),$(TOP_CORES))

@@ -47,16 +47,16 @@ lappend clock_moves {
   expect_pins 3
 }
 
-# Clock the register file's access gate two buffers earlier
-# The branch balance put two delay buffers ahead of the gate, and its 49 access registers arrived at
-# 516 to 522 ps at the slow corner, against a mean of 437 ps. Their paths to the step server's SRAM
-# address registers cross the die and failed setup by 11.4 ps (run top_eco_4). Moving the gate and
-# its leaves one level up instead put all 49 registers on one net, with 136.6 ps of clock slew (run
-# top_eco_4, second try), so the gate's own tree stays as built. The fast corner's hold on the access
-# registers' paths to the surface write registers drops below the repair margin, and the repair pass
-# fixes it.
+# Clock the register file's access gate ahead of its branch balance buffers
+# The branch balance put two delay buffers ahead of the gate on placement estimates, and once routed
+# its 49 access registers arrived at 516 to 522 ps at the slow corner, against a mean of 437 ps, behind
+# a branch that crosses the surface. Their paths to the step server's SRAM address registers cross
+# the die and failed setup by 11.4 ps (run top_eco_4). Moving the gate and its leaves one level up
+# instead put all 49 registers on one net, with 136.6 ps of clock slew (run top_eco_4, second try),
+# so the gate's own tree stays as built. The fast corner's hold on the access registers' paths to
+# the surface write registers drops below the repair margin, and the repair pass fixes it.
 lappend clock_moves {
   up {u_register_file.u_access_gate.u_cell/CLK}
-  levels 2
+  past {branchbal_*}
   expect_pins 1
 }

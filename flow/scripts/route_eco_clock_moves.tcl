@@ -142,12 +142,12 @@ proc move_expect {move key found what} {
 }
 
 # Resolve the moves that name registers or clock gates into donors and loads
-# An up move hands each pin to the net ahead of its buffer, or as many buffers ahead as its levels
-# say. A leaves move does so for every buffer of
-# a clock gate's tree that drives registers. A late move takes the leaf buffers of the named
-# registers that arrive more than late_by ps after the mean, with every load of the nets they are
-# on, to the clock buffer nearest to the given point. Each checks the counts that the list gives,
-# since a rebuild renames the tree builder's buffers but keeps the registers' names.
+# An up move hands each pin to the net ahead of its buffer, as many buffers ahead as its levels say,
+# or ahead of every buffer in a row whose name matches its past pattern. A leaves move does so for
+# every buffer of a clock gate's tree that drives registers. A late move takes the leaf buffers of
+# the named registers that arrive more than late_by ps after the mean, with every load of the nets
+# they are on, to the clock buffer nearest to the given point. Each checks the counts that the list
+# gives, since a rebuild renames the tree builder's buffers but keeps the registers' names.
 # The resolution runs in a procedure of its own, since route_eco.tcl sources this file at the top
 # level, where names such as input and output hold its database files.
 proc move_resolve {clock_moves mean move_corner} {
@@ -165,8 +165,22 @@ proc move_resolve {clock_moves mean move_corner} {
         foreach pin $pins {
           set iterm [sta::sta_to_db_pin $pin]
           set input $iterm
-          for {set level 0} {$level < $levels} {incr level} {
-            set input [move_buffer_input [move_driver $input]]
+          if {[dict exists $move past]} {
+            set passed 0
+            while {[string match [dict get $move past] [[move_driver $input] getName]]} {
+              set input [move_buffer_input [move_driver $input]]
+              incr passed
+            }
+            if {$passed == 0} {
+              puts "Clock moves: no buffer matching [dict get $move past] drives [move_pin_name $iterm], so it stays"
+              incr count
+              continue
+            }
+            puts "Clock moves: [move_pin_name $iterm] moves past $passed buffers matching [dict get $move past]"
+          } else {
+            for {set level 0} {$level < $levels} {incr level} {
+              set input [move_buffer_input [move_driver $input]]
+            }
           }
           dict lappend groups [move_pin_name $input] [move_pin_name $iterm]
           incr count
@@ -176,7 +190,7 @@ proc move_resolve {clock_moves mean move_corner} {
       dict for {donor pins} $groups {
         lappend resolved [dict create donor $donor pins $pins]
       }
-      puts "Clock moves: $count pins move up $levels buffers to [dict size $groups] nets"
+      puts "Clock moves: $count pins move up to [dict size $groups] nets"
     } elseif {[dict exists $move leaves_of]} {
       set root [move_iterm [dict get $move leaves_of]]
       set pending [list [$root getNet]]

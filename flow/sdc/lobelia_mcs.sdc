@@ -18,6 +18,13 @@ if {![info exists ::env(WRITE_VIEWS)]} {
 }
 set_load 5 [all_outputs]
 
+# Slew limit
+# The partitions' timing views carry no slew limit on their input pins, so the repairs of the flow
+# left the long nets to them unchecked, and the flat timing found pins inside the lanes at up to
+# 1,285.7 ps (run top_eco_4). Hold every pin of the top, the partitions' pins among them, to the
+# library's 320 ps.
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -13,6 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew limit
+# Hold every pin of the top, the partitions' pins among them, to the library's 320 ps, as in the
+# functional mode.
+set_max_transition 320 [current_design]
+
 # Hold the scan enable for the whole mode
 set_case_analysis 1 [get_ports scan_en]
 
