@@ -515,3 +515,86 @@ the second try of run ``top_eco_3``.
      - Open, apart from the quotes, which now give the aimed and the routed
        arrival.
      - not covered
+
+Access gate move of the ninth pass
+----------------------------------
+
+The up move past the branch balance buffers, the removal of buffers left
+driving nothing up the chain, and the top's access gate move
+(``flow/scripts/route_eco_clock_moves.tcl``, ``flow/lobelia_mcs/clock_moves.tcl``,
+described in the Clock tree section of the specification) were reviewed once,
+by a reviewer given only the requirements, the changed section and the
+scripts. Its cases are CT6-1 to CT6-8. The reviewer ran no tool. The rebuilt
+top of run ``clean_checkout_2`` was made with the scripts as reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT6-1
+     - The move takes away every balance buffer ahead of the gate, however
+       many a rebuild puts there, and never compares the registers' arrival
+       with the mean before or after, so they can end far early.
+     - high
+     - Open. Expect the number of buffers passed, and move only registers
+       that arrive more than a set time after the mean, as the late move
+       does.
+     - the access registers' arrival in ``make clock-figures`` of run
+       ``clean_checkout_2``
+   * - CT6-2
+     - A pin that no matching buffer drives stays where it is but still
+       counts toward the expected pins, so the move can do nothing quietly.
+     - medium
+     - Open. Count only the pins that move, and fail on a pin that stays
+       unless the move allows it.
+     - the moves log of run ``clean_checkout_2``
+   * - CT6-3
+     - The earlier gate takes hold slack from the access registers' paths,
+       among them the paths to the surface write registers and the scan
+       shift paths, and the repair pass adds hold buffers for them.
+     - high
+     - Open. Measure the fast corner's hold after the move, one corner a
+       session, in both modes, and record the hold buffers that it takes.
+     - sign-off and ``make flat-timing`` of run ``clean_checkout_2``
+   * - CT6-4
+     - The removal now climbs the chain and stops only at a port, the donor
+       net or a net with other loads, so it could reach an H-tree buffer.
+       The resolve-only run does not remove anything.
+     - medium
+     - Open. Stop at ``htree_*`` cells, clock gates and any cell that is no
+       buffer, and expect a count of removed cells. The moves pass of the
+       trial on run ``top_route_6``'s route removed five buffers, none of
+       them an H-tree buffer.
+     - the moves logs of runs ``top_eco_5`` and ``clean_checkout_2``
+   * - CT6-5
+     - The gate's enable check and the paths into the access registers lose
+       the time that the move takes out, and neither is reported.
+     - medium
+     - Open. Sign-off's gating and setup checks judge them.
+     - sign-off of run ``clean_checkout_2``
+   * - CT6-6
+     - The donor net takes the gate's pin with its other loads, and no step
+       checks its slew after the route.
+     - medium
+     - Open. Sign-off's clock slew check holds the register clock pins, and
+       its data slew check the clock buffers' inputs.
+     - sign-off of run ``clean_checkout_2``
+   * - CT6-7
+     - ``levels`` and ``past`` together, a level count that is not a
+       positive whole number, or a walk past shared buffers are not
+       rejected.
+     - low
+     - Open.
+     - not covered
+   * - CT6-8
+     - The removal follows only nets typed as clock nets, so a buffer on a
+       net that the flow made as a signal net would stay, driving nothing.
+     - low
+     - Open. In the moves pass of the trial on run ``top_route_6``'s route
+       both balance buffers were removed.
+     - the moves log of run ``top_eco_5``

@@ -647,8 +647,8 @@ earlier clock net of the same clock
 (``flow/scripts/route_eco_clock_moves.tcl``). A move finds its loads by the
 names of registers and clock gates, which a rebuild keeps, and its donor in
 the clock tree around them, since a rebuild renames the tree builder's
-buffers. An up move hands a clock pin to the net ahead of its buffer. A
-leaves move does so for every buffer of a clock gate's tree that drives
+buffers. An up move hands a clock pin to the net ahead of its buffer, or
+ahead of every branch balance buffer in a row before it. A leaves move does so for every buffer of a clock gate's tree that drives
 registers. A late move takes the leaf buffers of the named registers that
 arrive more than a given time after the mean, with the other loads of their
 nets, to the nearest buffer of the ungated ``clk`` tree to a given point, and
@@ -659,14 +659,21 @@ stand ahead of the loads. The ECO times a moved net on its pins alone, so
 the moves run in a pass of their own, which routes them, and the trim and
 the repairs follow in a second pass on that route's extraction. A chain's
 length comes from a routed measurement for the same reason. The top moves
-four groups (``flow/lobelia_mcs/clock_moves.tcl``). The result collector's
+five groups (``flow/lobelia_mcs/clock_moves.tcl``). The result collector's
 registers that arrive more than 40 ps late, in run ``top_route_6`` its
 queue 0 and 1 registers fed from the east channel across the south-east
 lane, take the ``clk`` branch that runs down the east band, through two
 delay buffers and a driver. The variate word gate takes the net above its
 leaf buffer, and the word registers the nets above their leaf buffers. The
 variate valid and ready registers and the core reset synchronizer's second
-stage take the nets above their own leaf buffers. On run ``top_route_6``'s
+stage take the nets above their own leaf buffers. The register file's access
+gate takes the net ahead of its branch balance buffers. The balance put two
+delay buffers ahead of it on placement estimates, and once routed, behind a
+branch that crosses the surface, its 49 access registers arrived 79 to 85 ps
+after the mean at the slow corner, which failed setup on their paths to the
+step server's SRAM address registers (run ``top_eco_4``). The gate's own
+tree stays as built, since moving its leaves up as well put all 49 registers
+on one net with 136.6 ps of clock slew. On run ``top_route_6``'s
 route the queries find the same 12 donors and the same loads as the list of
 names that run ``top_eco_3`` used (resolve-only run of the moves pass).
 The repair pass times both corners in one session, where their clock
@@ -798,6 +805,36 @@ tap spread and OCV. Hold on the gather and return buses is fixed in the
 receiving partition, where the buffers have room, and flat timing across both
 levels checks the result in both modes and at both corners.
 
+Lane configuration
+~~~~~~~~~~~~~~~~~~
+
+The register file's start spot and last step registers drive all four lanes'
+``cfg_spot`` and ``cfg_last_step`` inputs. They change only by a register
+write, and the register file refuses that write while a run is busy. The
+write and the start of a run are two separate register accesses, so
+``lane_start`` cannot rise at the edge that changes these registers or at
+the edge after it. Each lane registers the two values every cycle but uses
+them only once its registered start is high. The top's SDC therefore gives
+the paths through the lanes' configuration pins two cycles for setup and
+keeps their hold check at the launch edge.
+
+A proof by k-induction on the register file (``make formal``,
+``tests/formal/lane_configuration.sv``) shows both parts that the register
+file owns: the registers change only while no run is busy, and
+``lane_start`` stays low at the edge of a change and the edge after it. The
+proof fails on a register file without the lock and on one whose start pulse
+leaves an edge early (``make formal-selftest``). The top bench counts every
+edge at which the values change while a lane reports busy and every start
+within two edges of a change, and requires none.
+
+Slew limit
+~~~~~~~~~~
+
+The partitions' timing views carry no slew limit on their input pins. Both
+top SDCs therefore hold every pin of the top to the library's 320 ps with
+``set_max_transition``, so that the top's repairs and sign-off see the long
+nets to the partitions' pins as well as to its own cells.
+
 Hold buffers
 ~~~~~~~~~~~~
 
@@ -851,7 +888,8 @@ read data after the clock edge.
 Sign-off runs the testbench on the RTL, on the synthesized netlist and on the
 final netlist, and also runs coverage and mutants. The project's own scripts
 add a scan shift simulation through every chain, a short four-state
-simulation in Icarus in which no control output is unknown after reset, flat
+simulation in Icarus in which no control output is unknown after reset, the
+proof of the lane configuration's two-cycle paths, flat
 timing across both levels in both modes and at both corners, and the clock
 measurements of the routed top (tap spread, insertion delay, register arrival,
 skew and hold-buffer share).
