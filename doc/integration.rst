@@ -121,13 +121,13 @@ Your clock tree sees the block's registers at these arrivals after the
 the rising edge.
 
 =================================  ===============  ===============
-Point, run top_eco_4               Slow (ps)        Fast (ps)
+Point, run top_eco_5               Slow (ps)        Fast (ps)
 =================================  ===============  ===============
-lane clock pins                    242.0 to 249.1   159.2 to 175.5
-surface clock pin                  248.8            191.8
-earliest register                  375.5            248.1
-mean of all registers              439.3            295.4
-latest register                    546.4            394.2
+lane clock pins                    242.6 to 250.0   159.6 to 176.1
+surface clock pin                  249.5            192.3
+earliest register                  377.3            249.5
+mean of all registers              440.3            296.1
+latest register                    542.4            393.0
 =================================  ===============  ===============
 
 The specification limits the latest arrival to 595 ps at the slow corner, and
@@ -135,7 +135,7 @@ plans every register at 550 ps ± 30 ps. Balance the generator's and the payoff
 block's registers to the block's port registers, for example by giving the
 ``clk`` pin a clock-tree sink offset equal to their arrival. The port budgets
 in `Timing budgets at the ports`_ count from that arrival. Sign-off takes it
-at the port registers' mean, which in run top_eco_4 came at 436.8 ps at the
+at the port registers' mean, which in run top_eco_5 came at 439.5 ps at the
 slow corner. The Liberty
 view's clock-tree figures count only the top's part of the tree, with each
 partition's clock pin taken as a register (see `The top's timing model`_), so
@@ -258,9 +258,9 @@ every port in ``shift`` mode          10 ns         3.0 ns      6968 ps
 The variate budget is long because the generator's rounding stage and the
 route from it take most of the cycle. Every output comes straight from a
 register and every input goes straight to one. The resets are asynchronous
-and have no budget. In run top_eco_4, ``res_valid`` and the variate inputs
-meet their budgets, the variate inputs with 4.0 ps to spare at the slow
-corner.
+and have no budget. In run top_eco_5, ``res_valid`` and the variate inputs
+meet their budgets, the variate inputs with 6.9 ps of setup slack at the slow
+corner and 2.8 ps of hold slack at the fast one.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -270,14 +270,14 @@ partitions' ports: an input may arrive at most 666 ps and at least -40 ps
 after the partition's mean register clock arrival, and an output must leave
 by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
 specification, Timing budgets. The flat check (``make flat-timing``) times
-every partition port against these budgets. In run top_eco_4 all 3,757 timed
+every partition port against these budgets. In run top_eco_5 all 3,757 timed
 ports pass at both corners. The other 65 have no arrival on ``clk`` in the
 functional mode. These are the 25 scan ports and ``step_row[15:6]`` of
 each lane, which the lane does not read, since its step buffer keeps only
 bits 127 to 16 and 5 to 0 of a row, so the pins have no load inside it. The table gives each port group's latest arrival at the
 slow corner and its earliest at the fast one, in ps, with the budget in
 brackets. It was written by ``scripts/port_budget_table.py`` from the flat
-check's port reports of run top_eco_4, and the lane rows cover all four
+check's port reports of run top_eco_5, and the lane rows cover all four
 lanes.
 
 .. list-table::
@@ -300,20 +300,20 @@ lanes.
      - ``cfg_last_step``
      - input
      - 32
-     - 550.3 (666.0)
-     - 60.1 (-40.0)
+     - 537.0 (666.0)
+     - 59.8 (-40.0)
    * - lane
      - ``cfg_spot``
      - input
      - 128
-     - 629.5 (666.0)
-     - 68.5 (-40.0)
+     - 598.8 (666.0)
+     - 69.4 (-40.0)
    * - lane
      - ``cfg_start``
      - input
      - 4
-     - 302.7 (666.0)
-     - 150.3 (-40.0)
+     - 307.6 (666.0)
+     - 158.1 (-40.0)
    * - lane
      - ``cfg_step_done``
      - output
@@ -324,13 +324,13 @@ lanes.
      - ``req_credit``
      - input
      - 4
-     - 280.7 (666.0)
+     - 278.1 (666.0)
      - 132.7 (-40.0)
    * - lane
      - ``req_j``
      - output
      - 24
-     - 220.6 (368.7)
+     - 216.1 (368.7)
      - 67.1 (0.0)
    * - lane
      - ``req_valid``
@@ -342,14 +342,14 @@ lanes.
      - ``req_x``
      - output
      - 64
-     - 234.8 (368.7)
+     - 234.7 (368.7)
      - 53.8 (0.0)
    * - lane
      - ``res_credit``
      - input
      - 4
-     - 640.8 (666.0)
-     - 101.5 (-40.0)
+     - 632.7 (666.0)
+     - 100.1 (-40.0)
    * - lane
      - ``res_data``
      - output
@@ -360,68 +360,68 @@ lanes.
      - ``res_valid``
      - output
      - 4
-     - 161.6 (368.7)
-     - 68.9 (0.0)
+     - 161.2 (368.7)
+     - 69.0 (0.0)
    * - lane
      - ``ret_node``
      - input
      - 1024
-     - 339.3 (666.0)
-     - 97.0 (-40.0)
+     - 339.4 (666.0)
+     - 96.9 (-40.0)
    * - lane
      - ``ret_u``
      - input
      - 64
-     - 267.6 (666.0)
-     - 107.1 (-40.0)
+     - 267.5 (666.0)
+     - 107.2 (-40.0)
    * - lane
      - ``ret_valid``
      - input
      - 4
-     - 238.1 (666.0)
-     - 121.4 (-40.0)
+     - 237.9 (666.0)
+     - 121.3 (-40.0)
    * - lane
      - ``ret_width``
      - input
      - 64
-     - 271.3 (666.0)
-     - 106.3 (-40.0)
+     - 271.2 (666.0)
+     - 106.2 (-40.0)
    * - lane
      - ``rst_n``
      - input
      - 4
-     - 420.1 (666.0)
-     - 103.8 (-40.0)
+     - 417.1 (666.0)
+     - 102.4 (-40.0)
    * - lane
      - ``scan_out``
      - output
      - 16
-     - 188.3 (368.7)
+     - 188.7 (368.7)
      - 49.6 (0.0)
    * - lane
      - ``step_index``
      - output
      - 32
-     - 198.0 (368.7)
-     - 59.9 (0.0)
+     - 196.0 (368.7)
+     - 59.7 (0.0)
    * - lane
      - ``step_req``
      - output
      - 4
-     - 176.9 (368.7)
+     - 177.0 (368.7)
      - 57.6 (0.0)
    * - lane
      - ``step_row``
      - input
      - 472
-     - 207.9 (666.0)
-     - 21.4 (-40.0)
+     - 207.8 (666.0)
+     - 22.0 (-40.0)
    * - lane
      - ``step_valid``
      - input
      - 4
-     - 272.8 (666.0)
-     - 74.7 (-40.0)
+     - 276.4 (666.0)
+     - 68.7 (-40.0)
    * - lane
      - ``var_credit``
      - output
@@ -432,86 +432,86 @@ lanes.
      - ``var_data``
      - input
      - 128
-     - 270.5 (666.0)
-     - 36.5 (-40.0)
+     - 279.0 (666.0)
+     - 36.9 (-40.0)
    * - lane
      - ``var_valid``
      - input
      - 4
-     - 391.6 (666.0)
-     - 108.4 (-40.0)
+     - 369.4 (666.0)
+     - 110.9 (-40.0)
    * - surface
      - ``cfg_addr``
      - input
      - 11
-     - 255.2 (666.0)
-     - 88.8 (-40.0)
+     - 247.6 (666.0)
+     - 85.8 (-40.0)
    * - surface
      - ``cfg_conflict``
      - output
      - 1
-     - 135.4 (368.7)
+     - 135.5 (368.7)
      - 61.5 (0.0)
    * - surface
      - ``cfg_done``
      - output
      - 1
-     - 133.7 (368.7)
+     - 133.5 (368.7)
      - 62.5 (0.0)
    * - surface
      - ``cfg_knot``
      - input
      - 1
-     - 207.5 (666.0)
-     - 97.3 (-40.0)
+     - 202.6 (666.0)
+     - 93.4 (-40.0)
    * - surface
      - ``cfg_rdata``
      - output
      - 64
-     - 219.1 (368.7)
+     - 220.0 (368.7)
      - 25.5 (0.0)
    * - surface
      - ``cfg_valid``
      - input
      - 1
-     - 69.7 (666.0)
-     - -15.8 (-40.0)
+     - 69.0 (666.0)
+     - -15.7 (-40.0)
    * - surface
      - ``cfg_wdata``
      - input
      - 64
-     - 456.8 (666.0)
-     - 68.8 (-40.0)
+     - 451.1 (666.0)
+     - 65.0 (-40.0)
    * - surface
      - ``cfg_write``
      - input
      - 1
-     - 216.8 (666.0)
-     - 101.1 (-40.0)
+     - 212.5 (666.0)
+     - 97.6 (-40.0)
    * - surface
      - ``lane0_req_credit``
      - output
      - 1
-     - 164.5 (368.7)
-     - 62.7 (0.0)
+     - 164.0 (368.7)
+     - 62.8 (0.0)
    * - surface
      - ``lane0_req_j``
      - input
      - 6
-     - 190.1 (666.0)
-     - 41.6 (-40.0)
+     - 183.7 (666.0)
+     - 38.9 (-40.0)
    * - surface
      - ``lane0_req_valid``
      - input
      - 1
-     - 150.6 (666.0)
-     - 49.5 (-40.0)
+     - 150.7 (666.0)
+     - 49.6 (-40.0)
    * - surface
      - ``lane0_req_x``
      - input
      - 16
-     - 202.1 (666.0)
-     - 62.6 (-40.0)
+     - 202.2 (666.0)
+     - 62.7 (-40.0)
    * - surface
      - ``lane0_ret_node``
      - output
@@ -522,13 +522,13 @@ lanes.
      - ``lane0_ret_u``
      - output
      - 16
-     - 171.9 (368.7)
+     - 171.8 (368.7)
      - 60.8 (0.0)
    * - surface
      - ``lane0_ret_valid``
      - output
      - 1
-     - 161.1 (368.7)
+     - 161.0 (368.7)
      - 68.6 (0.0)
    * - surface
      - ``lane0_ret_width``
@@ -546,20 +546,20 @@ lanes.
      - ``lane1_req_j``
      - input
      - 6
-     - 175.6 (666.0)
+     - 175.5 (666.0)
      - 17.8 (-40.0)
    * - surface
      - ``lane1_req_valid``
      - input
      - 1
-     - 148.2 (666.0)
-     - 38.8 (-40.0)
+     - 147.8 (666.0)
+     - 38.5 (-40.0)
    * - surface
      - ``lane1_req_x``
      - input
      - 16
-     - 182.2 (666.0)
-     - 36.2 (-40.0)
+     - 182.1 (666.0)
+     - 35.9 (-40.0)
    * - surface
      - ``lane1_ret_node``
      - output
@@ -588,26 +588,26 @@ lanes.
      - ``lane2_req_credit``
      - output
      - 1
-     - 162.6 (368.7)
-     - 71.2 (0.0)
+     - 162.8 (368.7)
+     - 71.3 (0.0)
    * - surface
      - ``lane2_req_j``
      - input
      - 6
-     - 142.3 (666.0)
-     - 19.4 (-40.0)
+     - 142.4 (666.0)
+     - 19.5 (-40.0)
    * - surface
      - ``lane2_req_valid``
      - input
      - 1
-     - 129.4 (666.0)
-     - 35.2 (-40.0)
+     - 129.6 (666.0)
+     - 35.3 (-40.0)
    * - surface
      - ``lane2_req_x``
      - input
      - 16
-     - 173.1 (666.0)
-     - 29.3 (-40.0)
+     - 173.2 (666.0)
+     - 29.5 (-40.0)
    * - surface
      - ``lane2_ret_node``
      - output
@@ -619,7 +619,7 @@ lanes.
      - output
      - 16
      - 195.3 (368.7)
-     - 48.5 (0.0)
+     - 48.4 (0.0)
    * - surface
      - ``lane2_ret_valid``
      - output
@@ -636,26 +636,26 @@ lanes.
      - ``lane3_req_credit``
      - output
      - 1
-     - 155.9 (368.7)
+     - 156.3 (368.7)
      - 66.1 (0.0)
    * - surface
      - ``lane3_req_j``
      - input
      - 6
-     - 130.2 (666.0)
-     - 4.8 (-40.0)
+     - 130.1 (666.0)
+     - 4.7 (-40.0)
    * - surface
      - ``lane3_req_valid``
      - input
      - 1
-     - 108.8 (666.0)
-     - 15.1 (-40.0)
+     - 108.7 (666.0)
+     - 15.0 (-40.0)
    * - surface
      - ``lane3_req_x``
      - input
      - 16
-     - 165.2 (666.0)
-     - 21.7 (-40.0)
+     - 165.1 (666.0)
+     - 23.4 (-40.0)
    * - surface
      - ``lane3_ret_node``
      - output
@@ -666,7 +666,7 @@ lanes.
      - ``lane3_ret_u``
      - output
      - 16
-     - 150.7 (368.7)
+     - 150.6 (368.7)
      - 37.8 (0.0)
    * - surface
      - ``lane3_ret_valid``
@@ -678,19 +678,19 @@ lanes.
      - ``lane3_ret_width``
      - output
      - 16
-     - 129.6 (368.7)
+     - 129.9 (368.7)
      - 40.8 (0.0)
    * - surface
      - ``rst_n``
      - input
      - 1
-     - 423.5 (666.0)
-     - 198.7 (-40.0)
+     - 418.1 (666.0)
+     - 195.2 (-40.0)
    * - surface
      - ``scan_out``
      - output
      - 4
-     - 188.3 (368.7)
+     - 188.4 (368.7)
      - 47.4 (0.0)
 
 Scan
@@ -916,15 +916,17 @@ What is signed off
 
 The block is not signed off as a whole. The lane's figures below come from
 run top_route_4, the fourth full pass, the surface's from run top_route_5 and
-the top's from run top_eco_4, the eighth pass, which is the fifth pass's
+the top's from run top_eco_5, the ninth pass, which is the fifth pass's
 routed top repaired by the route ECO in a clock moves pass, a repair pass
 and a closing pass. The steps were run one by one, not as one command from
 a clean checkout. A rebuild of the lane from a clean checkout gave the same
-figures and SIGNOFF PASS (``runs/clean_checkout_1.rst``).
+figures and SIGNOFF PASS (``runs/clean_checkout_1.rst``). The top's sign-off
+reads the SDC of the ninth pass, which holds the partitions' pins to the
+320 ps slew limit, and the layout was built before that limit.
 
 ==========================  ==================  =================  ==========================
 Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
-                            (top_route_4)       (top_route_5)      (top_eco_4)
+                            (top_route_4)       (top_route_5)      (top_eco_5)
 ==========================  ==================  =================  ==========================
 verdict                     SIGNOFF PASS        OPEN               OPEN
 bench, gate-level runs,     pass                pass               pass
@@ -932,12 +934,12 @@ equivalence, crossings,
 coverage, mutants
 routing and LVS             pass                pass               pass
 DRC                         pass                pass               pass
-setup, slow corner          +1.1 ps             +5.9 ps            -11.4 ps at 1 endpoint
-                                                                   (step table address)
-hold, fast corner           +16.9 ps            +15.3 ps           +4.3 ps
-data slew, limit 320 ps     pass                pass               5 pins, worst 558.1 ps
-clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (49.2 ps)
-port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (52.2 ps at FF)
+setup, slow corner          +1.1 ps             +5.9 ps            +3.2 ps
+hold, fast corner           +16.9 ps            +15.3 ps           +2.8 ps
+data slew, limit 320 ps     pass                pass               60 pins, worst 1,231 ps
+                                                                   at a lane input pin
+clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (49.7 ps)
+port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (50.7 ps at FF)
 IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
                             0.61% VSS           0.68% VSS          and 1.47% VSS spread
                                                                    (run top_eco_4)
@@ -946,24 +948,27 @@ scan shift                  4 chains pass       4 chains pass      22 chains pas
 ==========================  ==================  =================  ==========================
 
 Across the levels, timed flat at both corners, the functional mode misses
-setup by 78.2 ps at the slow corner, on the start spot and last-step inputs
-from the top into ``u_lane1`` and ``u_lane3``. Hold is met in both modes at
-both corners. Counted flat, with the partitions' own cells, 99 pins exceed
-the 320 ps slew limit at the slow corner, up to 1,285.7 ps at the lanes'
-start spot inputs. The latest register arrives at 546.4 ps, inside the
-595 ps insertion limit. The taps spread 7.1 ps at the slow corner, inside
-the 25 ps limit, and 32.7 ps at the fast one. The skew across the levels
-misses (170.9 ps at slow, 146.0 ps at fast, against 100 ps). The top's port
+setup by 28.1 ps at the slow corner, at ``scan_out[7]``, ``scan_out[15]``
+and ``scan_out[3]``, whose half period budget the lanes' last scan flops
+miss, and by 0.36 ps on one path inside the surface. The start spot and last
+step inputs of the lanes have two cycles (specification, Timing budgets).
+Hold is met in both modes at both corners. Counted flat, with the
+partitions' own cells, 85 pins exceed the 320 ps slew limit at the slow
+corner, up to 1,231.2 ps at the lanes' start spot inputs. The latest
+register arrives at 542.4 ps, inside the 595 ps insertion limit. The taps
+spread 7.4 ps at the slow corner, inside the 25 ps limit, and 32.8 ps at the
+fast one. The skew across the levels misses (165.1 ps at slow, 143.5 ps at
+fast, against 100 ps). The top's port
 registers on ``clk`` lie within the 53.3 ps limit of their mean at every
 corner.
 
 These items bear on your integration:
 
 * The variate inputs, ``res_valid`` and the shift mode's hold meet their
-  budgets (run top_eco_4).
-* The lanes' start spot and last step inputs see up to 1,285.7 ps of slew
-  inside the block. Sign-off's top-level check does not count the
-  partitions' pins, and the flat check does.
+  budgets (run top_eco_5).
+* The lanes' start spot and last step inputs see up to 1,231 ps of slew
+  inside the block. The layout was built before the top's SDC held the
+  partitions' pins to a limit.
 
 Hand-off views
 --------------
