@@ -941,8 +941,8 @@ data slew, limit 320 ps     pass                pass               60 pins, wors
 clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (49.7 ps)
 port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (50.7 ps at FF)
 IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
-                            0.61% VSS           0.68% VSS          and 1.47% VSS spread
-                                                                   (run top_eco_4)
+                            0.61% VSS           0.68% VSS          and 1.48% VSS spread
+                                                                   (run top_eco_5)
 power                       16.66 mW            72.8 mW            pass
 scan shift                  4 chains pass       4 chains pass      22 chains pass
 ==========================  ==================  =================  ==========================
