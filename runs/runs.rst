@@ -56,4 +56,8 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``top_eco_4``, top              signed off      -11.4 ps  -0.01 ns  +4.3 ps   0         0      3,029 um2
 ``clean_checkout_1``, lane      signed off      +1.1 ps   0         +16.9 ps  0         0      7,392 um2
 ``clean_checkout_1``, surface   signed off      +9.0 ps   0         +15.5 ps  0         0      5,580 um2
+``lane_configuration_1``        flat timing     -25.4 ps  -0.06 ns  +6.2 ps                    see record
+``partition_slew_1``            placement       +18.0 ps  0                                    see record
+``top_eco_5``, top              signed off      +3.2 ps   0         +2.8 ps   0         0      3,047 um2
+``clean_checkout_2``, top       signed off      -25.9 ps  -0.09 ns  +1.2 ps   148       0      3,121 um2
 ==============================  ==============  ========  ========  ========  ========  =====  ============

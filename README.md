@@ -9,66 +9,68 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-The design is not signed off as a whole. This is the eighth full pass
-(`runs/top_eco_4.rst`). The lane (`mcs_lane`) is signed off: `signoff run`
+The design is not signed off as a whole. This is the ninth full pass
+(`runs/top_eco_5.rst`). The lane (`mcs_lane`) is signed off: `signoff run`
 says SIGNOFF PASS on its layout of the fourth pass (run `top_route_4`), and
 again on the same layout rebuilt from a clean checkout
 (`runs/clean_checkout_1.rst`). The surface passes every check but a locked
 goal on its outline that misstates the frozen outline (SIGNOFF OPEN on its
 layout of run `top_route_5` and on its clean rebuild, pending as a
-misstated limit). The top of this pass (run `top_eco_4`) is the fifth
-pass's routed top (run `top_route_6`) repaired by the route ECO in three
-passes. The first moves late clock loads onto earlier clock nets and routes
-them, the second trims the taps and repairs hold in both modes, and the
-third, new in this pass, takes hold buffers off the paths that fail setup
-and sizes up the drivers of slow data nets. The closing pass takes the
-top's setup from -27.8 ps at 36 endpoints to -11.4 ps at one, every variate
-input passing, and the data slew pins from 19 to 5. Everything that fails
-at the top is pending: that setup endpoint, the slew pins, the surface's
-open verdict and the IR drop, a `tool:` row since sign-off draws each
-partition's current at one node. Every miss is in `signoff/pending` and
-under Status.
+misstated limit). The top of this pass (run `top_eco_5`) is the fifth
+pass's routed top (run `top_route_6`) repaired by the route ECO's three
+passes, with one more clock move that puts the register file's access gate
+ahead of its branch balance buffers. Its setup now passes (+3.2 ps, was
+-11.4 ps), with hold +2.8 ps at the fast corner. The top's SDC now gives the
+lanes' start spot and last step inputs two cycles, with a proof, and holds
+the partitions' pins to the 320 ps slew limit, which this layout was built
+without. Everything that fails at the top is pending: the slew pins, most of
+them lane input pins, the surface's open verdict and the IR drop, a `tool:`
+row since sign-off draws each partition's current at one node. A rebuild of
+the top from a clean checkout with the new constraints is recorded in
+`runs/clean_checkout_2.rst`: no partition pin is over the slew limit there,
+but the clock moves, tuned on run `top_route_6`'s tree, misfire on the
+rebuilt one, and it ends SIGNOFF FAIL on clock slew and port skew. Every miss is in
+`signoff/pending` and under Status.
 
-The picture is the top of run `top_eco_4` from its merged GDS
+The picture is the top of run `top_eco_5` from its merged GDS
 (`make top-picture`), M1 to M7 of every cell, so the partitions' contents
 show. The H-tree is not marked in it.
 
-![Top level, routed, with the partitions' contents](runs/top_eco_4_gds.png)
+![Top level, routed, with the partitions' contents](runs/top_eco_5_gds.png)
 
 ## Targets and results
 
-Each row names the run that made its figures. The top of run `top_eco_4` is
-run `top_eco_3`'s repaired route (flow of `1848058`) taken through the
-closing pass of `ba192c1` in the first form of its slew sizing, which
-watched the top's own pins and took any step that gained 2 ps, and
-finished with the stock stages, on 10 threads. The surface is run
-`top_route_5`'s (flow of `96c6711`) and the lane run `top_route_4`'s (flow
-of `6698114`).
-Bench and coverage figures are sign-off's and `make verify`'s on the RTL,
-which is unchanged since `81876fe`. Records are in `runs/`.
+Each row names the run that made its figures. The top of run `top_eco_5` is
+run `top_route_6`'s route taken through the route ECO's moves, repair and
+closing passes with the flow of `9a2b419`, on 10 threads, and finished with
+the stock stages. Its sign-off and the flat and clock figures read the SDC
+of `3ffcbdf`. The surface is run `top_route_5`'s (flow of `96c6711`) and
+the lane run `top_route_4`'s (flow of `6698114`). Bench and coverage
+figures are sign-off's and `make verify`'s on the RTL, which is unchanged
+since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN (26 checks pass, clocks among them; every miss pending) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `top_eco_4` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN (26 checks pass, setup, hold and clocks among them; every miss pending) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `top_eco_5` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
 | Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` | `make xprop` |
 | Setup / hold slack, lane | 0 | +1.1 ps / +16.9 ps | `top_route_4` |
 | Setup / hold slack, surface | 0 | +5.9 ps (after the VT swap ECO, -5.58 ps before) / +15.3 ps | `top_route_5` |
-| Setup / hold slack, top with partition views | 0 | -11.4 ps (1 endpoint, step table address; -27.8 ps at 36 in `top_eco_3`, -75.7 ps in `top_route_6`) / +4.3 ps at FF (-39.4 ps in `top_route_6`); variate inputs and `res_valid` pass; shift hold +4.3 ps | `top_eco_4` (`top_eco_3`, `top_route_6`) |
-| Flat timing, func mode, slow / fast corner | 0 | setup -78.2 ps (top into `u_lane1`, `u_lane3`) / +115.9 ps; hold +28.4 ps / +6.2 ps; shift mode hold +28.4 ps / +6.2 ps | `top_eco_4`, `make flat-timing` |
-| Data slew | 320 ps | lane and surface pass; top 5 pins up to 558.1 ps at SS, 5 at TT, 4 at FF (nets across the surface; 19 pins in `top_eco_3`); counted flat with the partitions' own cells, 99 pins up to 1,285.7 ps at SS | `top_route_4`, `top_route_5`, `top_eco_4` |
-| Clock slew, TT | 60 ps | lane 40.2 ps; surface 38.7 ps; top 49.2 ps | `top_route_4`, `top_route_5`, `top_eco_4` |
-| Port skew, `clk` | 53.3 ps | lane 17.7 ps; surface 36.9 ps; top 45.1 ps SS, 48.5 ps TT, 52.2 ps FF (70.1 ps at 76 of 166 port registers in `top_eco_2`) | `top_route_4`, `top_route_5`, `top_eco_4` |
-| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `top_route_4`, `top_route_5`, `top_eco_4` |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.48% with each partition's current spread over its via stacks (`make ir-spread`) | `top_route_4`, `top_route_5`, `top_eco_4` |
-| Power, reference workload | | lane 16.66 mW, surface 72.8 mW, whole design 155.2 mW | `top_route_4`, `top_route_5`, `top_eco_4` |
-| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 64.8%, 16.1%, 9.58%; surface 56.3%, 8.26%, 9.06%; top 77.7%, 6.97%, 6.99% | `top_route_4`, `top_route_5`, `top_eco_4` |
+| Setup / hold slack, top with partition views | 0 | +3.2 ps (-11.4 ps in `top_eco_4`, -75.7 ps in `top_route_6`) / +2.8 ps at FF (-39.4 ps in `top_route_6`); variate inputs and `res_valid` pass; shift hold +2.8 ps | `top_eco_5` (`top_eco_4`, `top_route_6`) |
+| Flat timing, func mode, slow / fast corner | 0 | setup -28.1 ps (`scan_out[7]`, `[15]`, `[3]`, one surface path at -0.36 ps; -78.2 ps into `u_lane1`, `u_lane3` in `top_eco_4` before the lanes' configuration paths had two cycles) / +121.8 ps; hold +28.3 ps / +6.1 ps; shift mode hold +28.3 ps / +6.1 ps | `top_eco_5`, `make flat-timing` |
+| Data slew | 320 ps | lane and surface pass; top 60 pins up to 1,231 ps at SS, 54 at TT and FF, with the partitions' pins now held to the limit: 51 lane input pins, 3 pins of `net9994`, 5 output ports, 2 clock nets across the surface (5 pins in `top_eco_4` without the partitions' pins); counted flat with the partitions' own cells, 85 pins up to 1,231.2 ps at SS | `top_route_4`, `top_route_5`, `top_eco_5` |
+| Clock slew, TT | 60 ps | lane 40.2 ps; surface 38.7 ps; top 49.7 ps | `top_route_4`, `top_route_5`, `top_eco_5` |
+| Port skew, `clk` | 53.3 ps | lane 17.7 ps; surface 36.9 ps; top 44.1 ps SS, 47.4 ps TT, 50.7 ps FF (70.1 ps at 76 of 166 port registers in `top_eco_2`) | `top_route_4`, `top_route_5`, `top_eco_5` |
+| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `top_route_4`, `top_route_5`, `top_eco_5` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`, `top_eco_5`), 1.51% and 1.48% with each partition's current spread over its via stacks (`make ir-spread`) | `top_route_4`, `top_route_5`, `top_eco_5` |
+| Power, reference workload | | lane 16.66 mW, surface 72.8 mW, whole design 155.2 mW | `top_route_4`, `top_route_5`, `top_eco_5` |
+| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 64.8%, 16.1%, 9.58%; surface 56.3%, 8.26%, 9.06%; top 77.7%, 6.8%, 7.43% | `top_route_4`, `top_route_5`, `top_eco_5` |
 | Register insertion inside a partition, slow | 550 ps target overall | lane 176.3 to 212.5 ps, surface 201.0 to 283.8 ps | `top_route_4`, `top_route_5` |
-| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 7.1 ps, 546.4 ps, 170.9 ps (59.6 ps, 545.1 ps, 185.4 ps before the trim) | `top_eco_4` (`top_route_6`), `make clock-figures` |
-| Tap spread, skew across levels, fast | 25 ps, 100 ps | 32.7 ps, 146.0 ps (62.4 ps, 156.0 ps) | `top_eco_4` (`top_route_6`), `make clock-figures` |
-| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the surface's 4 chains | `make scan-shift-LEVEL`, `top_eco_4`, `top_route_5` |
+| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 7.4 ps, 542.4 ps, 165.1 ps (59.6 ps, 545.1 ps, 185.4 ps before the trim) | `top_eco_5` (`top_route_6`), `make clock-figures` |
+| Tap spread, skew across levels, fast | 25 ps, 100 ps | 32.8 ps, 143.5 ps (62.4 ps, 156.0 ps) | `top_eco_5` (`top_route_6`), `make clock-figures` |
+| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the surface's 4 chains | `make scan-shift-LEVEL`, `top_eco_5`, `top_route_5` |
 | Mutants caught (all / control) | 85% / 70% | surface 86.7% / 70.0% by its own bench; every level passes sign-off's mutants check | `signoff run` |
 
 ## Status
@@ -82,6 +84,22 @@ Closed:
 - Surface: every check passes but the misstated outline goal. Figures
   recorded in `runs/signoff.csv`. Its clean rebuild gave the same verdict
   and passed the record check.
+- Top setup: the one miss of run `top_eco_4` (-11.4 ps, from the register
+  file's access registers to the step server's `sram_address[2]`) came from
+  two branch balance buffers ahead of the access gate on a branch that
+  crosses the surface. A clock move now puts the gate ahead of them, and
+  the access registers arrive 62 ps earlier. Setup passes at +3.2 ps and
+  hold at +2.8 ps (run `top_eco_5`).
+- Lane configuration paths: the top's SDC gives the paths to the lanes'
+  start spot and last step inputs two cycles, proved on the register file
+  by k-induction (`make formal`, with its faulty copies in `make
+  formal-selftest`) and checked on every lane by the top bench. The flat
+  func setup of run `top_eco_4`'s layout went from -78.2 ps at 12 endpoints
+  to -25.4 ps at 4 (`runs/lane_configuration_1.rst`).
+- Slew limit on the partitions' pins: both top SDCs hold every pin to
+  320 ps, so that the flow's repairs and sign-off see the nets into the
+  partitions. Placed with it, no partition pin was over the limit, against
+  73 before (`runs/partition_slew_1.rst`).
 - Setup at the variate inputs: the route ECO's new closing pass
   (`flow/scripts/route_eco_unbuffer.tcl`) times the hold buffers one corner
   a session and takes them off the paths that fail setup while the fast
@@ -125,22 +143,27 @@ Closed:
 - Top abstract: the ECO carries the route over to the partitions' current
   LEF views, and sign-off's LEF comparison of `mcs_surface` passes.
 - Top routing: DRC, LVS and the router are clean on the repaired top of run
-  `top_eco_4`.
-- Top sign-off: on run `top_eco_4` it says SIGNOFF OPEN lobelia_mcs, 26
-  checks passed, clocks and the record among them, every miss pending.
-- Clock across levels: the latest register of the design arrives at 546.4 ps,
+  `top_eco_5`.
+- Top sign-off: on run `top_eco_5` it says SIGNOFF OPEN lobelia_mcs, 26
+  checks passed, setup, hold and clocks among them, every miss pending, and
+  its figures are in `runs/signoff.csv` (written by `signoff run --record`).
+- Clock across levels: the latest register of the design arrives at 542.4 ps,
   inside the 595 ps limit.
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
-  the top's ports of run `top_eco_4`.
+  the top's ports of run `top_eco_5`.
+- Rebuild of the top: `make signoff` in a clean checkout of `72189d1`, with
+  the partitions of run `clean_checkout_1`, rebuilt the top without a stop,
+  and the clock moves resolved by name on the rebuilt tree
+  (`runs/clean_checkout_2.rst`).
 - Constraints: the flow and sign-off read the same SDC in each mode.
 - Hand-off: `make handoff` writes GDS, LEF, Liberty (slow, fast, typical),
   netlists, SPEF and SDC of all three levels with a manifest, and the pin
   order of the top's edges (`scripts/pin_order.py`). It was built from the
   databases of runs `top_route_4` (lane), `top_route_5` (surface) and
-  `top_eco_4` (top), 32 files, at `bc7c864` with a clean tree. The
+  `top_eco_5` (top), 32 files, at `28c1693` with a clean tree. The
   integration notes are in `doc/integration.rst`,
   with the partition port budgets against the flat check's arrivals of run
-  `top_eco_4` (all 3,757 timed ports pass).
+  `top_eco_5` (all 3,757 timed ports pass).
 
 Open, with each sign-off miss in `signoff/pending`:
 
@@ -148,82 +171,83 @@ Open, with each sign-off miss in `signoff/pending`:
   frozen outline of 94.392 x 212.760 um is 20,082.84 um2. The item is pending
   as a misstated limit, so the surface cannot reach SIGNOFF PASS as locked,
   and the top's levels check stays open with it.
-- Top setup: -11.4 ps at one endpoint, from the register file's access
-  registers to the step server's `sram_address[2]`. The access registers
-  sit 70 ps after the mean clock arrival, and every cell between is SLVT.
-  A clock move of the access gate and its leaves was tried and dropped: the
-  gate tree's root buffer then drove all 49 registers at 136.6 ps of clock
-  slew, and the path still failed (second try in `runs/top_eco_4.rst`).
-- Top electrical: 5 data pins up to 558.1 ps of slew at SS (5 at TT, 4 at
-  FF): the far pins of `net9994`, whose 430 um route zigzags across the
-  surface around the grid's via stacks, where no repeater can stand, and
-  the clock nets `net6784` and `net6786` across the surface, which the
-  sizing leaves alone.
-- Slew inside the partitions: sign-off's top-level check counts only the
-  top's cells, since the partitions' views carry no slew limit on their
-  ports. The flat check now counts their cells too and fails: 99 pins over
-  320 ps at the slow corner, up to 1,285.7 ps, at the lanes' start spot and
-  last step inputs, whose broadcast nets cross the lane columns. Sizing
-  their drivers takes under 2% a step off; they need repeaters or a
-  register stage.
+- Top electrical: 60 pins over the 320 ps slew limit at SS (54 at TT and
+  FF) on run `top_eco_5`, which was built before the partitions' pins had a
+  limit: 51 lane input pins at the ends of nets across the surface, worst
+  `u_lane1/cfg_spot[31]` at 1,231 ps; the far pins of `net9994` (606.8 ps),
+  whose route zigzags across the surface around the grid's via stacks where
+  no repeater can stand, and which each closing pass has routed slower; five
+  output ports that the limit now covers (`scan_out[20]` at 566.2 ps); and
+  the clock nets `net6784` and `net6786` across the surface.
+- Slew inside the partitions: counted flat with the partitions' own cells,
+  85 pins over 320 ps at the slow corner, up to 1,231.2 ps at the lanes'
+  start spot inputs (run `top_eco_5`).
 - Top IR: sign-off draws each partition's current at one node at its center,
   so it reports 13.18% VDD and 14.38% VSS at the surface's node. This is a
   `tool:` row in `signoff/pending` with the CSV evidence, and `make ir-spread`
-  stands in for it (1.51% and 1.48% on run `top_eco_4`). Tried again on
-  runs `top_eco_3` and `top_eco_4`, sign-off gives the same figures.
-- Clocks across the levels: skew 170.9 ps at slow and 146.0 ps at fast. The
-  partitions alone span 128 ps at the slow corner (lanes 412 to 453 ps,
-  surface 459 to 540 ps, with taps matched within 7.1 ps), since the
-  surface's tree is about 70 ps longer than the lane's, and the top's own
-  registers spread from 375.5 to 546.4 ps. Meeting 100 ps needs the
-  partitions rebuilt to one insertion target. The fast corner's taps spread
-  32.7 ps, since the trim is sized at the slow corner (review case CT4-1).
-- Flat timing: func setup -78.2 ps from the register file's start spot into
-  the east lanes, where one stage, from a `BUFx5` in the center band to the
-  lane's first input buffer, takes 629 ps. In the shift mode, the flat
+  stands in for it (1.51% and 1.48% on run `top_eco_5`). Tried again on
+  runs `top_eco_3`, `top_eco_4` and `top_eco_5`, sign-off gives the same
+  figures.
+- Clocks across the levels: skew 165.1 ps at slow and 143.5 ps at fast (run
+  `top_eco_5`). The partitions alone span 127 ps at the slow corner (lanes
+  413 to 454 ps, surface 460 to 540 ps, with taps matched within 7.4 ps),
+  since the surface's tree is about 70 ps longer than the lane's, and the
+  top's own registers spread from 377.3 to 542.4 ps. Meeting 100 ps needs
+  the partitions rebuilt to one insertion target. The fast corner's taps
+  spread 32.8 ps, since the trim is sized at the slow corner (review case
+  CT4-1).
+- Flat timing: func setup -28.1 ps at `scan_out[7]`, `scan_out[15]` and
+  `scan_out[3]`, whose half period budget in the functional mode the lanes'
+  last scan flops miss through the lane and the top, and -0.36 ps on one
+  path inside the surface (run `top_eco_5`). In the shift mode, the flat
   check's partition budgets fail: the lanes' inputs arrive up to 3,193.5 ps
   against their 3,000 ps and the surface's earliest input at -34.3 ps
-  against 0. Setup and hold themselves pass in the shift mode.
-- Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8 and CT5-3
-  to CT5-5, CT5-7 to CT5-9 are open, and CT5-1 and CT5-6 are done in part
-  (`doc/design_review.rst`). The clock moves by register name have not run
-  on a rebuilt top.
-- The top of run `top_eco_4` ran the closing pass in the first form of its
-  slew sizing. The committed form (4% a step, the partitions' pins, each
-  larger cell once) ran in the third try, which was not signed off: timed
-  one corner a session it fails setup by 9.1 ps at one endpoint, with 7
-  slew pins up to 617.6 ps. The ECO ran on copies of run `top_route_6`'s
-  build folder.
-- `make signoff` from a clean checkout built and signed off the lane and the
-  surface, but the top was not built: the first start lost the surface's
-  detailed route to the kernel's out-of-memory kill, with three top ECO runs
-  of the same session beside it. One clean run of all three levels takes
-  about 6 hours on this machine on its own. Release 1.0 has not been made.
+  against 0 (run `top_eco_4`). Setup and hold themselves pass in the shift
+  mode.
+- Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8, CT5-3
+  to CT5-5, CT5-7 to CT5-9 and CT6-1 to CT6-8 are open, and CT5-1 and CT5-6
+  are done in part (`doc/design_review.rst`).
+- The clock moves act without measuring first. On the rebuilt top of run
+  `clean_checkout_2` they moved registers that were not late and put the
+  variate valid and ready registers' clock pins on a net with 214 ps of
+  clock slew, and that top ends worse than run `top_eco_5` (setup -25.9 ps
+  at 5 endpoints, clock slew 213.7 ps against 60 ps, port skew 69.2 ps at
+  the fast corner, SIGNOFF FAIL on the clocks).
+  The moves should act only on registers late by a margin and check the
+  routed clock slew (review cases CT5-3 and CT6-1).
+- The top of run `top_eco_5` ran the route ECO of `9a2b419` on a copy of run
+  `top_route_6`'s build folder, with the SDC of that commit. Its sign-off,
+  flat timing and clock figures read the SDC of `3ffcbdf`.
+- Release 1.0 has not been made. One `make signoff` of all three levels
+  from an empty `build/` takes about 2 hours for the partitions side by
+  side, then about 3 hours 33 minutes for the top (run `clean_checkout_2`)
+  and 45 minutes for its sign-off, about 6.5 hours in all on this machine.
+  It has not yet been run in one piece.
 
 ## Tools
 
 You need the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator 5.046 or newer, Icarus Verilog,
-KLayout and Python 3.
+SymbiYosys with Yices, KLayout and Python 3.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model's self-checks and the unit
-tests, the four-state check and the coverage run, then `signoff run --only
+tests, the four-state check, the lane configuration proof and the coverage
+run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `102c457` with HOME
-unset it passed in 15 minutes (903 s). Later commits change the route ECO,
-the top's settings and clock moves, the flat check, the `signoff` target of
-the Makefile, documents and records, none of which CI runs. CI's own
-targets and the flow stages it runs are unchanged.
+what is missing and calls it. On a clean clone of commit `ae2c8b4` with HOME
+unset it passed in 16 minutes (953 s). The proof and its self-test, added
+since, take about 2 seconds.
 
 | Command | What it does |
 |---|---|
 | `make test` | model self-checks and unit tests of surface, lane and top |
-| `make verify` | four-state check with its self-test, and line and branch coverage |
+| `make verify` | four-state check, lane configuration proof, each with its self-test, and line and branch coverage |
+| `make -f tests/verify.mk formal` | the lane configuration proof alone (SymbiYosys, k-induction) |
 | `make function-mcs_lane` | lock, design, bench and mutants of one level |
 | `make lane-views`, `make surface-views` | a partition from RTL to GDS, with its LEF and a Liberty view for each corner |
 | `make top-final` | the top from RTL to GDS on the partitions' final views, with the route ECO and the VT swap ECO |
