@@ -57,13 +57,35 @@ endef
 # Repair the routed level on its extraction and route the changed nets again (route_eco.tcl)
 # The moves pass moves the clock loads that the level lists and routes them, the repair pass
 # repairs that route, and the closing pass takes hold buffers off failing setup paths and sizes up
-# the drivers of slow data nets where the level asks for it. The stage keeps its input as 5_2_route_pre_eco.odb, and runs again only after
-# a new global route.
+# the drivers of slow data nets where the level asks for it. The stage keeps its input as
+# 5_2_route_pre_eco.odb and runs again when the content of its input or of its scripts, clock moves,
+# settings or constraints changes. The stamp holds the output's checksum, then the inputs'. A route
+# ECO without a stamp, which flows before the stamp wrote, is known by its input being newer than the
+# global route.
+ROUTE_ECO_INPUTS = $(sort $(wildcard $(FLOW_DIR)/scripts/route_eco*.tcl $(FLOW_DIR)/scripts/shift_hold.tcl \
+  $(FLOW_DIR)/scripts/pre_global_route.tcl $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/$(1)/config.mk \
+  $(FLOW_DIR)/common.mk $(FLOW_DIR)/sdc/$(1)*.sdc))
 define route_eco
-	results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; \
-	if [ -f $$results/5_2_route_pre_eco.odb ] && [ $$results/5_2_route_pre_eco.odb -nt $$results/5_1_grt.odb ]; then \
-	  echo "Route ECO: $(1) already repaired"; \
+	results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; stamp=$$results/route_eco.stamp; \
+	route=$$results/5_2_route.odb; saved=$$results/5_2_route_pre_eco.odb; \
+	checksum() { sha256sum "$$@" | cut -d' ' -f1 | sha256sum | cut -d' ' -f1; }; \
+	if [ -f $$stamp ] && [ -f $$saved ] && [ "$$(checksum $$route)" = "$$(sed -n 1p $$stamp)" ]; then \
+	  repaired=1; \
+	elif [ ! -f $$stamp ] && [ -f $$saved ] && [ $$saved -nt $$results/5_1_grt.odb ]; then \
+	  repaired=1; \
 	else \
+	  repaired=0; \
+	fi; \
+	if [ $$repaired = 1 ]; then input=$$saved; else input=$$route; fi; \
+	inputs=$$(checksum $$input $(call ROUTE_ECO_INPUTS,$(1))); \
+	if [ $$repaired = 1 ] && [ -f $$stamp ] && [ "$$inputs" = "$$(sed -n 2p $$stamp)" ]; then \
+	  echo "Route ECO: $(1) already repaired from these inputs"; \
+	else \
+	  if [ $$repaired = 1 ]; then \
+	    echo "Route ECO: $(1) inputs changed, repairing again from 5_2_route_pre_eco.odb"; \
+	    cp $$saved $$route; \
+	  fi; \
+	  rm -f $$stamp; \
 	  for pass in moves repair closing; do \
 	    case $$pass in \
 	      moves) passes="ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_route_moved.odb";; \
@@ -75,16 +97,25 @@ define route_eco
 	      DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(3) ECO_PASS=$$pass $$passes \
 	      run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_$$pass || exit 1; \
 	  done; \
-	  mv $$results/5_2_route.odb $$results/5_2_route_pre_eco.odb; \
-	  mv $$results/5_2_route_closed.odb $$results/5_2_route.odb; \
+	  mv $$route $$saved; \
+	  mv $$results/5_2_route_closed.odb $$route; \
+	  { checksum $$route; checksum $$saved $(call ROUTE_ECO_INPUTS,$(1)); } > $$stamp; \
 	fi
 endef
 
 # Write a partition's views, one corner a session
+# The views are written aside and copied over only where their content changed, since the top's
+# stages are rebuilt when a view is newer than they are.
 define views
-	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow WRITE_VIEWS=1)
-	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast WRITE_VIEWS=1)
-	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_typ CORNERS=typ WRITE_VIEWS=1)
+	rm -rf $(BUILD_DIR)/$(1)/results/asap7/$(1)/base/views_written
+	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow WRITE_VIEWS=1 VIEWS_DIR=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/views_written)
+	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast WRITE_VIEWS=1 VIEWS_DIR=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/views_written)
+	$(call orfs,$(1),$(2),run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_typ CORNERS=typ WRITE_VIEWS=1 VIEWS_DIR=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base/views_written)
+	cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/base && mkdir -p views && \
+	for file in views_written/*; do \
+	  if cmp -s $$file views/$${file#views_written/}; then echo "Views: $$file unchanged"; \
+	  else cp $$file views/ && echo "Views: $$file written"; fi; \
+	done
 endef
 
 export FLOW_DIR PROJECT_DIR BUILD_DIR

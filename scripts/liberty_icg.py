@@ -55,6 +55,10 @@ def write_views(output_dir, paths):
             name = name[:-3]
         text, count = strip_condition(read_text(path), name)
         target = os.path.join(output_dir, name)
+        # Keep a view that is already written, since the flow rebuilds what is older than its inputs
+        if os.path.exists(target) and read_text(target) == text:
+            print(f"Clock gate views: {name}, {count} arcs without the condition, unchanged")
+            continue
         with open(target + ".tmp", "w") as handle:
             handle.write(text)
         os.replace(target + ".tmp", target)

@@ -3,7 +3,10 @@
 # The route ECO (route_eco_clock_moves.tcl) reads this list. The moves find their loads by the
 # registers' and clock gates' names, which a rebuild keeps, and the donors by the clock tree around
 # them, since a rebuild renames the tree builder's buffers. Each move gives the counts it expects,
-# and the ECO fails when the design shows others.
+# and the ECO fails when the design shows others. An entry acts only when its registers are predicted
+# more than late_by ps after the mean, and is undone when it does not bring them nearer. The port
+# registers' window is 53.3 ps either side of the mean, so the entries for port registers act at
+# half of it.
 set clock_moves {}
 
 # Feed the late part of the east band from the east band
@@ -27,6 +30,7 @@ lappend clock_moves {
 lappend clock_moves {
   up {u_variate_distributor.u_word_gate.u_cell/CLK}
   expect_pins 1
+  late_by 25
 }
 
 # Clock the variate input registers from the word gate tree's second level
@@ -36,6 +40,7 @@ lappend clock_moves {
 lappend clock_moves {
   leaves_of u_variate_distributor.u_word_gate.u_cell/GCLK
   expect_registers 64
+  late_by 25
 }
 
 # Clock the variate valid and ready registers and the core reset synchronizer one level earlier
@@ -45,6 +50,7 @@ lappend clock_moves {
 lappend clock_moves {
   up {u_variate_distributor.valid_sampled$_*/CLK u_variate_distributor.ready$_*/CLK u_reset.u_core_sync.stage2$_*/CLK}
   expect_pins 3
+  late_by 25
 }
 
 # Clock the register file's access gate ahead of its branch balance buffers
@@ -54,9 +60,14 @@ lappend clock_moves {
 # the die and failed setup by 11.4 ps (run top_eco_4). Moving the gate and its leaves one level up
 # instead put all 49 registers on one net, with 136.6 ps of clock slew (run top_eco_4, second try),
 # so the gate's own tree stays as built. The fast corner's hold on the access registers' paths to
-# the surface write registers drops below the repair margin, and the repair pass fixes it.
+# the surface write registers drops below the repair margin, and the repair pass fixes it. On a tree
+# without balance buffers ahead of the gate, the gate moves up one level instead (run clean_checkout_2,
+# where its registers' paths failed setup by 80.7 ps). The access registers are not port registers,
+# and act at 30 ps for their setup paths across the die.
 lappend clock_moves {
   up {u_register_file.u_access_gate.u_cell/CLK}
   past {branchbal_*}
+  or_levels 1
   expect_pins 1
+  late_by 30
 }

@@ -109,6 +109,11 @@ export ECO_TAP_TRIM = 1
 # The result collector's and the variate registers sat up to 70 ps after the mean on branches that
 # cross a partition unbuffered (run top_eco_2).
 export ECO_CLOCK_MOVES = $(FLOW_DIR)/lobelia_mcs/clock_moves.tcl
+# Judge the moves on Steiner estimates with the clock wire's resistance and capacitance at 0.75 of
+# the platform's. At the platform's values the estimated mean clock arrival came 63 to 74 ps after
+# the extracted one, at half of them 83 to 89 ps ahead, and at 0.75 of them 11 to 19 ps ahead (the
+# detailed routes of runs top_route_6 and clean_checkout_2). The moves' slew guard is 60 ps.
+export ECO_CLOCK_MOVE_WIRE_SCALE = 0.75
 # Take hold buffers off the paths that fail setup after the repair, timed one corner a session,
 # down to 5 ps of predicted hold at the fast corner. The repair pass's hold repair, timing both
 # corners in one session, put three more on each variate input path, which then failed setup by up

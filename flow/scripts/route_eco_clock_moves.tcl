@@ -2,17 +2,15 @@
 
 # Move late clock loads onto an earlier clock net of the same clock, on the routed level's extracted
 # delays. Each move names a donor pin, whose net takes the loads, and the loads, either as pins or as
-# every load of the nets that some pins are on. The drivers left without loads are removed. Where the
-# donor is earlier than the loads need, a driver and delay buffers go ahead of the loads at the named
-# location. The chain grows until the registers behind the loads arrive ECO_CLOCK_MOVE_OFFSET ps after
-# the level's mean clock arrival at the slow corner, or has the move's own count of delay buffers.
-# The caller has read the extracted parasitics and the SDC with propagated clocks. The route ECO then
-# legalizes the new buffers and routes the changed nets.
+# every load of the nets that some pins are on. Where the donor is earlier than the loads need, a
+# driver and delay buffers go ahead of the loads at the named location, up to the move's own count of
+# delay buffers, until the registers are predicted ECO_CLOCK_MOVE_OFFSET ps after the mean. The caller
+# has read the extracted parasitics and the SDC with propagated clocks. The route ECO then legalizes
+# the new buffers and routes the changed nets.
 #
-# The STA times a moved net on its pins alone, without the wire that the donor net carried, so a
-# chain grown to the target comes out late once routed. In run top_eco_3's first try, one aimed at
-# 456.8 ps at the slow corner and arrived near 560 ps. A move that adds a chain therefore gives its
-# count from a routed measurement.
+# Each entry of the list acts only when its registers are late, and its moves stay only when the
+# predicted arrivals show that they help (see below). The drivers that kept moves leave without loads
+# are removed.
 set block [ord::get_db_block]
 set move_corner [lindex $::env(CORNERS) 0]
 set move_offset [expr {[env_var_exists_and_non_empty ECO_CLOCK_MOVE_OFFSET] ? $::env(ECO_CLOCK_MOVE_OFFSET) : 10.0}]
@@ -152,7 +150,9 @@ proc move_expect {move key found what} {
 # level, where names such as input and output hold its database files.
 proc move_resolve {clock_moves mean move_corner} {
   set resolved {}
+  set index -1
   foreach move $clock_moves {
+    incr index
     if {[dict exists $move up]} {
       set groups [dict create]
       set count 0
@@ -171,12 +171,18 @@ proc move_resolve {clock_moves mean move_corner} {
               set input [move_buffer_input [move_driver $input]]
               incr passed
             }
-            if {$passed == 0} {
+            if {$passed == 0 && [dict exists $move or_levels]} {
+              for {set level 0} {$level < [dict get $move or_levels]} {incr level} {
+                set input [move_buffer_input [move_driver $input]]
+              }
+              puts "Clock moves: no buffer matching [dict get $move past] drives [move_pin_name $iterm], so it moves up [dict get $move or_levels] levels"
+            } elseif {$passed == 0} {
               puts "Clock moves: no buffer matching [dict get $move past] drives [move_pin_name $iterm], so it stays"
               incr count
               continue
+            } else {
+              puts "Clock moves: [move_pin_name $iterm] moves past $passed buffers matching [dict get $move past]"
             }
-            puts "Clock moves: [move_pin_name $iterm] moves past $passed buffers matching [dict get $move past]"
           } else {
             for {set level 0} {$level < $levels} {incr level} {
               set input [move_buffer_input [move_driver $input]]
@@ -188,7 +194,7 @@ proc move_resolve {clock_moves mean move_corner} {
       }
       move_expect $move expect_pins $count "pins to move up"
       dict for {donor pins} $groups {
-        lappend resolved [dict create donor $donor pins $pins]
+        lappend resolved [dict create group $index donor $donor pins $pins]
       }
       puts "Clock moves: $count pins move up to [dict size $groups] nets"
     } elseif {[dict exists $move leaves_of]} {
@@ -227,7 +233,7 @@ proc move_resolve {clock_moves mean move_corner} {
           if {![$iterm isOutputSignal]} continue
           set iterm
         }] 0]
-        lappend resolved [dict create donor [move_pin_name [move_buffer_input $leaf]] \
+        lappend resolved [dict create group $index donor [move_pin_name [move_buffer_input $leaf]] \
           nets_of [list [move_pin_name $output]]]
       }
       puts "Clock moves: [llength $leaves] leaf buffers behind [dict get $move leaves_of], $registers registers"
@@ -316,19 +322,20 @@ proc move_resolve {clock_moves mean move_corner} {
       }
       puts [format "Clock moves: %d late leaf buffers of %s (%d registers) on %d nets, donor %s at %.1f um from the point" \
         [llength $loads] $pattern $late_registers [llength $late_nets] [move_pin_name $best] $best_distance]
-      set explicit [dict create donor [move_pin_name $best] pins $loads at [dict get $move near]]
+      set explicit [dict create group $index donor [move_pin_name $best] pins $loads at [dict get $move near]]
       if {[dict exists $move delays]} {
         dict set explicit delays [dict get $move delays]
       }
       lappend resolved $explicit
     } else {
+      dict set move group $index
       lappend resolved $move
     }
   }
   return $resolved
 }
-set resolved [move_resolve $clock_moves $mean $move_corner]
-set clock_moves $resolved
+set list_moves $clock_moves
+set clock_moves [move_resolve $list_moves $mean $move_corner]
 if {[env_var_equals ECO_CLOCK_MOVES_RESOLVE_ONLY 1]} {
   foreach move $clock_moves {
     puts "Clock moves: resolved $move"
@@ -337,12 +344,8 @@ if {[env_var_equals ECO_CLOCK_MOVES_RESOLVE_ONLY 1]} {
   exit
 }
 
-set move_count 0
-foreach move $clock_moves {
-  set donor_iterm [move_iterm [dict get $move donor]]
-  set donor_net [$donor_iterm getNet]
-
-  # Gather the loads
+# Gather the load pins of a resolved move
+proc move_loads {move} {
   set loads {}
   if {[dict exists $move pins]} {
     foreach pin [dict get $move pins] {
@@ -358,32 +361,153 @@ foreach move $clock_moves {
       }
     }
   }
-  set load_pins [lmap load $loads {move_pin_name $load}]
+  return $loads
+}
+
+# Give the worst slew at some pins at the loaded corners, and the pin
+proc move_slew {pins} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  set worst_pin ""
+  foreach name $pins {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Find the registers behind each list entry and their routed arrival
+set groups [dict create]
+foreach move $clock_moves {
+  dict lappend groups [dict get $move group] $move
+}
+set group_registers [dict create]
+set group_loads [dict create]
+set routed [dict create]
+dict for {index moves} $groups {
   set registers {}
-  foreach load $loads {
-    lappend registers {*}[move_registers $load]
+  set load_pins {}
+  foreach move $moves {
+    foreach load [move_loads $move] {
+      lappend load_pins [move_pin_name $load]
+      lappend registers {*}[move_registers $load]
+    }
   }
   if {![llength $registers]} {
-    error "Clock moves: no register behind [join $load_pins {, }]"
+    error "Clock moves: no register behind the loads of entry [expr {$index + 1}]"
   }
-  set before [move_arrival $registers $move_corner]
-  set target [expr {$mean + $move_offset}]
-  set load_before [move_arrival $load_pins $move_corner]
-  puts [format "Clock moves: %d loads onto %s, %d registers at %.1f ps, target %.1f ps" \
-    [llength $loads] [$donor_net getName] [llength $registers] $before $target]
+  dict set group_registers $index [lsort -unique $registers]
+  dict set group_loads $index $load_pins
+  dict set routed $index [move_arrival [dict get $group_registers $index] $move_corner]
+}
 
-  # Move the loads onto the donor net
-  set old_nets {}
+# Predict arrivals from the routed ones and the change in placement estimates
+# The STA times a moved net on its pins alone, without the wire that the donor net carries, and the
+# first moves, judged that way, came out up to 100 ps later once routed (run top_eco_3). Each
+# prediction therefore adds to the routed arrival the change that Steiner estimates of every net give
+# between the start and now. The clock wires' estimates are scaled by ECO_CLOCK_MOVE_WIRE_SCALE.
+set move_wire_scale [expr {[env_var_exists_and_non_empty ECO_CLOCK_MOVE_WIRE_SCALE] ? $::env(ECO_CLOCK_MOVE_WIRE_SCALE) : 1.0}]
+set move_slew_limit [expr {[env_var_exists_and_non_empty ECO_CLOCK_MOVE_SLEW] ? $::env(ECO_CLOCK_MOVE_SLEW) : 60.0}]
+set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+regexp {set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} [read $handle] -> resistance capacitance
+close $handle
+set_wire_rc -clock -resistance [expr {$resistance * $move_wire_scale}] -capacitance [expr {$capacitance * $move_wire_scale}]
+set estimate_start [clock seconds]
+estimate_parasitics -placement
+set mean_estimate [mean_clock_arrival clk $move_corner]
+set estimated [dict create]
+dict for {index registers} $group_registers {
+  dict set estimated $index [move_arrival $registers $move_corner]
+  puts [format "Clock moves: entry %d, %d registers, routed %.1f ps, estimated %.1f ps, mean %.1f ps routed, %.1f ps estimated" \
+    [expr {$index + 1}] [llength $registers] [dict get $routed $index] [dict get $estimated $index] $mean $mean_estimate]
+}
+puts "Clock moves: estimates take [expr {[clock seconds] - $estimate_start}] s"
+
+proc move_predict {index} {
+  return [expr {[dict get $::routed $index] + [move_arrival [dict get $::group_registers $index] $::move_corner] \
+    - [dict get $::estimated $index]}]
+}
+proc move_predicted_mean {} {
+  return [expr {$::mean + [mean_clock_arrival clk $::move_corner] - $::mean_estimate}]
+}
+
+# Move one resolved move's loads, and grow its chain, keeping what it takes to undo it
+proc move_apply {move index} {
+  set donor_net [[move_iterm [dict get $move donor]] getNet]
+  set loads [move_loads $move]
+  set undo {}
   foreach load $loads {
-    set net [$load getNet]
-    if {$net ni $old_nets} {
-      lappend old_nets $net
-    }
+    lappend undo $load [$load getNet]
     $load disconnect
     $load connect $donor_net
   }
+  set created {}
+  if {[dict exists $move at]} {
+    set location [dict get $move at]
+    set load_pins [lmap load $loads {move_pin_name $load}]
+    # Drive the loads from a buffer of their own, since the donor's driver is sized for its own net
+    # The estimates are made again ahead of each insertion, which stops on a netlist changed since
+    # the last ones (EST-0104).
+    estimate_parasitics -placement
+    set driver [get_full_name [insert_buffer -buffer_cell $::move_driver_cell -load_pins [get_pins $load_pins] \
+      -location $location -buffer_name clock_move -net_name clock_move_clk]]
+    lappend created $driver
+    estimate_parasitics -placement
+    set after [move_predict $index]
+    set target [expr {[move_predicted_mean] + $::move_offset}]
+    # Add the move's own count of delay buffers, or grow the chain to the target
+    while {[dict exists $move delays] ? [llength $created] <= [dict get $move delays] : ([llength $created] < 10 && $after < $target - 12.5)} {
+      estimate_parasitics -placement
+      lappend created [get_full_name [insert_buffer -buffer_cell $::move_delay_cell -load_pins [get_pins $driver/A] \
+        -location $location -buffer_name clock_move -net_name clock_move_clk]]
+      estimate_parasitics -placement
+      set after [move_predict $index]
+      set target [expr {[move_predicted_mean] + $::move_offset}]
+    }
+    puts [format "Clock moves: %s and %d delay buffers ahead of the loads, predicted %.1f ps against %.1f ps" \
+      $driver [expr {[llength $created] - 1}] $after $target]
+  }
+  return [list $undo $created $donor_net]
+}
 
-  # Remove the drivers left without loads, and the buffers ahead of them that then drive nothing
+# Put a move's loads back and remove the buffers it added
+proc move_undo {record} {
+  lassign $record undo created donor_net
+  foreach {load net} $undo {
+    $load disconnect
+    $load connect $net
+  }
+  set block [ord::get_db_block]
+  foreach name [lreverse $created] {
+    set inst [$block findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $donor_net} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# Remove the drivers that a move left without loads, and the buffers ahead of them that then drive nothing
+proc move_remove_dead {record} {
+  lassign $record undo created donor_net
+  set old_nets {}
+  foreach {load net} $undo {
+    if {$net ni $old_nets} {
+      lappend old_nets $net
+    }
+  }
+  set removed 0
   while {[llength $old_nets]} {
     set old_nets [lassign $old_nets net]
     set left 0
@@ -405,6 +529,7 @@ foreach move $clock_moves {
         }
         puts "Clock moves: [$driver getName] drives nothing now and is removed"
         odb::dbInst_destroy $driver
+        incr removed
         foreach input $inputs {
           if {$input ni $old_nets && $input ne $donor_net} {
             lappend old_nets $input
@@ -414,26 +539,67 @@ foreach move $clock_moves {
       odb::dbNet_destroy $net
     }
   }
+  return $removed
+}
 
-  # Add a driver, then delay buffers ahead of it, until the registers reach the target
-  set after [move_arrival $registers $move_corner]
-  if {[dict exists $move at] && ([dict exists $move delays] || $after < $target - 12.5)} {
-    set location [dict get $move at]
-    set driver [get_full_name [insert_buffer -buffer_cell $move_driver_cell -load_pins [get_pins $load_pins] \
-      -location $location -buffer_name clock_move -net_name clock_move_clk]]
-    set after [move_arrival $registers $move_corner]
-    set added 1
-    set limit [expr {[dict exists $move delays] ? [dict get $move delays] + 1 : 10}]
-    while {$added < $limit && ([dict exists $move delays] || $after < $target - 12.5)} {
-      insert_buffer -buffer_cell $move_delay_cell -load_pins [get_pins $driver/A] -location $location \
-        -buffer_name clock_move -net_name clock_move_clk
-      set after [move_arrival $registers $move_corner]
-      incr added
+# Make each list entry's moves, and keep them only where they help
+# An entry acts when its registers are predicted later than the mean by more than its late_by. Its
+# moves stay when they bring the registers earlier, but not earlier than late_by ahead of the mean,
+# and leave the clock slew at the registers and the loads within ECO_CLOCK_MOVE_SLEW or no worse
+# than before. On run clean_checkout_2's tree the moves, made without looking, took the variate word
+# registers 60 ps ahead of the mean and put 214 ps of clock slew on the valid and ready registers.
+# A chain with its own count of delay buffers is not judged on its arrival, since the estimates of
+# the chain's net predicted the collector's registers 80 ps after the mean where, routed, they came
+# within the port window (run top_eco_5).
+set move_count 0
+set kept 0
+dict for {index moves} $groups {
+  set entry [expr {$index + 1}]
+  set late_by [expr {[dict exists [lindex $list_moves $index] late_by] ? [dict get [lindex $list_moves $index] late_by] : 0.0}]
+  set registers [dict get $group_registers $index]
+  set pins [concat $registers [dict get $group_loads $index]]
+  set before [move_predict $index]
+  set mean_before [move_predicted_mean]
+  lassign [move_slew $pins] slew_before slew_pin_before
+  if {$before - $mean_before <= $late_by} {
+    puts [format "Clock moves: entry %d stays, its %d registers predicted at %.1f ps, %.1f ps after the mean of %.1f ps (late_by %.1f)" \
+      $entry [llength $registers] $before [expr {$before - $mean_before}] $mean_before $late_by]
+    continue
+  }
+  set records {}
+  foreach move $moves {
+    lappend records [move_apply $move $index]
+  }
+  estimate_parasitics -placement
+  set after [move_predict $index]
+  set mean_after [move_predicted_mean]
+  lassign [move_slew $pins] slew_after slew_pin
+  set message [format "%d registers predicted from %.1f ps to %.1f ps against a mean of %.1f ps then %.1f ps, clock slew from %.1f ps to %.1f ps at %s" \
+    [llength $registers] $before $after $mean_before $mean_after $slew_before $slew_after $slew_pin]
+  set counted 0
+  foreach move $moves {
+    if {[dict exists $move delays]} {
+      set counted 1
+    }
+  }
+  set earlier [expr {$counted || $after < $before - 2.0}]
+  set ahead [expr {$after < $mean_after - $late_by}]
+  if {$earlier && !$ahead && $slew_after <= max($move_slew_limit, $slew_before)} {
+    set added 0
+    foreach record $records {
+      incr added [llength [lindex $record 1]]
+      move_remove_dead $record
     }
     incr move_count $added
-    puts [format "Clock moves: %s and %d delay buffers ahead of the loads" $driver [expr {$added - 1}]]
+    incr kept
+    puts "Clock moves: entry $entry kept, $message, $added buffers added"
+  } else {
+    foreach record [lreverse $records] {
+      move_undo $record
+    }
+    estimate_parasitics -placement
+    puts "Clock moves: entry $entry undone, $message"
   }
-  puts [format "Clock moves: registers from %.1f ps to %.1f ps, loads from %.1f ps to %.1f ps, unrouted" \
-    $before $after $load_before [move_arrival $load_pins $move_corner]]
 }
-puts "Clock moves: $move_count buffers added"
+puts "Clock moves: $kept of [llength $list_moves] entries kept, $move_count buffers added"
+source $::env(PLATFORM_DIR)/setRC.tcl

@@ -26,6 +26,9 @@ if {$::clock_tree_built} {
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 set views [file join $::env(RESULTS_DIR) [expr {$stage eq "6_final" ? "views" : "views_$stage"}]]
+if {[env_var_exists_and_non_empty VIEWS_DIR]} {
+  set views $::env(VIEWS_DIR)
+}
 file mkdir $views
 write_timing_model -scene $corner [file join $views $::env(DESIGN_NAME)_$corner.lib]
 if {$corner eq "slow"} {
