@@ -45,10 +45,11 @@ proc sizing_violators {} {
   return $pins
 }
 
-# Worst slew over a net's pins
+# Worst slew over a net's pins and ports
 proc sizing_net_slew {net} {
   set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net] {
+  set ports [lmap bterm [[sta::sta_to_db_net $net] getBTerms] {get_ports [$bterm getName]}]
+  foreach pin [concat [get_pins -quiet -of_objects $net] $ports] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
@@ -91,9 +92,18 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
   puts "Route ECO: slew sizing round $round, [llength $violators] pins over the limit"
 
   # Watch each violating net's driver from now on
+  # Take an output port's net from the database, since the STA finds no net of a port. The first
+  # form left every port over the limit alone (scan_out[20], host_rdata[16] and [28] in run
+  # clean_checkout_2), though each hangs on an output buffer of two or three drives.
   foreach name $violators {
-    set pin [get_pins $name]
-    set net [get_nets -of_objects $pin]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+    } elseif {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
+      set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    } else {
+      error "Route ECO: slew sizing found no pin or port $name of the slew report"
+    }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
       puts "Route ECO: slew sizing, $name has no single driver and stays"
