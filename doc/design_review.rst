@@ -541,11 +541,12 @@ top of run ``clean_checkout_2`` was made with the scripts as reviewed.
        many a rebuild puts there, and never compares the registers' arrival
        with the mean before or after, so they can end far early.
      - high
-     - Open. Expect the number of buffers passed, and move only registers
-       that arrive more than a set time after the mean, as the late move
-       does.
-     - the access registers' arrival in ``make clock-figures`` of run
-       ``clean_checkout_2``
+     - Done in part. Since the tenth pass the entry acts only when its
+       registers are predicted more than 30 ps after the mean, and is undone
+       when they would land more than that ahead of it. The number of
+       buffers passed is not expected.
+     - run ``clock_moves_prediction_1``, where the access registers of run
+       ``clean_checkout_2``'s tree arrive 40 ps early and the gate stays
    * - CT6-2
      - A pin that no matching buffer drives stays where it is but still
        counts toward the expected pins, so the move can do nothing quietly.
@@ -598,3 +599,145 @@ top of run ``clean_checkout_2`` was made with the scripts as reviewed.
      - Open. In the moves pass of the trial on run ``top_route_6``'s route
        both balance buffers were removed.
      - the moves log of run ``top_eco_5``
+
+Predicted clock moves of the tenth pass
+---------------------------------------
+
+The clock moves judged on predicted arrivals and slew, the route ECO
+stage's checksum stamp, and the partition and clock gate views copied on
+content (``flow/scripts/route_eco_clock_moves.tcl``,
+``flow/lobelia_mcs/clock_moves.tcl``, ``flow/lobelia_mcs/config.mk``,
+``flow/flow.mk``, ``flow/scripts/write_views.tcl`` and
+``scripts/liberty_icg.py``, described in the Clock tree section of the
+specification) were reviewed once, against the requirements, that section
+and run ``clock_moves_prediction_1``. Its cases are CT7-1 to CT7-9. The
+reviewer read the scripts and the run records and ran no tool. The top of
+run ``clean_checkout_3`` was made with the moves as reviewed, before the
+fixes to CT7-2, CT7-7 and CT7-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT7-1
+     - A prediction adds the estimated change to the extracted arrival, so it
+       keeps the estimate error of the net that a move takes its registers
+       off. On run ``clean_checkout_2``'s tree the collector's registers
+       estimate 80.8 ps ahead of their extraction, so behind their chain they
+       are predicted about 80 ps late, and the access registers, which
+       estimate 17.5 ps behind, are predicted 17.5 ps early.
+     - high
+     - Open. Anchor each prediction at the donor. Take the donor pin's
+       extracted arrival, add its estimated change since the start, and add
+       the estimated delay from the donor pin to the registers, so that the
+       net the registers leave drops out.
+     - the estimates of run ``clock_moves_prediction_1``, with no routed
+       comparison
+   * - CT7-2
+     - The views are now copied only when they change, but of the views only
+       the partitions' LEF is a prerequisite of the top's stages. A partition
+       rebuild that changes its Liberty views or its recorded clock
+       insertion and keeps its LEF, as a VT swap does, leaves the top's
+       clock trim, route ECO and finish as they were, since the stamp hashes
+       no view either. The same holds for the clock gate Liberty copies.
+     - high
+     - Done in part. The route ECO stamp hashes both partitions' views and
+       the clock gate copies, so the ECO runs again when they change. The
+       top's clock tree stage, which reads the partitions' clock insertion,
+       is not restarted.
+     - not covered
+   * - CT7-3
+     - The slew guard reads the Steiner estimate at the wire scale that was
+       chosen for arrivals and holds it to an absolute 60 ps. On run
+       ``top_route_6``'s tree it undid the word gate move on 103.1 ps, which
+       routed within limits in run ``top_eco_5``. On run
+       ``clean_checkout_2``'s tree the valid and ready move estimated 156.6 ps
+       against 214 ps routed, so a move that routes to about 80 ps passes.
+     - medium
+     - Open. Predict the slew as the arrival is predicted, from the extracted
+       slew at the donor net's own loads plus the change that the estimates
+       show there, at the slow corner only. Then check every kept entry's
+       clock pins on the extraction that the repair pass reads, and fail
+       above 60 ps with the entry named.
+     - entries 2 and 4 of run ``clock_moves_prediction_1``, against runs
+       ``top_eco_5`` and ``clean_checkout_2``
+   * - CT7-4
+     - A chain with its own count of delay buffers always counts as earlier,
+       so it stays while it makes its registers later, from 505.0 to
+       534.3 ps on run ``top_route_6``'s tree and from 523.2 to 551.0 ps on
+       run ``clean_checkout_2``'s. The code still undoes such a chain when it
+       lands more than ``late_by`` ahead of the mean, where the
+       specification says that the chain is judged on slew only.
+     - medium
+     - Done in part. The specification now gives the test that the code
+       makes, slew and landing ahead of the mean. Judging the chain on its
+       arrival waits for CT7-1.
+     - entry 1 of run ``clock_moves_prediction_1`` on both trees
+   * - CT7-5
+     - The guard times only the entry's own registers and moved pins. The
+       registers behind the donor net's other loads take the added pins and
+       wire, and a move that makes them later, or takes one of their port
+       registers out of the 53.3 ps window, stays whenever the entry's own
+       registers gain 2 ps within the slew limit.
+     - medium
+     - Open. Add the registers behind every donor net to the arrival and
+       slew check, and undo an entry that takes any of them later by more
+       than a set margin or out of the port window. Case CT6-6 covers the
+       donor net's routed slew, not this decision.
+     - not covered
+   * - CT7-6
+     - The wire scale of 0.75 was chosen so that the estimated mean comes
+       nearest the extracted one. A prediction uses only the change in the
+       estimates, in which that offset cancels, and no prediction has been
+       compared with a routed move, so the scale that sets every chain
+       length and every decision is unchecked.
+     - medium
+     - Open. Choose the scale on the moved registers. Compare the
+       predictions on run ``top_route_6``'s tree, entry by entry, with the
+       routed moves pass of run ``top_eco_5``, which made the same entries
+       on that tree.
+     - not covered
+   * - CT7-7
+     - The stamp leaves out ``flow/flow.mk``, which gives the ECO its
+       don't-use list, settings given on the make command line (for example
+       ``ECO_UNROUTE_NETS`` or a trial ``ECO_CLOCK_MOVE_WIRE_SCALE``), the
+       platform's ``setRC.tcl`` that the moves now parse, the stock flow's
+       load and Liberty scripts, and the sign-off SDC procedures that give
+       the mean. After a change to any of them the stage reports that the
+       top is already repaired from these inputs.
+     - medium
+     - Done in part. The stamp hashes ``flow/flow.mk``. Settings on the
+       command line, the platform's files, the stock scripts and the sign-off
+       procedures are not hashed, and the specification says so.
+     - not covered
+   * - CT7-8
+     - The recipe truncates the stamp before it hashes the two databases. A
+       run stopped in those seconds leaves an empty stamp, and the next run
+       takes the repaired route for a new one, repairs it again and moves it
+       over ``5_2_route_pre_eco.odb``, so the detailed route is lost. A stop
+       while the saved route is copied back, before the stamp is removed,
+       leaves a partial route that every later run takes as new.
+     - medium
+     - Done. The stamp is removed before the saved route is copied back and
+       is written to a temporary file that is renamed when complete. A run
+       stopped in between leaves no stamp, and the next run takes the saved
+       route as its input.
+     - a stand-in flow whose passes copy their input, stopped once in the
+       first pass
+   * - CT7-9
+     - A kept entry removes its dead drivers after the last estimate, so the
+       next entry's arrival, mean and slew before its moves are timed on a
+       donor net whose estimate still carries the removed buffers' wire.
+       Entry 3 follows entry 2 on the same 64 registers, so it starts from a
+       later arrival than the kept netlist gives, which eases its 2 ps test
+       and its slew test.
+     - low
+     - Open. Estimate again after the removal, and print the kept entry's
+       prediction from that estimate, so that the log and the next entry see
+       the netlist that stays.
+     - not covered

@@ -667,7 +667,8 @@ delay buffers and a driver. The variate word gate takes the net above its
 leaf buffer, and the word registers the nets above their leaf buffers. The
 variate valid and ready registers and the core reset synchronizer's second
 stage take the nets above their own leaf buffers. The register file's access
-gate takes the net ahead of its branch balance buffers. The balance put two
+gate takes the net ahead of its branch balance buffers, or the net one
+level up on a tree without them. The balance put two
 delay buffers ahead of it on placement estimates, and once routed, behind a
 branch that crosses the surface, its 49 access registers arrived 79 to 85 ps
 after the mean at the slow corner, which failed setup on their paths to the
@@ -676,6 +677,32 @@ tree stays as built, since moving its leaves up as well put all 49 registers
 on one net with 136.6 ps of clock slew. On run ``top_route_6``'s
 route the queries find the same 12 donors and the same loads as the list of
 names that run ``top_eco_3`` used (resolve-only run of the moves pass).
+
+A rebuild gives another tree, so each entry of the list acts only where its
+registers are late, and keeps its moves only where they help. The step
+predicts an arrival as the extracted arrival plus the change that Steiner
+estimates of every net show since the start of the pass, with the clock
+wire's resistance and capacitance at 0.75 of the platform's. At that scale
+the estimated mean came 11 to 19 ps ahead of the extracted one on two
+routes, where the platform's values put it 63 to 74 ps behind. An entry
+acts when its registers are predicted more than its ``late_by`` after the
+mean, half the port window of 53.3 ps for the port registers and 30 ps for
+the access registers. Its moves stay when they bring the registers earlier,
+not more than ``late_by`` ahead of the mean, and leave the clock slew at
+the registers and the moved pins within 60 ps at the slow corner or no worse
+than before. Otherwise the loads go back and the added buffers are removed.
+A chain with its own count of delay buffers is judged on its slew and on
+not landing ahead of the mean, but not on whether it brings its registers
+earlier, since the estimates put the collector's registers 80 ps after the
+mean where, routed, they came within the port window. On run
+``clean_checkout_2``'s tree the moves made without this check took the word
+registers 60 ps ahead of the mean and gave the valid and ready registers
+214 ps of clock slew. With it, that tree keeps only the collector's chain,
+and run ``top_route_6``'s tree keeps four of the five entries (run
+``clock_moves_prediction_1``). The route ECO runs again when the checksum of
+its input route, its scripts, the top's settings and constraints, the clock
+gate views or the partitions' views changes. Settings given on the make
+command line are not counted.
 The repair pass times both corners in one session, where their clock
 latencies mix, and in run ``top_eco_3`` its hold repair left the variate
 input paths with more hold buffers than they needed once their clock had

@@ -59,12 +59,17 @@ endef
 # repairs that route, and the closing pass takes hold buffers off failing setup paths and sizes up
 # the drivers of slow data nets where the level asks for it. The stage keeps its input as
 # 5_2_route_pre_eco.odb and runs again when the content of its input or of its scripts, clock moves,
-# settings or constraints changes. The stamp holds the output's checksum, then the inputs'. A route
-# ECO without a stamp, which flows before the stamp wrote, is known by its input being newer than the
-# global route.
+# settings, constraints, clock gate views or the partitions' views changes. Settings given on the command line are not
+# counted. The stamp holds the output's checksum, then the inputs'. A route ECO without a stamp, which
+# flows before the stamp wrote, is known by its input being newer than the global route. The views
+# are left to the shell's glob, since they do not exist yet when make reads this file. The stamp
+# goes before the saved route is copied back and comes last, so that a stopped run leaves either no
+# stamp, and the saved route is taken as the input, or a whole one.
 ROUTE_ECO_INPUTS = $(sort $(wildcard $(FLOW_DIR)/scripts/route_eco*.tcl $(FLOW_DIR)/scripts/shift_hold.tcl \
   $(FLOW_DIR)/scripts/pre_global_route.tcl $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/$(1)/config.mk \
-  $(FLOW_DIR)/common.mk $(FLOW_DIR)/sdc/$(1)*.sdc))
+  $(FLOW_DIR)/common.mk $(FLOW_DIR)/flow.mk $(FLOW_DIR)/sdc/$(1)*.sdc)) \
+  $(BUILD_DIR)/liberty/*.lib \
+  $(if $(filter lobelia_mcs,$(1)),$(foreach level,mcs_lane mcs_surface,$(BUILD_DIR)/$(level)/results/asap7/$(level)/base/views/*))
 define route_eco
 	results=$(BUILD_DIR)/$(1)/results/asap7/$(1)/base; stamp=$$results/route_eco.stamp; \
 	route=$$results/5_2_route.odb; saved=$$results/5_2_route_pre_eco.odb; \
@@ -81,11 +86,11 @@ define route_eco
 	if [ $$repaired = 1 ] && [ -f $$stamp ] && [ "$$inputs" = "$$(sed -n 2p $$stamp)" ]; then \
 	  echo "Route ECO: $(1) already repaired from these inputs"; \
 	else \
+	  rm -f $$stamp; \
 	  if [ $$repaired = 1 ]; then \
 	    echo "Route ECO: $(1) inputs changed, repairing again from 5_2_route_pre_eco.odb"; \
 	    cp $$saved $$route; \
 	  fi; \
-	  rm -f $$stamp; \
 	  for pass in moves repair closing; do \
 	    case $$pass in \
 	      moves) passes="ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_route_moved.odb";; \
@@ -99,7 +104,8 @@ define route_eco
 	  done; \
 	  mv $$route $$saved; \
 	  mv $$results/5_2_route_closed.odb $$route; \
-	  { checksum $$route; checksum $$saved $(call ROUTE_ECO_INPUTS,$(1)); } > $$stamp; \
+	  { checksum $$route; checksum $$saved $(call ROUTE_ECO_INPUTS,$(1)); } > $$stamp.new; \
+	  mv $$stamp.new $$stamp; \
 	fi
 endef
 
