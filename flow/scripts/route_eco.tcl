@@ -98,6 +98,9 @@ if {$eco_pass eq "moves"} {
   }
   if {[env_var_equals ECO_SLEW_SIZING 1]} {
     source $::env(FLOW_DIR)/scripts/route_eco_slew_sizing.tcl
+    if {[env_var_equals ECO_REPEATERS 1]} {
+      source $::env(FLOW_DIR)/scripts/route_eco_repeaters.tcl
+    }
   }
 }
 
@@ -126,6 +129,16 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Report how far legalization took the repeaters from their routes
+if {[info exists ::repeater_points]} {
+  dict for {name point} $::repeater_points {
+    lassign [[$block findInst $name] getLocation] x y
+    lassign $point route_x route_y
+    puts [format "Route ECO: %s legalized at %.1f %.1f um, %.1f um from its route" $name \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {(abs($x - $route_x) + abs($y - $route_y)) / 1000.0}]]
+  }
+}
 
 # Unroute every net whose pins changed or moved
 set touched [dict create]
