@@ -90,6 +90,9 @@ log_cmd global_route -start_incremental
 # clock net on its pins alone, and the trim and the repairs would otherwise see those clocks early.
 if {$eco_pass eq "moves"} {
   source $::env(FLOW_DIR)/scripts/route_eco_clock_moves.tcl
+  if {[env_var_equals ECO_STRAIGHTEN 1]} {
+    source $::env(FLOW_DIR)/scripts/route_eco_straighten.tcl
+  }
 } elseif {$eco_pass eq "repair"} {
   source $::env(FLOW_DIR)/scripts/route_eco_repair.tcl
 } else {
