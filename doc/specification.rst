@@ -862,6 +862,26 @@ top SDCs therefore hold every pin of the top to the library's 320 ps with
 ``set_max_transition``, so that the top's repairs and sign-off see the long
 nets to the partitions' pins as well as to its own cells.
 
+No cell can stand over a partition, so the top's long nets are repaired on
+their routes. The repair before routing puts its buffers on Steiner points
+over the partitions, and legalization moves each to the nearest channel at
+its own height, so a buffer chain across the surface zigzags up and down the
+channel. The route ECO's moves pass can place the buffers of each two-pin
+data chain that is more than 1.25 times and 40 um longer than the line
+between its ends evenly on that line, off the partitions and macros
+(``ECO_STRAIGHTEN``, ``flow/scripts/route_eco_straighten.tcl``). The top
+does not use it. On run ``clean_checkout_2``'s route it moved 1,079 buffers
+of 282 chains, and the straightened route failed setup by 373.3 ps with 206
+pins over the slew limit (run ``clean_checkout_4``). Where the line crossed
+a lane, the buffers on it were moved to the lane's far edge, and their nets
+crossed the lane unbuffered, up to 1,382 ps of slew. The closing pass sizes
+up the drivers of
+the nets over the limit, output ports among them
+(``flow/scripts/route_eco_slew_sizing.tcl``), and splits each two-pin net
+that sizing leaves over the limit with a BUFx12f at the point of its own
+route, outside the partitions and macros, that divides the distance from
+driver to load most evenly (``flow/scripts/route_eco_repeaters.tcl``).
+
 Hold buffers
 ~~~~~~~~~~~~
 

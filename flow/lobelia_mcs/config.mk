@@ -109,11 +109,11 @@ export ECO_TAP_TRIM = 1
 # The result collector's and the variate registers sat up to 70 ps after the mean on branches that
 # cross a partition unbuffered (run top_eco_2).
 export ECO_CLOCK_MOVES = $(FLOW_DIR)/lobelia_mcs/clock_moves.tcl
-# Straighten the detoured buffer chains of two-pin data nets in the same pass (route_eco_straighten.tcl).
-# On run clean_checkout_2's detailed route, 282 chains of 1,079 buffers carried 110 mm of wire for
-# 64 mm between their ends, zigzagging in the channels beside the surface, and the longest setup path
-# of run clean_checkout_3 ran 442 um of chain for 195 um.
-export ECO_STRAIGHTEN = 1
+# Leave the detoured buffer chains as they are (route_eco_straighten.tcl). On run clean_checkout_2's
+# detailed route, 282 chains of 1,079 buffers carried 110 mm of wire for 64 mm between their ends,
+# but placed on the straight line and moved off the partitions along it, they routed to setup
+# -373.3 ps, 206 pins over the slew limit up to 1,382 ps and fast hold -57.0 ps (run clean_checkout_4).
+export ECO_STRAIGHTEN = 0
 # Judge the moves on Steiner estimates with the clock wire's resistance and capacitance at 0.75 of
 # the platform's. At the platform's values the estimated mean clock arrival came 63 to 74 ps after
 # the extracted one, at half of them 83 to 89 ps ahead, and at 0.75 of them 11 to 19 ps ahead (the

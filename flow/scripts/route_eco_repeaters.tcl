@@ -140,10 +140,10 @@ dict for {name candidate} $candidates {
   }
   lassign $best x y
   set repeater [odb::dbInst_create $block $repeater_master "repeater_$added\_[regsub -all {[^A-Za-z0-9_]} $name _]"]
-  set input [odb::dbNet_create $block "[$repeater getName]_net"]
+  set repeater_net [odb::dbNet_create $block "[$repeater getName]_net"]
   $driver disconnect
-  $driver connect $input
-  [$repeater findITerm A] connect $input
+  $driver connect $repeater_net
+  [$repeater findITerm A] connect $repeater_net
   [$repeater findITerm Y] connect $net
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED

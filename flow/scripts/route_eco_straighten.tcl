@@ -118,28 +118,28 @@ set chains 0
 set moved 0
 set length_before 0
 set length_after 0
-foreach inst [$block getInsts] {
-  if {![straighten_movable $inst]} {
+foreach chain_start [$block getInsts] {
+  if {![straighten_movable $chain_start]} {
     continue
   }
-  lassign [straighten_pins $inst] input output
-  if {$input eq "" || $output eq ""} {
+  lassign [straighten_pins $chain_start] chain_input chain_output
+  if {$chain_input eq "" || $chain_output eq ""} {
     continue
   }
-  set in_ends [straighten_ends [$input getNet]]
+  set in_ends [straighten_ends [$chain_input getNet]]
   if {![llength $in_ends]} {
     continue
   }
   # Start only at a buffer whose driver is not itself a link of the chain
-  set driver [lindex $in_ends 0]
-  if {![string match *dbBTerm $driver] && [straighten_movable [$driver getInst]]} {
-    lassign [straighten_pins [$driver getInst]] driver_input driver_output
+  set chain_driver [lindex $in_ends 0]
+  if {![string match *dbBTerm $chain_driver] && [straighten_movable [$chain_driver getInst]]} {
+    lassign [straighten_pins [$chain_driver getInst]] driver_input driver_output
     if {$driver_input ne "" && [llength [straighten_ends [$driver_input getNet]]]} {
       continue
     }
   }
   set buffers {}
-  set current $inst
+  set current $chain_start
   while {$current ne "" && [llength $buffers] < 64} {
     lappend buffers $current
     lassign [straighten_pins $current] current_input current_output
@@ -148,19 +148,19 @@ foreach inst [$block getInsts] {
       set buffers {}
       break
     }
-    set load [lindex $out_ends 1]
-    set current [straighten_next $load]
+    set chain_load [lindex $out_ends 1]
+    set current [straighten_next $chain_load]
   }
   if {![llength $buffers]} {
     continue
   }
 
   # Measure the chain against the straight line between its ends
-  set points [list [straighten_center $driver]]
+  set points [list [straighten_center $chain_driver]]
   foreach buffer $buffers {
     lappend points [straighten_center [lindex [straighten_pins $buffer] 0]]
   }
-  lappend points [straighten_center $load]
+  lappend points [straighten_center $chain_load]
   set length 0
   for {set index 1} {$index < [llength $points]} {incr index} {
     lassign [lindex $points [expr {$index - 1}]] x0 y0
