@@ -144,8 +144,10 @@ proc move_expect {move key found what} {
 # or ahead of every buffer in a row whose name matches its past pattern. A leaves move does so for
 # every buffer of a clock gate's tree that drives registers. A late move takes the leaf buffers of
 # the named registers that arrive more than late_by ps after the mean, with every load of the nets
-# they are on, to the clock buffer nearest to the given point. Each checks the counts that the list
-# gives, since a rebuild renames the tree builder's buffers but keeps the registers' names.
+# they are on, to the clock buffer nearest to the given point. An early move puts up to its count of
+# delay buffers ahead of each leaf buffer of the named registers that arrives more than early_by ps
+# before the mean, until they are predicted within half a buffer of it. Each checks the counts that
+# the list gives, since a rebuild renames the tree builder's buffers but keeps the registers' names.
 # The resolution runs in a procedure of its own, since route_eco.tcl sources this file at the top
 # level, where names such as input and output hold its database files.
 proc move_resolve {clock_moves mean move_corner} {
@@ -327,6 +329,29 @@ proc move_resolve {clock_moves mean move_corner} {
         dict set explicit delays [dict get $move delays]
       }
       lappend resolved $explicit
+    } elseif {[dict exists $move early]} {
+      set pattern [dict get $move early]
+      set leaves [dict create]
+      foreach pin [get_pins -quiet $pattern] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend leaves [[move_driver $iterm] getName] [move_pin_name $iterm]
+      }
+      if {![dict size $leaves]} {
+        error "Clock moves: no register clock pin matches $pattern"
+      }
+      set early_leaves 0
+      dict for {leaf pins} $leaves {
+        set input [move_buffer_input [[ord::get_db_block] findInst $leaf]]
+        set registers [move_registers $input]
+        set arrival [move_arrival $registers $move_corner]
+        puts [format "Clock moves: leaf %s, %d registers at %.1f ps against a mean of %.1f ps" $leaf [llength $registers] $arrival $mean]
+        if {$mean - $arrival > [dict get $move early_by]} {
+          lappend resolved [dict create group $index delay_at [move_pin_name $input] registers $registers \
+            routed $arrival delays [dict get $move delays]]
+          incr early_leaves
+        }
+      }
+      puts "Clock moves: $early_leaves of [dict size $leaves] leaf buffers of $pattern arrive more than [dict get $move early_by] ps before the mean"
     } else {
       dict set move group $index
       lappend resolved $move
@@ -391,6 +416,11 @@ dict for {index moves} $groups {
   set registers {}
   set load_pins {}
   foreach move $moves {
+    if {[dict exists $move delay_at]} {
+      lappend load_pins [dict get $move delay_at]
+      lappend registers {*}[dict get $move registers]
+      continue
+    }
     foreach load [move_loads $move] {
       lappend load_pins [move_pin_name $load]
       lappend registers {*}[move_registers $load]
@@ -436,7 +466,7 @@ proc move_predicted_mean {} {
 
 # Move one resolved move's loads, and grow its chain, keeping what it takes to undo it
 proc move_apply {move index} {
-  set donor_net [[move_iterm [dict get $move donor]] getNet]
+  set donor_net [expr {[dict exists $move donor] ? [[move_iterm [dict get $move donor]] getNet] : ""}]
   set loads [move_loads $move]
   set undo {}
   foreach load $loads {
@@ -445,6 +475,27 @@ proc move_apply {move index} {
     $load connect $donor_net
   }
   set created {}
+  # Delay an early leaf with buffers at its input, grown until its registers reach the mean
+  if {[dict exists $move delay_at]} {
+    set pin [dict get $move delay_at]
+    set iterm [move_iterm $pin]
+    lappend undo $iterm [$iterm getNet]
+    set registers [dict get $move registers]
+    lassign [[$iterm getInst] getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    estimate_parasitics -placement
+    set start_estimate [move_arrival $registers $::move_corner]
+    set after [dict get $move routed]
+    while {[llength $created] < [dict get $move delays] && $after < [move_predicted_mean] - 12.5} {
+      estimate_parasitics -placement
+      lappend created [get_full_name [insert_buffer -buffer_cell $::move_delay_cell -load_pins [get_pins $pin] \
+        -location $location -buffer_name clock_move -net_name clock_move_clk]]
+      estimate_parasitics -placement
+      set after [expr {[dict get $move routed] + [move_arrival $registers $::move_corner] - $start_estimate}]
+    }
+    puts [format "Clock moves: %d delay buffers ahead of %s, %d registers predicted from %.1f ps to %.1f ps" \
+      [llength $created] $pin [llength $registers] [dict get $move routed] $after]
+  }
   if {[dict exists $move at]} {
     set location [dict get $move at]
     set load_pins [lmap load $loads {move_pin_name $load}]
@@ -555,14 +606,17 @@ set move_count 0
 set kept 0
 dict for {index moves} $groups {
   set entry [expr {$index + 1}]
-  set late_by [expr {[dict exists [lindex $list_moves $index] late_by] ? [dict get [lindex $list_moves $index] late_by] : 0.0}]
+  set list_move [lindex $list_moves $index]
+  set direction [expr {[dict exists $list_move early] ? -1 : 1}]
+  set late_by [expr {[dict exists $list_move late_by] ? [dict get $list_move late_by] :
+    [dict exists $list_move early_by] ? [dict get $list_move early_by] : 0.0}]
   set registers [dict get $group_registers $index]
   set pins [concat $registers [dict get $group_loads $index]]
   set before [move_predict $index]
   set mean_before [move_predicted_mean]
   lassign [move_slew $pins] slew_before slew_pin_before
-  if {$before - $mean_before <= $late_by} {
-    puts [format "Clock moves: entry %d stays, its %d registers predicted at %.1f ps, %.1f ps after the mean of %.1f ps (late_by %.1f)" \
+  if {$direction * ($before - $mean_before) <= $late_by} {
+    puts [format "Clock moves: entry %d stays, its %d registers predicted at %.1f ps, %.1f ps after the mean of %.1f ps (within %.1f)" \
       $entry [llength $registers] $before [expr {$before - $mean_before}] $mean_before $late_by]
     continue
   }
@@ -578,12 +632,12 @@ dict for {index moves} $groups {
     [llength $registers] $before $after $mean_before $mean_after $slew_before $slew_after $slew_pin]
   set counted 0
   foreach move $moves {
-    if {[dict exists $move delays]} {
+    if {[dict exists $move at] && [dict exists $move delays]} {
       set counted 1
     }
   }
-  set earlier [expr {$counted || $after < $before - 2.0}]
-  set ahead [expr {$after < $mean_after - $late_by}]
+  set earlier [expr {$counted || $direction * ($before - $after) > 2.0}]
+  set ahead [expr {$direction * ($mean_after - $after) > $late_by}]
   if {$earlier && !$ahead && $slew_after <= max($move_slew_limit, $slew_before)} {
     set added 0
     foreach record $records {
