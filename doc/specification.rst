@@ -691,7 +691,10 @@ the access registers. Its moves stay when they bring the registers earlier,
 not more than ``late_by`` ahead of the mean, and leave the clock slew at
 the registers and the moved pins within 60 ps at the slow corner or no worse
 than before. Otherwise the loads go back and the added buffers are removed.
-A chain with its own count of delay buffers is judged on its slew and on
+An early entry puts delay buffers ahead of the leaf buffers of registers
+that arrive more than its ``early_by`` before the mean, and is judged the
+same way in the other direction. The top's list has none. A chain with its
+own count of delay buffers is judged on its slew and on
 not landing ahead of the mean, but not on whether it brings its registers
 earlier, since the estimates put the collector's registers 80 ps after the
 mean where, routed, they came within the port window. On run

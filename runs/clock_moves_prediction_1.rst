@@ -91,3 +91,24 @@ prediction lay below the target got no driver at all, since the donor's
 leaf buffer, left to drive 20 loads, predicted the registers late already.
 And ``insert_buffer`` stops on a netlist changed since the last estimate
 (EST-0104), so the estimates are made again ahead of each insertion.
+
+Two later forms
+---------------
+
+After the sign-off of run ``clean_checkout_3``, two more forms were tried
+the same way on run ``clean_checkout_2``'s detailed route. Moving the leaf
+buffers of the valid, ready and synchronizer registers up, instead of the
+registers' own pins, put all three leaves on one net and was undone::
+
+    Clock moves: entry 4 undone, 9 registers predicted from 489.8 ps to 505.1 ps against a mean of 451.8 ps then 453.0 ps, clock slew from 116.1 ps to 350.5 ps at clkbuf_leaf_21_clk_regs/A
+
+That form was not kept. An early entry for the register file's read data
+registers, whose leaves arrive 17 to 19 ps before the mean on this route,
+put one delay buffer ahead of each of the five leaves::
+
+    Clock moves: 1 delay buffers ahead of clkbuf_leaf_0_clk_regs/A, 13 registers predicted from 431.8 ps to 456.1 ps
+    Clock moves: entry 6 kept, 42 registers predicted from 431.6 ps to 455.8 ps against a mean of 451.8 ps then 452.1 ps, clock slew from 20.2 ps to 17.3 ps at u_register_file.surface_read_data_sampled\[26\]$_DFF_P_/CLK, 5 buffers added
+
+The early entry type is in the flow since ``e2c56a0``, and the top's list
+does not use it yet. A routed trial with that entry is recorded as run
+``clean_checkout_5``.

@@ -9,28 +9,31 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-The design is not signed off as a whole. This is the ninth full pass
-(`runs/top_eco_5.rst`). The lane (`mcs_lane`) is signed off: `signoff run`
-says SIGNOFF PASS on its layout of the fourth pass (run `top_route_4`), and
-again on the same layout rebuilt from a clean checkout
-(`runs/clean_checkout_1.rst`). The surface passes every check but a locked
-goal on its outline that misstates the frozen outline (SIGNOFF OPEN on its
-layout of run `top_route_5` and on its clean rebuild, pending as a
-misstated limit). The top of this pass (run `top_eco_5`) is the fifth
-pass's routed top (run `top_route_6`) repaired by the route ECO's three
-passes, with one more clock move that puts the register file's access gate
-ahead of its branch balance buffers. Its setup now passes (+3.2 ps, was
--11.4 ps), with hold +2.8 ps at the fast corner. The top's SDC now gives the
-lanes' start spot and last step inputs two cycles, with a proof, and holds
-the partitions' pins to the 320 ps slew limit, which this layout was built
-without. Everything that fails at the top is pending: the slew pins, most of
-them lane input pins, the surface's open verdict and the IR drop, a `tool:`
-row since sign-off draws each partition's current at one node. A rebuild of
-the top from a clean checkout with the new constraints is recorded in
-`runs/clean_checkout_2.rst`: no partition pin is over the slew limit there,
-but the clock moves, tuned on run `top_route_6`'s tree, misfire on the
-rebuilt one, and it ends SIGNOFF FAIL on clock slew and port skew. Every miss is in
-`signoff/pending` and under Status.
+The design is not signed off as a whole. This is the tenth full pass. The
+lane (`mcs_lane`) is signed off: `signoff run` says SIGNOFF PASS on its
+layout of the fourth pass (run `top_route_4`), and again on the same layout
+rebuilt from a clean checkout (`runs/clean_checkout_1.rst`). The surface
+passes every check but a locked goal on its outline that misstates the
+frozen outline (SIGNOFF OPEN on its layout of run `top_route_5` and on its
+clean rebuild, pending as a misstated limit). The top of record is still
+run `top_eco_5` of the ninth pass, SIGNOFF OPEN with 26 checks passed,
+setup, hold and clocks among them, and every miss pending: slew pins that
+its layout was built without a limit on, the surface's open verdict and the
+IR drop, a `tool:` row since sign-off draws each partition's current at one
+node.
+
+This pass made the committed flow's own top converge. The route ECO's clock
+moves now act only on registers predicted late and keep only the moves that
+help (`runs/clock_moves_prediction_1.rst`), its closing pass sizes output
+ports and splits long two-pin nets with repeaters on their own routes, and
+the route ECO and the partitions' views are rebuilt on content, not dates.
+The top rebuilt by make from the saved detailed route of run
+`clean_checkout_2` (run `clean_checkout_3`) has clock slew 62.1 ps at the
+typical corner (213.7 ps before), port skew 57.9 ps at the fast corner
+(69.2 ps) and three slew pins at most 13.3 ps over the limit (eight, up to
+781 ps). It still ends SIGNOFF FAIL, on setup (-34.5 ps on the step table's
+read data across the die) and on those two clock figures. Every miss of the
+top of record is in `signoff/pending` and under Status.
 
 The picture is the top of run `top_eco_5` from its merged GDS
 (`make top-picture`), M1 to M7 of every cell, so the partitions' contents
@@ -51,7 +54,7 @@ since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN (26 checks pass, setup, hold and clocks among them; every miss pending) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `top_eco_5` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN (26 checks pass, setup, hold and clocks among them; every miss pending); the committed flow's top FAIL (setup -34.5 ps, clock slew 62.1 ps at TT, port skew 57.9 ps at FF) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `top_eco_5`, `clean_checkout_3` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
@@ -77,6 +80,24 @@ since `81876fe`. Records are in `runs/`.
 
 Closed:
 
+- Clock moves on predicted arrivals: each entry of the top's list acts only
+  when its registers are predicted late, from the extracted arrival and the
+  change in Steiner estimates, and its moves stay only when they bring the
+  registers earlier without overshooting the mean or raising the clock slew
+  over 60 ps. On the rebuilt tree of run `clean_checkout_2` only the
+  collector's chain is kept, and the clock slew that the old moves left
+  there (213.7 ps) is gone (runs `clock_moves_prediction_1` and
+  `clean_checkout_3`).
+- Rebuilds on content: the route ECO keeps a checksum stamp of its input
+  route, scripts, settings, constraints and the views it reads, and the
+  partitions' views and the clock gate Liberty views are copied over only
+  where their content changed. Make then reran only the top's route ECO in
+  run `clean_checkout_3`, where it had rebuilt the whole top before.
+- Output ports over the slew limit: the closing pass now sizes their
+  drivers (it skipped every port before), and splits each two-pin net that
+  sizing leaves over the limit with a repeater on its own route. The slew
+  pins of the rebuilt top went from 8, up to 781 ps at `scan_out[20]`, to 3
+  at most 13.3 ps over (run `clean_checkout_3`).
 - Lane: signed off on the fourth pass's layout (`SIGNOFF PASS mcs_lane`, 28
   checks), its figures recorded in `runs/signoff.csv`. Rebuilt from a clean
   checkout of `102c457` by `make signoff`, it passed again with the same
@@ -205,16 +226,28 @@ Open, with each sign-off miss in `signoff/pending`:
   against 0 (run `top_eco_4`). Setup and hold themselves pass in the shift
   mode.
 - Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8, CT5-3
-  to CT5-5, CT5-7 to CT5-9 and CT6-1 to CT6-8 are open, and CT5-1 and CT5-6
-  are done in part (`doc/design_review.rst`).
-- The clock moves act without measuring first. On the rebuilt top of run
-  `clean_checkout_2` they moved registers that were not late and put the
-  variate valid and ready registers' clock pins on a net with 214 ps of
-  clock slew, and that top ends worse than run `top_eco_5` (setup -25.9 ps
-  at 5 endpoints, clock slew 213.7 ps against 60 ps, port skew 69.2 ps at
-  the fast corner, SIGNOFF FAIL on the clocks).
-  The moves should act only on registers late by a margin and check the
-  routed clock slew (review cases CT5-3 and CT6-1).
+  to CT5-5, CT5-7 to CT5-9, CT6-2 to CT6-8, CT7-1, CT7-3, CT7-5, CT7-6 and
+  CT7-9 are open, and CT5-1, CT5-6, CT6-1, CT7-2, CT7-4 and CT7-7 are done in
+  part (`doc/design_review.rst`).
+- The committed flow's top (run `clean_checkout_3`, SIGNOFF FAIL) misses
+  setup by 34.5 ps from the step table SRAM in the east band to the
+  register file's `read_data[17]`, through four long wire buffers that zigzag
+  in the surface's channels (about 600 um of wire for 260 um), and the step
+  server's `sram_address` paths, which carry hold buffers. The variate
+  valid register stands 57.9 ps after the mean at the fast corner, since its
+  move is undone on the slew guard, and one collector register's leaf sees
+  62.1 ps of clock slew at the typical corner. Slew pins: `wire6852/A`
+  (333.3 ps, a clock net), `host_rdata[16]` (324.7 ps) and `scan_out[8]`
+  (322.5 ps) at SS, 14 pins up to 328.3 ps at FF.
+- Straightening the zigzag buffer chains on the straight line between their
+  ends made the route far worse (setup -373.3 ps, 206 slew pins), since
+  buffers moved off a lane along the line landed across it from their
+  neighbors (run `clean_checkout_4`). It is off at the top. An early entry
+  that delays the register file's read data leaves toward the mean is in
+  the flow but not in the top's list (run `clean_checkout_5`).
+- The moves' predictions scatter by group against the extraction, and the
+  slew guard undid the word gate's move on run `top_route_6`'s tree, which
+  had routed within the limits (review cases CT7-1 to CT7-9).
 - The top of run `top_eco_5` ran the route ECO of `9a2b419` on a copy of run
   `top_route_6`'s build folder, with the SDC of that commit. Its sign-off,
   flat timing and clock figures read the SDC of `3ffcbdf`.
@@ -239,9 +272,8 @@ run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `ae2c8b4` with HOME
-unset it passed in 16 minutes (953 s). The proof and its self-test, added
-since, take about 2 seconds.
+what is missing and calls it. On a clean clone of commit `5e0e28e` with HOME
+unset it passed in 15 minutes (888 s).
 
 | Command | What it does |
 |---|---|
@@ -258,8 +290,13 @@ since, take about 2 seconds.
 | `make early` | early sign-off of every level |
 | `make handoff` | the hand-off views of all three levels with a manifest, and the pin order (`make handoff-selftest` shows each step failing on a bad input) |
 
-Results go to `build/`, which you can make a link to a cache folder. A stage
-of the flow is redone when its inputs change.
+Results go to `build/`, which you can make a link to a cache folder. The
+stock flow's stages are redone when an input is newer than their result.
+The route ECO is redone when the content of its inputs changes, and the
+partitions' views and the clock gate Liberty views keep their dates when a
+rewrite leaves them as they were, so that a rebuild of a partition that
+changes nothing leaves the top as built. Settings given on the make
+command line are not counted.
 
 ## Layout of the repository
 
