@@ -113,3 +113,29 @@ at most 13.3 ps over the limit. The top from a clean checkout still fails
 where its tree leaves the variate valid register late at the fast corner,
 where one collector register's leaf sees 62.1 ps of slew at the typical
 corner, and on the read data path across the die.
+
+Flat timing and clock figures
+-----------------------------
+
+``make -k flat-timing clock-figures`` on this top, with the partitions of
+run ``clean_checkout_1``:
+
+=============================  ==============================  ==============================
+Figure                         ``clean_checkout_3``            ``top_eco_5``
+=============================  ==============================  ==============================
+Func setup, slow               -46.1 ps at 7 endpoints         -28.1 ps
+                               (``scan_out[11]``, ``[13]``,
+                               ``read_data[17]``)
+Func hold, fast                -21.8 ps (``valid_sampled``)    +6.1 ps
+Shift hold, slow / fast        +33.0 ps / -21.8 ps             +28.3 ps / +6.1 ps
+Slew pins, slow / fast         28 / 22, up to 690.8 ps         85 / 60, up to 1,231 ps
+Tap spread, slow / fast        7.7 ps / 13.0 ps                7.4 ps / 32.8 ps
+Insertion, slow                517.2 ps                        542.4 ps
+Skew across levels, slow/fast  149.9 ps / 122.3 ps             165.1 ps / 143.5 ps
+=============================  ==============================  ==============================
+
+The flat fast hold miss is the variate valid register's input path from
+``var_valid``, whose clock arrives late at the fast corner, the cause of its
+port skew miss too. The flat check's partition budgets fail at the lanes'
+start spot inputs in the functional mode (latest 811.9 ps against 666 ps,
+on the two-cycle paths) and in the shift mode as in run ``top_eco_4``.
