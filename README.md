@@ -214,7 +214,10 @@ Open, with each sign-off miss in `signoff/pending`:
   413 to 454 ps, surface 460 to 540 ps, with taps matched within 7.4 ps),
   since the surface's tree is about 70 ps longer than the lane's, and the
   top's own registers spread from 377.3 to 542.4 ps. Meeting 100 ps needs
-  the partitions rebuilt to one insertion target. The fast corner's taps
+  the partitions rebuilt to one insertion target: with their taps matched
+  exactly, the lane's registers (176.3 to 212.5 ps behind its tap) and the
+  surface's (201.0 to 283.8 ps) still span 107.5 ps. The committed flow's
+  top of run `clean_checkout_3` has 149.9 ps at slow and 122.3 ps at fast. The fast corner's taps
   spread 32.8 ps, since the trim is sized at the slow corner (review case
   CT4-1).
 - Flat timing: func setup -28.1 ps at `scan_out[7]`, `scan_out[15]` and
