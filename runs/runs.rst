@@ -62,5 +62,5 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``clean_checkout_2``, top       signed off      -25.9 ps  -0.09 ns  +1.2 ps   148       0      3,121 um2
 ``clock_moves_prediction_1``    route ECO                                                      see record
 ``clean_checkout_3``, top       signed off      -34.5 ps  -0.05 ns  +2.4 ps   148       0      3,114 um2
-``clean_checkout_4``, top       route ECO       -373.3 ps -8.95 ns  -57.0 ps                   stopped
+``clean_checkout_4``, top       route ECO       -373 ps   -8.95 ns  -57.0 ps                    stopped
 ==============================  ==============  ========  ========  ========  ========  =====  ============
