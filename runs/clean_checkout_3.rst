@@ -139,3 +139,10 @@ The flat fast hold miss is the variate valid register's input path from
 port skew miss too. The flat check's partition budgets fail at the lanes'
 start spot inputs in the functional mode (latest 811.9 ps against 666 ps,
 on the two-cycle paths) and in the shift mode as in run ``top_eco_4``.
+
+The project's other checks of this top passed: the scan shift simulation
+brought the patterns back through all 22 chains at the top's ports, and
+``make ir-spread`` gave 1.51% at the surface's worst node on VDD (every group
+within 2.0% on both rails). The level figures: utilization with macros
+77.8%, SLVT share 7.6% of cells, hold buffers 7.01% of cell area (3,191
+buffers), 19,625 cells.
