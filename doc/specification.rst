@@ -693,14 +693,18 @@ the registers and the moved pins within 60 ps at the slow corner or no worse
 than before. Otherwise the loads go back and the added buffers are removed.
 An early entry puts delay buffers ahead of the leaf buffers of registers
 that arrive more than its ``early_by`` before the mean, and is judged the
-same way in the other direction. The top's list has none. A chain with its
+same way in the other direction. The top delays the register file's read
+data registers, whose leaves sat 17 to 19 ps before the mean, one buffer a
+leaf, for their setup paths from the step table SRAM across the die (run
+``clean_checkout_5``). A chain with its
 own count of delay buffers is judged on its slew and on
 not landing ahead of the mean, but not on whether it brings its registers
 earlier, since the estimates put the collector's registers 80 ps after the
 mean where, routed, they came within the port window. On run
 ``clean_checkout_2``'s tree the moves made without this check took the word
 registers 60 ps ahead of the mean and gave the valid and ready registers
-214 ps of clock slew. With it, that tree keeps only the collector's chain,
+214 ps of clock slew. With it, that tree keeps only the collector's chain
+of the first five entries,
 and run ``top_route_6``'s tree keeps four of the five entries (run
 ``clock_moves_prediction_1``). The route ECO runs again when the checksum of
 its input route, its scripts, the top's settings and constraints, the clock

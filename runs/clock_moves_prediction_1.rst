@@ -109,6 +109,6 @@ put one delay buffer ahead of each of the five leaves::
     Clock moves: 1 delay buffers ahead of clkbuf_leaf_0_clk_regs/A, 13 registers predicted from 431.8 ps to 456.1 ps
     Clock moves: entry 6 kept, 42 registers predicted from 431.6 ps to 455.8 ps against a mean of 451.8 ps then 452.1 ps, clock slew from 20.2 ps to 17.3 ps at u_register_file.surface_read_data_sampled\[26\]$_DFF_P_/CLK, 5 buffers added
 
-The early entry type is in the flow since ``e2c56a0``, and the top's list
-does not use it yet. A routed trial with that entry is recorded as run
-``clean_checkout_5``.
+The early entry type is in the flow since ``e2c56a0``. Routed in run
+``clean_checkout_5``, the entry took the top's setup from -34.5 to
+-25.5 ps, and the top's list has it since then.

@@ -63,4 +63,5 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``clock_moves_prediction_1``    route ECO                                                      see record
 ``clean_checkout_3``, top       signed off      -34.5 ps  -0.05 ns  +2.4 ps   148       0      3,114 um2
 ``clean_checkout_4``, top       route ECO       -373 ps   -8.95 ns  -57.0 ps                    stopped
+``clean_checkout_5``, top       signed off      -25.5 ps  -0.05 ns  +2.6 ps   148       0      3,115 um2
 ==============================  ==============  ========  ========  ========  ========  =====  ============

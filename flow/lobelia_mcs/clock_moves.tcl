@@ -71,3 +71,16 @@ lappend clock_moves {
   expect_pins 1
   late_by 30
 }
+
+# Delay the register file's read data registers toward the mean
+# Their leaves sat 17 to 19 ps before the mean at the slow corner, behind a branch of the west
+# channel, and the step table SRAM's read data, launched 20 ps after the mean in the east band, reached
+# them across the die 34.5 ps late (run clean_checkout_3). The leaves carry other register file
+# registers too, which move with them. A delay buffer at a leaf's input adds about 25 ps at the slow
+# corner. With one ahead of each of the five leaves, read_data[17] went from -76.3 to -42.5 ps after
+# the repair pass and passed after the closing pass (run clean_checkout_5).
+lappend clock_moves {
+  early {u_register_file.read_data*/CLK}
+  early_by 15
+  delays 3
+}

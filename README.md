@@ -32,8 +32,12 @@ The top rebuilt by make from the saved detailed route of run
 typical corner (213.7 ps before), port skew 57.9 ps at the fast corner
 (69.2 ps) and three slew pins at most 13.3 ps over the limit (eight, up to
 781 ps). It still ends SIGNOFF FAIL, on setup (-34.5 ps on the step table's
-read data across the die) and on those two clock figures. Every miss of the
-top of record is in `signoff/pending` and under Status.
+read data across the die) and on those two clock figures. With the register
+file's read data registers delayed toward the mean by a new kind of clock
+move (run `clean_checkout_5`, the flow of the last commit), setup is
+-25.5 ps, at the step server's SRAM address registers, and the clock
+figures are as before. Every miss of the top of record is in
+`signoff/pending` and under Status.
 
 The picture is the top of run `top_eco_5` from its merged GDS
 (`make top-picture`), M1 to M7 of every cell, so the partitions' contents
@@ -54,7 +58,7 @@ since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN (26 checks pass, setup, hold and clocks among them; every miss pending); the committed flow's top FAIL (setup -34.5 ps, clock slew 62.1 ps at TT, port skew 57.9 ps at FF) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `top_eco_5`, `clean_checkout_3` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN (26 checks pass, setup, hold and clocks among them; every miss pending); the committed flow's top FAIL (setup -25.5 ps, clock slew 62.1 ps at TT, port skew 57.8 ps at FF; every other check passes or is open as at the top of record) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `top_eco_5`, `clean_checkout_5` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
@@ -245,9 +249,13 @@ Open, with each sign-off miss in `signoff/pending`:
 - Straightening the zigzag buffer chains on the straight line between their
   ends made the route far worse (setup -373.3 ps, 206 slew pins), since
   buffers moved off a lane along the line landed across it from their
-  neighbors (run `clean_checkout_4`). It is off at the top. An early entry
-  that delays the register file's read data leaves toward the mean is in
-  the flow but not in the top's list (run `clean_checkout_5`).
+  neighbors (run `clean_checkout_4`). It is off at the top.
+- Run `clean_checkout_5` (the committed flow's top, with the read data
+  registers delayed) fails setup by 25.5 ps from the access registers to
+  the step server's `sram_address[7]`, paths that the closing pass makes
+  about 30 ps slower, probably through its repeater on `_04616_`, which was
+  not confirmed. The port output sizing, the repeaters and the early
+  entries were not reviewed.
 - The moves' predictions scatter by group against the extraction, and the
   slew guard undid the word gate's move on run `top_route_6`'s tree, which
   had routed within the limits (review cases CT7-1 to CT7-9).
