@@ -69,5 +69,16 @@ at +2.55 ps, and DRC, LVS, routing, gate-level simulation and every function
 check passed. Against run ``clean_checkout_3``, setup went from -34.5 ps at
 3 endpoints to -25.5 ps at 5, the read data paths no longer fail, and the
 clock figures stayed (62.1 ps and 57.8 ps). The entry is in the top's list
-since this run. The flat timing and clock figures of this top were started
-after the sign-off and are not recorded here.
+since this run.
+
+Flat timing and clock figures
+-----------------------------
+
+``make -k flat-timing clock-figures`` in the clone, after the sign-off:
+func setup -46.4 ps at the slow corner (``scan_out[11]``, ``[13]``, ``[7]``
+on their half period budget, then ``sram_address[7]`` at -25.5 ps), func
+hold -21.7 ps at the fast corner (``valid_sampled``, as in run
+``clean_checkout_3``), 28 and 23 pins over the slew limit at slow and fast,
+tap spread 7.8 ps and 13.0 ps, insertion 517.2 ps, and skew across levels
+149.5 ps at slow and 122.3 ps at fast. The scan shift, level figures and
+IR spread of this top were not run before this record.
