@@ -22,7 +22,7 @@ its layout was built without a limit on, the surface's open verdict and the
 IR drop, a `tool:` row since sign-off draws each partition's current at one
 node.
 
-This pass made the committed flow's own top converge. The route ECO's clock
+This pass brought the committed flow's own top much closer. The route ECO's clock
 moves now act only on registers predicted late and keep only the moves that
 help (`runs/clock_moves_prediction_1.rst`), its closing pass sizes output
 ports and splits long two-pin nets with repeaters on their own routes, and
@@ -34,7 +34,7 @@ typical corner (213.7 ps before), port skew 57.9 ps at the fast corner
 781 ps). It still ends SIGNOFF FAIL, on setup (-34.5 ps on the step table's
 read data across the die) and on those two clock figures. With the register
 file's read data registers delayed toward the mean by a new kind of clock
-move (run `clean_checkout_5`, the flow of the last commit), setup is
+move (run `clean_checkout_5`, the flow of `5090803`), setup is
 -25.5 ps, at the step server's SRAM address registers, and the clock
 figures are as before. Every miss of the top of record is in
 `signoff/pending` and under Status.
