@@ -720,6 +720,22 @@ the slow corner while the fast corner's hold stays at 5 ps or more
 port skew from 70.1 to 46.2 ps at the slow corner and from 78.8 to 52.0 ps
 at the fast one, measured on the routed moves pass.
 
+Each buffer that goes counts against the hold of every other buffer that
+goes on the same path. A buffer that stays does not limit the others, since
+its own worst hold path need not pass through them. Removing a buffer also
+hands its output wire to the driver of its input net, which then drives
+that net's other loads more slowly. The pass charges them the driver's
+resistance from its Liberty view times the capacitance handed over, and
+keeps the buffer where their setup slack would fall under 5 ps. In run
+``clean_checkout_5`` the pass took ``hold10864`` off, its driver, an AND4x2,
+took over 8 fF of wire, and the step server's ``sram_address`` paths through
+the driver's other loads went from -34.7 to -66.8 ps. A hold buffer that
+stays on a failing path is sized up instead, to the larger size of its own
+threshold voltage that gains the most setup within the hold target. The two
+timing sessions time each size in place on the extracted parasitics, the
+slow one for the setup change of the path and of the driver's other loads,
+the fast one for the loss of early delay.
+
 The resizer repairs no clock net, so the ECO can also give a clock net whose
 sinks are slower than 256 ps (the slew limit less the flow's 20% margin) a
 clock buffer halfway between its driver and those sinks
@@ -727,6 +743,22 @@ clock buffer halfway between its driver and those sinks
 the center band across the east lane column, where no cell can stand, so
 the buffers were legalized back beside their drivers and the routed slew
 rose (run ``top_eco_2``).
+
+The moves pass instead splits each two-pin clock net whose load sees more
+than 256 ps of slew on the route with a clock buffer placed on that route,
+at the free point that divides the distance from driver to load most evenly
+(``ECO_CLOCK_REPEATERS``, the step of the data repeaters). In run
+``clean_checkout_5`` the west channel's branch, ``clknet_3_2_0_clk_regs``,
+ran 233 um around the surface's south end between two BUFx12 with 333 ps of
+slew at its load, and the variate valid register behind it stood 57.8 ps
+after the mean at the fast corner. The pass also hands each register whose
+clock pin sees more than 55 ps at the slow corner to the nearest leaf net
+of its own tree within 30 um whose driver arrives no later and at most
+30 ps earlier (``ECO_CLOCK_STRAYS``, ``flow/scripts/route_eco_clock_strays.tcl``).
+One collector register hung 60 um from its leaf with 62.1 ps of clock slew
+at the typical corner, where the limit is 60 ps, and a leaf of the same tree
+stood 8 um away. Both steps find their pins on the routed parasitics and act
+after the list's entries, which are judged on the tree as routed.
 
 Every register's clock pin, flops and SRAM clock pins alike, in the
 partitions and in the top, is held to one arrival target per corner. This is

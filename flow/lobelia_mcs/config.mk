@@ -119,6 +119,13 @@ export ECO_STRAIGHTEN = 0
 # the extracted one, at half of them 83 to 89 ps ahead, and at 0.75 of them 11 to 19 ps ahead (the
 # detailed routes of runs top_route_6 and clean_checkout_2). The moves' slew guard is 60 ps.
 export ECO_CLOCK_MOVE_WIRE_SCALE = 0.75
+# Hand registers at the end of long clock stubs to a leaf of their own tree beside them
+# (route_eco_clock_strays.tcl). In run clean_checkout_5 one collector register hung 60 um from its
+# leaf, with 62.1 ps of clock slew at the typical corner against the limit of 60 ps.
+export ECO_CLOCK_STRAYS = 1
+# Split the two-pin clock nets whose load sees more than 256 ps of slew on the route with a clock
+# buffer on their own route. The west channel's branch runs 233 um around the surface's south end.
+export ECO_CLOCK_REPEATERS = 1
 # Take hold buffers off the paths that fail setup after the repair, timed one corner a session,
 # down to 5 ps of predicted hold at the fast corner. The repair pass's hold repair, timing both
 # corners in one session, put three more on each variate input path, which then failed setup by up

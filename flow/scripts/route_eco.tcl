@@ -17,7 +17,9 @@ if {$eco_pass ni {moves repair closing}} {
 set closing_pass [expr {[env_var_equals ECO_UNBUFFER 1] || [env_var_equals ECO_SLEW_SIZING 1]}]
 
 # Pass the route on unchanged when the level lists no clock moves or asks for no closing pass
-if {($eco_pass eq "moves" && ![env_var_exists_and_non_empty ECO_CLOCK_MOVES])
+set clock_changes [expr {[env_var_exists_and_non_empty ECO_CLOCK_MOVES] || [env_var_equals ECO_CLOCK_STRAYS 1]
+  || [env_var_equals ECO_CLOCK_REPEATERS 1]}]
+if {($eco_pass eq "moves" && !$clock_changes)
     || ($eco_pass eq "closing" && !$closing_pass)} {
   file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
   puts "Route ECO: the level asks for no $eco_pass pass, [file tail $output] is a copy of [file tail $input]"
@@ -88,10 +90,43 @@ log_cmd global_route -start_incremental
 # in the closing pass remove hold buffers from failing setup paths and size up slow data drivers
 # The moves pass routes and extracts its changes before any repair, since the STA times a moved
 # clock net on its pins alone, and the trim and the repairs would otherwise see those clocks early.
+# The stray clock pins and the slow clock nets are found on the routed parasitics, which the moves
+# replace with estimates, and changed after the moves, which are judged on the tree as routed.
 if {$eco_pass eq "moves"} {
-  source $::env(FLOW_DIR)/scripts/route_eco_clock_moves.tcl
+  if {[env_var_equals ECO_CLOCK_STRAYS 1]} {
+    source $::env(FLOW_DIR)/scripts/route_eco_clock_strays.tcl
+    set strays [stray_collect]
+  }
+  if {[env_var_equals ECO_CLOCK_REPEATERS 1]} {
+    set clock_repeater_slew [expr {[env_var_exists_and_non_empty ECO_CLOCK_REPEATER_SLEW] ? $::env(ECO_CLOCK_REPEATER_SLEW) : 256}]
+    set repeater_clock_pins {}
+    foreach pin [get_pins -of_objects [get_cells *]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $clock_repeater_slew} {
+        continue
+      }
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      if {$iterm ne "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend repeater_clock_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        puts [format "Route ECO: clock pin %s at %.1f ps of slew on the route" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  if {[env_var_exists_and_non_empty ECO_CLOCK_MOVES]} {
+    source $::env(FLOW_DIR)/scripts/route_eco_clock_moves.tcl
+  }
   if {[env_var_equals ECO_STRAIGHTEN 1]} {
     source $::env(FLOW_DIR)/scripts/route_eco_straighten.tcl
+  }
+  if {[env_var_equals ECO_CLOCK_STRAYS 1]} {
+    stray_apply $strays
+  }
+  if {[env_var_equals ECO_CLOCK_REPEATERS 1]} {
+    source $::env(FLOW_DIR)/scripts/route_eco_repeaters.tcl
+    unset repeater_clock_pins
   }
 } elseif {$eco_pass eq "repair"} {
   source $::env(FLOW_DIR)/scripts/route_eco_repair.tcl

@@ -10,11 +10,27 @@
 # route itself runs through the channels and bands, so a point on it is a place where a repeater can
 # stand. In run clean_checkout_2, scan_chain_out_20 ran 345 um from the east band along the center
 # band and down the surface's east channel to scan_out[20], at 677.8 ps with a BUFx12 driver.
+#
+# The moves pass sources it for clock nets too, with repeater_clock_pins naming the clock pins over
+# ECO_CLOCK_REPEATER_SLEW on the routed parasitics. A clock repeater is the tree's own buffer and
+# its net takes the clock net's type and rule. In run clean_checkout_5 the west channel's branch
+# (clknet_3_2_0_clk_regs) ran 233 um around the surface's south end from one BUFx12 to the next,
+# with 333 ps of slew at its load, and the registers behind it, the variate valid register among
+# them, arrived 58 ps after the mean at the fast corner.
 set block [ord::get_db_block]
-set repeater_master [[ord::get_db] findMaster [expr {[env_var_exists_and_non_empty ECO_REPEATER_CELL] ? \
-  $::env(ECO_REPEATER_CELL) : "BUFx12f_ASAP7_75t_SL"}]]
+set repeater_clock [info exists repeater_clock_pins]
+if {$repeater_clock} {
+  set repeater_cell [expr {[env_var_exists_and_non_empty ECO_CLOCK_REPEATER_CELL] ? \
+    $::env(ECO_CLOCK_REPEATER_CELL) : [lindex $::env(CTS_BUF_LIST) 0]}]
+  set repeater_prefix clock_repeater
+} else {
+  set repeater_cell [expr {[env_var_exists_and_non_empty ECO_REPEATER_CELL] ? \
+    $::env(ECO_REPEATER_CELL) : "BUFx12f_ASAP7_75t_SL"}]
+  set repeater_prefix repeater
+}
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
 if {$repeater_master eq "NULL"} {
-  error "Route ECO: repeater cell $::env(ECO_REPEATER_CELL) is not in the libraries"
+  error "Route ECO: repeater cell $repeater_cell is not in the libraries"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -78,18 +94,28 @@ proc repeater_route_points {net} {
 }
 
 # Find each violating net's driver and single load
-set violators [sizing_violators]
+set violators [expr {$repeater_clock ? $repeater_clock_pins : [sizing_violators]}]
 set candidates [dict create]
+set repeater_seen [dict create]
 foreach name $violators {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin]} {
+  if {$repeater_clock} {
+    # Pass over the pins that the moves took off the design
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "Route ECO: repeaters, clock pin $name left the design in the moves"
+      continue
+    }
+    set net [$iterm getNet]
+  } elseif {[llength [set pin [get_pins -quiet $name]]]} {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   } else {
     set net [[$block findBTerm $name] getNet]
   }
-  if {[$net getSigType] eq "CLOCK" || [dict exists $candidates [$net getName]]} {
+  if {([$net getSigType] eq "CLOCK") != $repeater_clock || [dict exists $candidates [$net getName]]
+      || [dict exists $repeater_seen [$net getName]]} {
     continue
   }
+  dict set repeater_seen [$net getName] 1
   set drivers {}
   set loads {}
   foreach iterm [$net getITerms] {
@@ -139,8 +165,14 @@ dict for {name candidate} $candidates {
     continue
   }
   lassign $best x y
-  set repeater [odb::dbInst_create $block $repeater_master "repeater_$added\_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+  set repeater [odb::dbInst_create $block $repeater_master "${repeater_prefix}_$added\_[regsub -all {[^A-Za-z0-9_]} $name _]"]
   set repeater_net [odb::dbNet_create $block "[$repeater getName]_net"]
+  if {$repeater_clock} {
+    $repeater_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $repeater_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+  }
   $driver disconnect
   $driver connect $repeater_net
   [$repeater findITerm A] connect $repeater_net
@@ -153,4 +185,4 @@ dict for {name candidate} $candidates {
     [expr {$span / double($dbu)}]]
   incr added
 }
-puts "Route ECO: repeaters, $added added on [dict size $candidates] two-pin nets over the slew limit"
+puts "Route ECO: repeaters, $added added on [dict size $candidates] two-pin [expr {$repeater_clock ? "clock" : "data"}] nets over the slew limit"
