@@ -741,3 +741,138 @@ fixes to CT7-2, CT7-7 and CT7-8.
        prediction from that estimate, so that the log and the next entry see
        the netlist that stays.
      - not covered
+
+Clock strays, clock repeaters and hold buffer guard of the eleventh pass
+------------------------------------------------------------------------
+
+The moves pass's stray register and clock repeater steps and the closing
+pass's hold buffer guard and sizing (``flow/scripts/route_eco_clock_strays.tcl``,
+``flow/scripts/route_eco_repeaters.tcl``, ``flow/scripts/route_eco.tcl``,
+``flow/scripts/route_eco_unbuffer.tcl``,
+``flow/scripts/route_eco_unbuffer_measure.tcl`` and the top's settings,
+described in the Clock tree section of the specification) were reviewed
+once, against the requirements, the Clock tree and Slew limit sections of
+the specification and the changed scripts with their diff. The reviewer
+read the scripts, the clock buffer list and the OpenSTA source of the
+drive resistance, and ran no tool. Its cases are CT8-1 to CT8-10. Run
+``clean_checkout_6`` was made with the steps as reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT8-1
+     - The stray step notes arrivals on the routed tree before the clock
+       moves and acts on them after. A leaf that a move entry delayed or
+       moved can then be later than the register it takes, and the collector
+       register that the step was written for sits on the queue 1 leaves that
+       the late entry hangs on the east band's chain. Nothing judges the
+       result.
+     - high
+     - Open. Take the arrivals after the moves from the estimates that judge
+       them, pass over the registers and nets that an entry touched, and put
+       a pin back where its predicted arrival leaves the entry's window.
+     - the ``Clock strays`` lines of run ``clean_checkout_6``'s moves pass,
+       with no arrival check of the moved register
+   * - CT8-2
+     - The window bounds the new leaf's arrival against the register's own,
+       never against the mean, and the stub to the new leaf is not
+       predicted. A register ahead of the mean can end 50 ps ahead of it, a
+       port register outside the port window, and the paths it launches lose
+       hold.
+     - high
+     - Open. Predict the pin's arrival and slew at both corners from the new
+       leaf, and hand the register over only within 20 ps of the mean at the
+       slow corner and 12 ps at the fast one.
+     - sign-off's port skew and hold on run ``clean_checkout_6``, for its one
+       handover only
+   * - CT8-3
+     - The 55 ps trigger lies under the moves' own slew guard and takes every
+       register of an overloaded leaf, not only those at the end of a stub.
+       The receiving leaves take loads without limit but 24 pins, and an
+       emptied leaf buffer stays.
+     - medium
+     - Open. Take as strays only registers well beyond their leaf's median
+       distance, allow two handovers a receiving leaf, and remove a leaf
+       buffer left without loads.
+     - not covered
+   * - CT8-4
+     - The root walk passes inverters without counting them, so a leaf behind
+       an odd number of inverters matches, and two nets without a root
+       match each other. A clock gate's clock pin could be handed on with its
+       gated tree where its view models it as a register.
+     - medium
+     - Open. Return the inverter parity with the root, count an empty root
+       as no match, leave out clock gates, and compare the clocks that the
+       STA gives both pins in both modes.
+     - not covered
+   * - CT8-5
+     - For an ungated register any leaf of the ``clk`` tree within 30 um
+       qualifies, one on another H-tree branch too, so the register shares
+       less clock path with its neighbors and loses hold under the 5% OCV.
+     - medium
+     - Open. Accept only a leaf under the same parent net as the register's
+       own leaf, or one level up, and log the change of common clock path.
+     - not covered
+   * - CT8-6
+     - The repeater point is chosen by the straight distances to the driver
+       and the load, not by the route's length on either side, so on a
+       detoured route it can leave two thirds of the wire behind the
+       repeater. The bound of half the straight span also accepts uneven
+       splits on a straight route.
+     - medium
+     - Done. The repeaters measure the route's length from the driver's and
+       the load's pins along the decoded wire, take the free point nearest
+       the middle, and stay off a net where either side would carry more
+       than 80% of the route. Both lengths are printed.
+     - the route splits in the closing pass log of run ``clean_checkout_7``
+   * - CT8-7
+     - The free point test checks only the point that becomes the cell's
+       corner against the partition and macro boxes, so a repeater just
+       outside a partition overlaps it, and halos, straps and full channels
+       are not seen. Legalization then moves it, and the distance is printed
+       but not acted on.
+     - medium
+     - Open. Test the whole cell box with the halo against the blocked
+       boxes, and remove a clock repeater that legalization took more than
+       5 um from its route.
+     - the legalized distances in the route ECO logs (0.1 um for the clock
+       repeater of run ``clean_checkout_6``)
+   * - CT8-8
+     - Partition clock pins are clock inputs too, so a tap net of the H-tree
+       could take a repeater that the trim then times as the tap. Each
+       repeater moves the registers behind it by its delay less the wire
+       delay it saves, after the moves were judged, and nothing predicts or
+       undoes that.
+     - medium
+     - Open. Leave out nets driven by an H-tree buffer or loading a partition
+       or SRAM clock pin, and predict the registers behind each repeater
+       with the moves' estimator.
+     - tap spread and skew figures of run ``clean_checkout_6``
+   * - CT8-9
+     - Hold losses add up per chain, and a chain follows setup paths, not
+       hold paths. Two buffers on one hold path that lie on different setup
+       chains each pass with their own loss while the path together ends
+       under zero, and no hold repair follows the closing pass.
+     - high
+     - Open. List the hold buffers on each buffer's worst hold path in the
+       fast session and charge a loss to every change that shares one, then
+       time the chosen set again and undo a change whose hold falls under
+       the target.
+     - sign-off's fast hold on run ``clean_checkout_6``
+   * - CT8-10
+     - The drive resistance is the Liberty slew at the largest load over that
+       load, which overstates the delay change about three times and leaves
+       out the slower slew handed on. Each change is timed alone and the
+       figures are summed, and sizing up adds hold buffer area that nothing
+       checks against the 10% share.
+     - medium
+     - Open. Time each removal in place in the slow session with the load
+       moved to the input net, time the chosen set once more at both
+       corners, and report the hold buffer area.
+     - the hold buffer share of the level figures

@@ -734,7 +734,11 @@ stays on a failing path is sized up instead, to the larger size of its own
 threshold voltage that gains the most setup within the hold target. The two
 timing sessions time each size in place on the extracted parasitics, the
 slow one for the setup change of the path and of the driver's other loads,
-the fast one for the loss of early delay.
+the fast one for the loss of early delay. The pass works on the hold
+buffers of each failing endpoint's worst setup path. Buffers whose own
+worst path ends at the same register but runs in parallel gain that path
+nothing, and counting them took the predicted slack of ``sram_address[7]``
+to +2.6 ps where the routed trial gave -33.9 ps.
 
 The resizer repairs no clock net, so the ECO can also give a clock net whose
 sinks are slower than 256 ps (the slew limit less the flow's 20% margin) a
@@ -918,8 +922,19 @@ up the drivers of
 the nets over the limit, output ports among them
 (``flow/scripts/route_eco_slew_sizing.tcl``), and splits each two-pin net
 that sizing leaves over the limit with a BUFx12f at the point of its own
-route, outside the partitions and macros, that divides the distance from
-driver to load most evenly (``flow/scripts/route_eco_repeaters.tcl``).
+route, outside the partitions and macros, that divides the route's length
+from driver to load most evenly (``flow/scripts/route_eco_repeaters.tcl``).
+A net stays as it is where either side would carry more than 80% of the
+route. Routing the changed nets again moved their slew by up to 29 ps in
+run ``clean_checkout_5``, so the top sizes to 20 ps under the limit and
+watches every pin within 20 ps of it. Where the largest size of a driver
+of 16 or more loads leaves its net over that margin, a copy of the driver
+on the same inputs takes the loads beyond the median along the net's
+longer axis. The repeaters also split each two-pin hop of a failing setup
+path whose wire takes more than 50 ps at the slow corner
+(``ECO_REPEATER_WIRE_DELAY``). In run ``clean_checkout_5`` the step table's
+read data crossed the die to the register file in hops of 73 and 89 ps of
+wire.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -138,11 +138,20 @@ export ECO_UNBUFFER_HOLD_TARGET = 5
 # over it in run top_eco_3, 11 hang on single drive inverters and three-drive buffers, on nets of
 # 170 to 210 um across the surface.
 export ECO_SLEW_SIZING = 1
+# Size the nets to 20 ps under the limit and watch every pin within 20 ps of it, since routing the
+# changed nets again moved their slew by up to 29 ps (run clean_checkout_5). A net of 16 loads or
+# more that the largest twin leaves over the margin is split between its driver and a copy.
+export ECO_SLEW_SIZING_MARGIN = 20
+export ECO_SLEW_WATCH_MARGIN = 20
+export ECO_SLEW_CLONE_FANOUT = 16
 # Split the two-pin nets that sizing leaves over the limit with a repeater on their own route
 # (route_eco_repeaters.tcl). On run clean_checkout_2's repaired route, stopped after global routing,
 # five of the six such nets took one, among them scan_chain_out_20 to scan_out[20] and the hop of
 # lane_start's tree that crosses the surface.
 export ECO_REPEATERS = 1
+# Split as well each two-pin hop of a failing setup path whose wire takes more than 50 ps at the
+# slow corner. The step table's read data crossed the die in hops of 73 and 89 ps of wire.
+export ECO_REPEATER_WIRE_DELAY = 50
 # Repair setup by sizing alone and leave slew to the stages before routing. The top's long nets
 # cross the lane columns, where no repeater can stand, so the ECO's repair_design buffers and its
 # clock wire buffers (ECO_CLOCK_WIRE) were legalized back to the ends of their nets, and the routed

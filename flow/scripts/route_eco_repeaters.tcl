@@ -1,8 +1,9 @@
 # Route ECO repeaters
 
-# Split the routed two-pin data nets that stay over the slew limit after slew sizing with a repeater
-# on their own route, at the point of the route outside every block and macro that splits the
-# distance from driver to load most evenly. route_eco.tcl sources this in its closing pass after
+# Split the routed two-pin data nets that stay over the slew limit after slew sizing, and the long
+# hops of failing setup paths where the level asks for it, with a repeater on their own route. It
+# stands at the point of the route outside every block and macro that splits the route's length
+# from driver to load most evenly. route_eco.tcl sources this in its closing pass after
 # route_eco_slew_sizing.tcl, and then legalizes the repeaters and routes both halves again.
 #
 # The top's long nets cross the partitions, where no cell can stand, and the repair before routing
@@ -58,15 +59,16 @@ proc repeater_blocked {x y} {
   return 0
 }
 
-# List points every micron along the routed segments of a net
-proc repeater_route_points {net} {
+# Map the routed segments of a net as a graph of points every micron, with their lengths
+# Points of two segments at the same place join, so that vias and junctions connect the layers.
+proc repeater_route_graph {net} {
+  set graph [dict create]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return {}
+    return $graph
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  set points {}
   set last {}
   while {1} {
     set op [$decoder next]
@@ -83,18 +85,81 @@ proc repeater_route_points {net} {
         lassign $point x1 y1
         set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         set steps [expr {max(1, $length / $::dbu)}]
-        for {set step 0} {$step <= $steps} {incr step} {
-          lappend points [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
+        set previous "$x0 $y0"
+        for {set step 1} {$step <= $steps} {incr step} {
+          set current "[expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]"
+          set weight [expr {abs([lindex $current 0] - [lindex $previous 0]) + abs([lindex $current 1] - [lindex $previous 1])}]
+          dict lappend graph $previous [list $current $weight]
+          dict lappend graph $current [list $previous $weight]
+          set previous $current
         }
+      } elseif {![dict exists $graph [join $point]]} {
+        dict set graph [join $point] {}
       }
       set last $point
     }
   }
-  return $points
+  return $graph
+}
+
+# Give each point's distance along the route from the point nearest to a pin's center
+proc repeater_route_distances {graph x y} {
+  set start ""
+  set nearest 0
+  foreach point [dict keys $graph] {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$start eq "" || $distance < $nearest} {
+      set start $point
+      set nearest $distance
+    }
+  }
+  set distances [dict create $start 0]
+  set pending [list [list 0 $start]]
+  while {[llength $pending]} {
+    set pending [lassign [lsort -integer -index 0 $pending] item]
+    lassign $item distance point
+    if {$distance > [dict get $distances $point]} {
+      continue
+    }
+    foreach edge [dict get $graph $point] {
+      lassign $edge next weight
+      set through [expr {$distance + $weight}]
+      if {![dict exists $distances $next] || $through < [dict get $distances $next]} {
+        dict set distances $next $through
+        lappend pending [list $through $next]
+      }
+    }
+  }
+  return $distances
 }
 
 # Find each violating net's driver and single load
 set violators [expr {$repeater_clock ? $repeater_clock_pins : [sizing_violators]}]
+
+# Add the long two-pin hops of the failing setup paths, in the closing pass
+# A hop whose wire alone takes more than ECO_REPEATER_WIRE_DELAY at the slow corner gains more from a
+# repeater than the repeater costs. In run clean_checkout_5 read_data[17]'s path from the step table
+# SRAM crossed the die in hops of 73 and 89 ps of wire, with 222 and 268 ps of slew at their loads.
+if {!$repeater_clock && [env_var_exists_and_non_empty ECO_REPEATER_WIRE_DELAY]} {
+  set hops 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input"
+          && $arrival - $previous > $::env(ECO_REPEATER_WIRE_DELAY)
+          && [get_full_name $pin] ni $violators} {
+        lappend violators [get_full_name $pin]
+        incr hops
+        puts [format "Route ECO: repeaters, %s is %.1f ps of wire from its driver on a path at %.1f ps" \
+          [get_full_name $pin] [expr {$arrival - $previous}] [get_property $path slack]]
+      }
+      set previous [expr {[get_property $pin direction] eq "output" ? $arrival : ""}]
+    }
+  }
+  puts "Route ECO: repeaters, $hops long hops on failing setup paths"
+}
 set candidates [dict create]
 set repeater_seen [dict create]
 foreach name $violators {
@@ -146,22 +211,34 @@ dict for {name candidate} $candidates {
   set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
   set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
   set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+  # Take the free point that splits the route most evenly, if neither part is over 80% of it
+  set graph [repeater_route_graph $net]
+  set from_driver [repeater_route_distances $graph $driver_x $driver_y]
+  set from_load [repeater_route_distances $graph $load_x $load_y]
+  set span [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
   set best {}
   set best_gap 0
-  set span [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
-  foreach point [repeater_route_points $net] {
+  set route_length 0
+  dict for {point driver_distance} $from_driver {
+    if {![dict exists $from_load $point]} {
+      continue
+    }
+    set load_distance [dict get $from_load $point]
+    set route_length [expr {max($route_length, $driver_distance + $load_distance)}]
     lassign $point x y
     if {[repeater_blocked $x $y]} {
       continue
     }
-    set gap [expr {abs((abs($x - $driver_x) + abs($y - $driver_y)) - (abs($x - $load_x) + abs($y - $load_y)))}]
+    set gap [expr {abs($driver_distance - $load_distance)}]
     if {![llength $best] || $gap < $best_gap} {
       set best $point
       set best_gap $gap
+      set best_parts [list $driver_distance $load_distance]
     }
   }
-  if {![llength $best] || $best_gap > 0.5 * $span} {
-    puts [format "Route ECO: repeaters, %s has no free point near the middle of its route and stays" $name]
+  if {![llength $best] || max([lindex $best_parts 0], [lindex $best_parts 1]) > 0.8 * ([lindex $best_parts 0] + [lindex $best_parts 1])} {
+    puts [format "Route ECO: repeaters, %s has no free point that splits its %.0f um route into parts of at least 20%% and stays" \
+      $name [expr {$route_length / double($dbu)}]]
     continue
   }
   lassign $best x y
@@ -180,9 +257,9 @@ dict for {name candidate} $candidates {
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
   dict set ::repeater_points [$repeater getName] [list $x $y]
-  puts [format "Route ECO: repeaters, %s (%s) at %.1f %.1f um on %s, %.0f um from driver to load" \
+  puts [format "Route ECO: repeaters, %s (%s) at %.1f %.1f um on %s, %.0f um from driver to load, route split %.0f and %.0f um" \
     [$repeater getName] [$repeater_master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name \
-    [expr {$span / double($dbu)}]]
+    [expr {$span / double($dbu)}] [expr {[lindex $best_parts 0] / double($dbu)}] [expr {[lindex $best_parts 1] / double($dbu)}]]
   incr added
 }
 puts "Route ECO: repeaters, $added added on [dict size $candidates] two-pin [expr {$repeater_clock ? "clock" : "data"}] nets over the slew limit"

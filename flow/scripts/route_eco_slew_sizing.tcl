@@ -28,6 +28,19 @@ proc sizing_violators {} {
   if {[sta::max_slew_violation_count] > 0 && ![llength $pins]} {
     error "Route ECO: slew sizing read no pin from the slew report of [sta::max_slew_violation_count] violations"
   }
+  # Add the pins and output ports within the watch margin of the limit
+  # Routing the changed nets again moves the slew by up to 29 ps: host_rdata[16] came out at 324.7 ps
+  # after sizing to 309.8 ps, and scan_out[8], at 322.5 ps, was under the limit before the pass (run
+  # clean_checkout_5).
+  if {$::sizing_watch_margin > 0} {
+    set watch [expr {[sta::max_slew_check_limit] - $::sizing_watch_margin}]
+    foreach pin [concat $::sizing_input_pins [get_ports -quiet -filter "direction == output"]] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $watch && [get_full_name $pin] ni $pins} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
   # Add the hardened partitions' input pins over the limit
   # Their timing views carry no slew limit, so the report leaves them out, but the cells behind them
   # see the slew (121 pins over the limit in the flat check of run top_eco_3, up to 1,286 ps).
@@ -80,9 +93,68 @@ proc sizing_twins {master} {
 # The margin is kept by watching the nets that were over the limit, not by a tighter limit: with
 # set_max_transition on the design, every partition pin counts too.
 set sizing_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_SIZING_MARGIN] ? $::env(ECO_SLEW_SIZING_MARGIN) : 10.0}]
+set sizing_watch_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_WATCH_MARGIN] ? $::env(ECO_SLEW_WATCH_MARGIN) : 0.0}]
+set sizing_input_pins {}
+if {$sizing_watch_margin > 0} {
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend sizing_input_pins $pin
+    }
+  }
+}
+set sizing_clone_fanout [expr {[env_var_exists_and_non_empty ECO_SLEW_CLONE_FANOUT] ? $::env(ECO_SLEW_CLONE_FANOUT) : 0}]
+set sizing_clones 0
 set limit [sta::max_slew_check_limit]
 set sizing_limit [expr {$limit - $sizing_margin}]
 puts [format "Route ECO: slew sizing to %.1f ps" $sizing_limit]
+
+# Split a net of many loads that its driver's largest twin leaves over the margin
+# A copy of the driver on the same inputs takes the loads on the far side of the median along the
+# net's longer axis and stands at their center. In run clean_checkout_5 a BUFx24 drove 76 loads in
+# the east band at 330.9 ps at the fast corner.
+proc sizing_clone {cell net} {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst $cell]
+  set db_net [sta::sta_to_db_net $net]
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < $::sizing_clone_fanout || [llength [$db_net getBTerms]]} {
+    return 0
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set far [lrange $order [expr {[llength $order] / 2}] end]
+  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone]
+  set clone_net [odb::dbNet_create $block [$db_net getName]_clone]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $clone_net
+    }
+  }
+  set x 0
+  set y 0
+  foreach item $far {
+    set iterm [lindex $item 0]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  puts "Route ECO: slew sizing, [$clone getName] takes [llength $far] of the [llength $loads] loads of [$db_net getName]"
+  incr ::sizing_clones
+  return 1
+}
 
 set sized {}
 set watched [dict create]
@@ -142,6 +214,10 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
     }
     if {$taken eq ""} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      if {$sizing_clone_fanout > 0 && [sizing_clone $cell $net]} {
+        incr changed
+        continue
+      }
       puts [format "Route ECO: slew sizing, %s (%s) gains nothing from %s, left at %.1f ps" \
         [get_full_name $cell] $master [expr {[llength $twins] ? [join $twins {, }] : "no larger twin"}] $before]
       dict unset watched $driver_name
@@ -158,4 +234,4 @@ for {set round 1} {$round <= $sizing_rounds} {incr round} {
   }
 }
 set sized [lsort -unique $sized]
-eco_drv_report "slew sizing, [llength $sized] drivers sized"
+eco_drv_report "slew sizing, [llength $sized] drivers sized, $sizing_clones cloned"

@@ -11,7 +11,11 @@
 # repair pass read -17.4 ps where sign-off found -27.8 ps. Only buffers with one load are removed,
 # so that no other path loses hold.
 #
-# Each buffer that goes counts against the hold of every other that goes on the same path, since
+# The pass works on the hold buffers of each failing endpoint's worst setup path, since buffers that
+# share the endpoint on parallel paths gain it nothing. In run clean_checkout_5's closing pass two
+# taken off such paths were counted as gains of sram_address[7], which stayed at -33.9 ps against a
+# prediction of +2.6 ps (trial on that run's repaired route). Each buffer that goes counts against
+# the hold of every other that goes on the same path, since
 # each may sit on the other's worst hold path, but the buffers that stay do not limit it. Removing
 # a buffer hands its output wire to the input net's driver, which then drives the other loads of
 # that net more slowly. The pass charges them the driver's resistance times the capacitance handed
@@ -38,6 +42,7 @@ foreach corner [list $unbuffer_slow $unbuffer_fast] {
   set ::env(ECO_UNBUFFER_SPEF) $spef
   set ::env(ECO_UNBUFFER_TABLE) [file join $::env(OBJECTS_DIR) route_eco_unbuffer_$corner.tsv]
   set ::env(ECO_UNBUFFER_SIZES) [file join $::env(OBJECTS_DIR) route_eco_unbuffer_sizes_$corner.tsv]
+  set ::env(ECO_UNBUFFER_PATHS) [file join $::env(OBJECTS_DIR) route_eco_unbuffer_paths_$corner.tsv]
   if {$corner eq $unbuffer_fast} {
     set ::env(ECO_UNBUFFER_SIZED_FROM) [file join $::env(OBJECTS_DIR) route_eco_unbuffer_sizes_$unbuffer_slow.tsv]
   }
@@ -97,7 +102,25 @@ proc unbuffer_sizes {corner} {
 set slow_sizes [unbuffer_sizes $unbuffer_slow]
 set fast_sizes [unbuffer_sizes $unbuffer_fast]
 
-# Group the failing buffers by the endpoint of their worst setup path
+# Read the hold buffers on each failing endpoint's worst path at the slow corner
+set on_paths [dict create]
+set handle [open [file join $::env(OBJECTS_DIR) route_eco_unbuffer_paths_$unbuffer_slow.tsv]]
+if {![string match "# endpoint*" [gets $handle]]} {
+  error "Route ECO: the path table has no header"
+}
+foreach line [split [read $handle] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  if {[llength $fields] != 3} {
+    error "Route ECO: unparsed line in the path table: $line"
+  }
+  dict set on_paths [lindex $fields 0] [lindex $fields 2]
+}
+close $handle
+
+# Chain the failing buffers on each endpoint's worst path
 set chains [dict create]
 dict for {name fields} $slow_table {
   lassign $fields master setup hold max_rise max_fall min_rise min_fall fanout endpoint resistance joined neighbors
@@ -119,6 +142,12 @@ dict for {name fields} $slow_table {
   set loss [tcl::mathfunc::max {*}$early]
   # Charge the input driver for the wire it takes over, on this path and on its neighbors
   set penalty [expr {$resistance eq "-" ? "-" : $resistance * max(0.0, $joined)}]
+  if {![dict exists $on_paths $endpoint]} {
+    error "Route ECO: endpoint $endpoint of hold buffer $name has no worst path in the path table"
+  }
+  if {$name ni [dict get $on_paths $endpoint]} {
+    continue
+  }
   dict lappend chains $endpoint [list $name $setup $fast_hold $gain $loss $fanout $penalty $neighbors]
 }
 
@@ -160,6 +189,8 @@ dict for {endpoint buffers} $chains {
         $name $neighbors $net_penalty]
       continue
     }
+    puts [format "Route ECO: hold buffer %s off, gain %.1f ps less %.1f ps for its wire, hold %.1f ps less %.1f ps" \
+      $name $gain $penalty $hold $loss]
     dict set charged $net_name $net_penalty
     dict set holds $name $hold
     set losses [expr {$losses + $loss}]
@@ -190,6 +221,7 @@ dict for {endpoint buffers} $chains {
       }
     }
     if {$best ne ""} {
+      puts [format "Route ECO: hold buffer %s to %s, gain %.1f ps, hold %.1f ps less %.1f ps" $name $best $best_gain $hold $best_loss]
       lappend resized [list $name $best]
       dict set holds $name $hold
       set losses [expr {$losses + $best_loss}]

@@ -8,7 +8,8 @@
 # names the corner, ECO_UNBUFFER_ODB the database, ECO_UNBUFFER_SPEF its extraction and
 # ECO_UNBUFFER_TABLE the table. The shift mode's hold counts where SHIFT_SDC names its SDC.
 #
-# A second table (ECO_UNBUFFER_SIZES) times each buffer that fails setup at the slow corner in
+# ECO_UNBUFFER_PATHS lists the hold buffers on the worst setup path of each failing endpoint. A
+# second table (ECO_UNBUFFER_SIZES) times each buffer that fails setup at the slow corner in
 # larger sizes of its own threshold voltage, on the same parasitics: at the slow corner the change
 # of its setup slack and of its neighbors' worst setup slack, at the fast corner the change of its
 # early delay. The fast session takes the buffers from the slow session's table.
@@ -99,6 +100,37 @@ foreach cell [get_cells -quiet hold*] {
   lassign [unbuffer_neighbors $input $output] resistance joined neighbors
   dict set buffers $name [list $master [format %.2f $setup] [format %.2f $hold] {*}$delays $fanout $endpoint \
     $resistance $joined $neighbors]
+}
+
+# List the hold buffers on the worst setup path of each failing endpoint, in path order
+# A buffer's endpoint is that of its own worst path, and other buffers with the same endpoint may sit
+# on parallel paths, where taking them off gains this path nothing.
+if {[env_var_exists_and_non_empty ECO_UNBUFFER_PATHS]} {
+  set handle [open $::env(ECO_UNBUFFER_PATHS) w]
+  puts $handle "# endpoint slack_ps buffers"
+  set endpoints {}
+  dict for {name fields} $buffers {
+    set endpoint [lindex $fields 8]
+    if {$endpoint ne "-" && $endpoint ni $endpoints} {
+      lappend endpoints $endpoint
+    }
+  }
+  foreach endpoint $endpoints {
+    set path [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1]
+    set on_path {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $buffers $cell]} {
+          lappend on_path $cell
+        }
+      }
+    }
+    puts $handle [join [list $endpoint [format %.2f [get_property $path slack]] [join $on_path " "]] \t]
+  }
+  close $handle
+  puts "Route ECO unbuffer: worst paths of [llength $endpoints] failing endpoints written to $::env(ECO_UNBUFFER_PATHS)"
 }
 
 # Time the failing buffers in larger sizes in the functional mode
