@@ -15,9 +15,10 @@ This document tells you how to connect, clock, reset, program, test, power and
 place the block, and what the hand-off views hold. The ports, registers and
 formats are defined in the interface specification, and the block's structure
 and budgets in the specification. The figures of layout, timing, power and IR
-drop come from run top_route_2, the second full pass, and will be replaced by
-those of the next run. The block is not yet signed off, and `What is signed
-off`_ lists what remains open.
+drop come from run top_route_2, the second full pass, unless a figure names
+another run. The top's clock arrivals, port budgets and sign-off figures come
+from run clean_checkout_7. The block is not yet signed off, and `What is
+signed off`_ lists what remains open.
 
 Neighbours
 ----------
@@ -121,13 +122,13 @@ Your clock tree sees the block's registers at these arrivals after the
 the rising edge.
 
 =================================  ===============  ===============
-Point, run top_eco_5               Slow (ps)        Fast (ps)
+Point, run clean_checkout_7        Slow (ps)        Fast (ps)
 =================================  ===============  ===============
-lane clock pins                    242.6 to 250.0   159.6 to 176.1
-surface clock pin                  249.5            192.3
-earliest register                  377.3            249.5
-mean of all registers              440.3            296.1
-latest register                    542.4            393.0
+lane clock pins                    195.9 to 198.2   135.6 to 137.7
+surface clock pin                  205.7            150.4
+earliest register                  366.8            243.4
+mean of all registers              400.7            268.7
+latest register                    513.5            348.6
 =================================  ===============  ===============
 
 The specification limits the latest arrival to 595 ps at the slow corner, and
@@ -135,11 +136,11 @@ plans every register at 550 ps ± 30 ps. Balance the generator's and the payoff
 block's registers to the block's port registers, for example by giving the
 ``clk`` pin a clock-tree sink offset equal to their arrival. The port budgets
 in `Timing budgets at the ports`_ count from that arrival. Sign-off takes it
-at the port registers' mean, which in run top_eco_5 came at 439.5 ps at the
-slow corner. The Liberty
-view's clock-tree figures count only the top's part of the tree, with each
-partition's clock pin taken as a register (see `The top's timing model`_), so
-do not balance to them.
+at the port registers' mean, which in run clean_checkout_7 came at 454.2 ps at
+the slow corner and 296.7 ps at the fast one. The Liberty view's clock-tree
+figures count only the top's part of the tree, with each partition's clock
+pin taken as a register (see `The top's timing model`_), so do not balance
+to them.
 
 The host clock
 ~~~~~~~~~~~~~~
@@ -258,9 +259,14 @@ every port in ``shift`` mode          10 ns         3.0 ns      6968 ps
 The variate budget is long because the generator's rounding stage and the
 route from it take most of the cycle. Every output comes straight from a
 register and every input goes straight to one. The resets are asynchronous
-and have no budget. In run top_eco_5, ``res_valid`` and the variate inputs
-meet their budgets, the variate inputs with 6.9 ps of setup slack at the slow
-corner and 2.8 ps of hold slack at the fast one.
+and have no budget. In run clean_checkout_7, the top's sign-off meets the
+budgets of ``res_valid`` and the variate inputs at every corner. Its worst
+setup slack at the slow corner is 4.5 ps and its worst hold slack at the fast
+corner 9.4 ps, both on internal paths, so the variate inputs have at least
+that much. Their own setup slack at the slow corner could not be re-measured
+from the run's reports, and was 6.9 ps in run top_eco_5. Timed flat, with the
+partitions' own cells, the variate valid register misses hold by 2.1 ps at
+the fast corner.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -270,15 +276,22 @@ partitions' ports: an input may arrive at most 666 ps and at least -40 ps
 after the partition's mean register clock arrival, and an output must leave
 by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
 specification, Timing budgets. The flat check (``make flat-timing``) times
-every partition port against these budgets. In run top_eco_5 all 3,757 timed
-ports pass at both corners. The other 65 have no arrival on ``clk`` in the
-functional mode. These are the 25 scan ports and ``step_row[15:6]`` of
-each lane, which the lane does not read, since its step buffer keeps only
-bits 127 to 16 and 5 to 0 of a row, so the pins have no load inside it. The table gives each port group's latest arrival at the
-slow corner and its earliest at the fast one, in ps, with the budget in
-brackets. It was written by ``scripts/port_budget_table.py`` from the flat
-check's port reports of run top_eco_5, and the lane rows cover all four
-lanes.
+every partition port against these budgets. In run clean_checkout_7, 3,737 of
+the 3,757 timed ports pass at the slow corner and all of them at the fast
+one. The 20 that miss are start spot and last step inputs of the lanes, nine
+in lanes 1 and 3 each and one in lanes 0 and 2 each. They arrive 684.3 to
+815.5 ps after the lane's mean clock arrival, against 666 ps. The check holds
+them to that budget although the specification gives these inputs two
+cycles. The other 65 ports have no arrival on ``clk`` in the functional
+mode. These are the 25 scan ports and ``step_row[15:6]`` of each lane, which
+the lane does not read, since its step buffer keeps only bits 127 to 16 and 5
+to 0 of a row, so the pins have no load inside it. The table gives each port
+group's latest arrival at the slow corner and its earliest at the fast one,
+in ps, with the budget in brackets. It was written by
+``scripts/port_budget_table.py`` from the flat check's port reports of run
+clean_checkout_7, and the lane rows cover all four lanes. The script stops at
+a port that misses its budget, so the table comes from a copy of it that lets
+the 20 misses through.
 
 .. list-table::
    :header-rows: 1
@@ -294,403 +307,403 @@ lanes.
      - ``cfg_busy``
      - output
      - 4
-     - 201.9 (368.7)
-     - 76.4 (0.0)
+     - 204.4 (368.7)
+     - 76.0 (0.0)
    * - lane
      - ``cfg_last_step``
      - input
      - 32
-     - 537.0 (666.0)
-     - 59.8 (-40.0)
+     - 703.8 (666.0)
+     - 168.4 (-40.0)
    * - lane
      - ``cfg_spot``
      - input
      - 128
-     - 598.8 (666.0)
-     - 69.4 (-40.0)
+     - 815.5 (666.0)
+     - 107.8 (-40.0)
    * - lane
      - ``cfg_start``
      - input
      - 4
-     - 307.6 (666.0)
-     - 158.1 (-40.0)
+     - 614.9 (666.0)
+     - 166.8 (-40.0)
    * - lane
      - ``cfg_step_done``
      - output
      - 4
-     - 171.1 (368.7)
-     - 57.4 (0.0)
+     - 161.1 (368.7)
+     - 59.1 (0.0)
    * - lane
      - ``req_credit``
      - input
      - 4
-     - 278.1 (666.0)
-     - 132.7 (-40.0)
+     - 277.3 (666.0)
+     - 125.8 (-40.0)
    * - lane
      - ``req_j``
      - output
      - 24
-     - 216.1 (368.7)
+     - 215.9 (368.7)
      - 67.1 (0.0)
    * - lane
      - ``req_valid``
      - output
      - 4
-     - 190.9 (368.7)
-     - 76.7 (0.0)
+     - 196.1 (368.7)
+     - 77.4 (0.0)
    * - lane
      - ``req_x``
      - output
      - 64
-     - 234.7 (368.7)
-     - 53.8 (0.0)
+     - 236.7 (368.7)
+     - 53.7 (0.0)
    * - lane
      - ``res_credit``
      - input
      - 4
-     - 632.7 (666.0)
-     - 100.1 (-40.0)
+     - 609.4 (666.0)
+     - 101.5 (-40.0)
    * - lane
      - ``res_data``
      - output
      - 256
-     - 202.1 (368.7)
+     - 202.3 (368.7)
      - 49.9 (0.0)
    * - lane
      - ``res_valid``
      - output
      - 4
-     - 161.2 (368.7)
-     - 69.0 (0.0)
+     - 175.5 (368.7)
+     - 70.5 (0.0)
    * - lane
      - ``ret_node``
      - input
      - 1024
-     - 339.4 (666.0)
-     - 96.9 (-40.0)
+     - 333.3 (666.0)
+     - 91.5 (-40.0)
    * - lane
      - ``ret_u``
      - input
      - 64
-     - 267.5 (666.0)
-     - 107.2 (-40.0)
+     - 270.8 (666.0)
+     - 85.9 (-40.0)
    * - lane
      - ``ret_valid``
      - input
      - 4
-     - 237.9 (666.0)
-     - 121.3 (-40.0)
+     - 240.8 (666.0)
+     - 107.1 (-40.0)
    * - lane
      - ``ret_width``
      - input
      - 64
-     - 271.2 (666.0)
-     - 106.2 (-40.0)
+     - 273.8 (666.0)
+     - 91.2 (-40.0)
    * - lane
      - ``rst_n``
      - input
      - 4
-     - 417.1 (666.0)
-     - 102.4 (-40.0)
+     - 610.3 (666.0)
+     - 147.8 (-40.0)
    * - lane
      - ``scan_out``
      - output
      - 16
-     - 188.7 (368.7)
-     - 49.6 (0.0)
+     - 188.6 (368.7)
+     - 49.8 (0.0)
    * - lane
      - ``step_index``
      - output
      - 32
-     - 196.0 (368.7)
-     - 59.7 (0.0)
+     - 195.7 (368.7)
+     - 60.5 (0.0)
    * - lane
      - ``step_req``
      - output
      - 4
-     - 177.0 (368.7)
-     - 57.6 (0.0)
+     - 135.4 (368.7)
+     - 57.5 (0.0)
    * - lane
      - ``step_row``
      - input
      - 472
-     - 207.8 (666.0)
-     - 22.0 (-40.0)
+     - 340.3 (666.0)
+     - 38.6 (-40.0)
    * - lane
      - ``step_valid``
      - input
      - 4
-     - 276.4 (666.0)
-     - 68.7 (-40.0)
+     - 315.7 (666.0)
+     - 90.2 (-40.0)
    * - lane
      - ``var_credit``
      - output
      - 4
-     - 192.5 (368.7)
-     - 73.2 (0.0)
+     - 185.0 (368.7)
+     - 73.7 (0.0)
    * - lane
      - ``var_data``
      - input
      - 128
-     - 279.0 (666.0)
-     - 36.9 (-40.0)
+     - 281.9 (666.0)
+     - 55.8 (-40.0)
    * - lane
      - ``var_valid``
      - input
      - 4
-     - 369.4 (666.0)
-     - 110.9 (-40.0)
+     - 650.8 (666.0)
+     - 136.0 (-40.0)
    * - surface
      - ``cfg_addr``
      - input
      - 11
-     - 247.6 (666.0)
-     - 85.8 (-40.0)
+     - 297.9 (666.0)
+     - 62.8 (-40.0)
    * - surface
      - ``cfg_conflict``
      - output
      - 1
-     - 135.5 (368.7)
-     - 61.5 (0.0)
+     - 136.5 (368.7)
+     - 60.4 (0.0)
    * - surface
      - ``cfg_done``
      - output
      - 1
-     - 133.5 (368.7)
-     - 62.5 (0.0)
+     - 146.9 (368.7)
+     - 65.9 (0.0)
    * - surface
      - ``cfg_knot``
      - input
      - 1
-     - 202.6 (666.0)
-     - 93.4 (-40.0)
+     - 183.0 (666.0)
+     - 70.0 (-40.0)
    * - surface
      - ``cfg_rdata``
      - output
      - 64
-     - 220.0 (368.7)
-     - 25.5 (0.0)
+     - 200.0 (368.7)
+     - 23.9 (0.0)
    * - surface
      - ``cfg_valid``
      - input
      - 1
-     - 69.0 (666.0)
-     - -15.7 (-40.0)
+     - 203.1 (666.0)
+     - 67.1 (-40.0)
    * - surface
      - ``cfg_wdata``
      - input
      - 64
-     - 451.1 (666.0)
-     - 65.0 (-40.0)
+     - 328.1 (666.0)
+     - 34.5 (-40.0)
    * - surface
      - ``cfg_write``
      - input
      - 1
-     - 212.5 (666.0)
-     - 97.6 (-40.0)
+     - 177.7 (666.0)
+     - 70.0 (-40.0)
    * - surface
      - ``lane0_req_credit``
      - output
      - 1
      - 164.0 (368.7)
-     - 62.8 (0.0)
+     - 64.8 (0.0)
    * - surface
      - ``lane0_req_j``
      - input
      - 6
-     - 183.7 (666.0)
-     - 38.9 (-40.0)
+     - 183.8 (666.0)
+     - 51.1 (-40.0)
    * - surface
      - ``lane0_req_valid``
      - input
      - 1
-     - 150.7 (666.0)
-     - 49.6 (-40.0)
+     - 166.3 (666.0)
+     - 67.5 (-40.0)
    * - surface
      - ``lane0_req_x``
      - input
      - 16
-     - 202.2 (666.0)
-     - 62.7 (-40.0)
+     - 207.4 (666.0)
+     - 64.8 (-40.0)
    * - surface
      - ``lane0_ret_node``
      - output
      - 256
-     - 172.9 (368.7)
-     - 53.1 (0.0)
+     - 173.7 (368.7)
+     - 53.5 (0.0)
    * - surface
      - ``lane0_ret_u``
      - output
      - 16
-     - 171.8 (368.7)
-     - 60.8 (0.0)
+     - 173.5 (368.7)
+     - 61.6 (0.0)
    * - surface
      - ``lane0_ret_valid``
      - output
      - 1
-     - 161.0 (368.7)
-     - 68.6 (0.0)
+     - 160.4 (368.7)
+     - 68.9 (0.0)
    * - surface
      - ``lane0_ret_width``
      - output
      - 16
-     - 188.2 (368.7)
-     - 63.1 (0.0)
+     - 187.4 (368.7)
+     - 63.8 (0.0)
    * - surface
      - ``lane1_req_credit``
      - output
      - 1
-     - 179.9 (368.7)
-     - 73.6 (0.0)
+     - 182.2 (368.7)
+     - 73.5 (0.0)
    * - surface
      - ``lane1_req_j``
      - input
      - 6
-     - 175.5 (666.0)
-     - 17.8 (-40.0)
+     - 172.5 (666.0)
+     - 35.7 (-40.0)
    * - surface
      - ``lane1_req_valid``
      - input
      - 1
-     - 147.8 (666.0)
-     - 38.5 (-40.0)
+     - 145.1 (666.0)
+     - 50.9 (-40.0)
    * - surface
      - ``lane1_req_x``
      - input
      - 16
-     - 182.1 (666.0)
-     - 35.9 (-40.0)
+     - 184.8 (666.0)
+     - 59.3 (-40.0)
    * - surface
      - ``lane1_ret_node``
      - output
      - 256
-     - 178.2 (368.7)
-     - 56.0 (0.0)
+     - 182.6 (368.7)
+     - 57.3 (0.0)
    * - surface
      - ``lane1_ret_u``
      - output
      - 16
-     - 156.5 (368.7)
-     - 61.7 (0.0)
+     - 156.3 (368.7)
+     - 63.6 (0.0)
    * - surface
      - ``lane1_ret_valid``
      - output
      - 1
-     - 138.6 (368.7)
-     - 62.5 (0.0)
+     - 141.4 (368.7)
+     - 62.6 (0.0)
    * - surface
      - ``lane1_ret_width``
      - output
      - 16
-     - 160.6 (368.7)
-     - 68.7 (0.0)
+     - 161.4 (368.7)
+     - 69.8 (0.0)
    * - surface
      - ``lane2_req_credit``
      - output
      - 1
-     - 162.8 (368.7)
-     - 71.3 (0.0)
+     - 161.8 (368.7)
+     - 70.8 (0.0)
    * - surface
      - ``lane2_req_j``
      - input
      - 6
-     - 142.4 (666.0)
-     - 19.5 (-40.0)
+     - 140.5 (666.0)
+     - 27.1 (-40.0)
    * - surface
      - ``lane2_req_valid``
      - input
      - 1
-     - 129.6 (666.0)
-     - 35.3 (-40.0)
+     - 122.8 (666.0)
+     - 39.8 (-40.0)
    * - surface
      - ``lane2_req_x``
      - input
      - 16
-     - 173.2 (666.0)
-     - 29.5 (-40.0)
+     - 165.5 (666.0)
+     - 33.6 (-40.0)
    * - surface
      - ``lane2_ret_node``
      - output
      - 256
-     - 219.6 (368.7)
+     - 223.9 (368.7)
      - 38.4 (0.0)
    * - surface
      - ``lane2_ret_u``
      - output
      - 16
-     - 195.3 (368.7)
-     - 48.4 (0.0)
+     - 195.1 (368.7)
+     - 49.3 (0.0)
    * - surface
      - ``lane2_ret_valid``
      - output
      - 1
-     - 133.9 (368.7)
+     - 133.1 (368.7)
      - 62.3 (0.0)
    * - surface
      - ``lane2_ret_width``
      - output
      - 16
-     - 142.8 (368.7)
-     - 47.2 (0.0)
+     - 147.3 (368.7)
+     - 47.8 (0.0)
    * - surface
      - ``lane3_req_credit``
      - output
      - 1
-     - 156.3 (368.7)
-     - 66.1 (0.0)
+     - 160.0 (368.7)
+     - 66.9 (0.0)
    * - surface
      - ``lane3_req_j``
      - input
      - 6
-     - 130.1 (666.0)
-     - 4.7 (-40.0)
+     - 137.6 (666.0)
+     - 24.7 (-40.0)
    * - surface
      - ``lane3_req_valid``
      - input
      - 1
-     - 108.7 (666.0)
-     - 15.0 (-40.0)
+     - 126.1 (666.0)
+     - 41.2 (-40.0)
    * - surface
      - ``lane3_req_x``
      - input
      - 16
-     - 165.1 (666.0)
-     - 23.4 (-40.0)
+     - 178.8 (666.0)
+     - 39.4 (-40.0)
    * - surface
      - ``lane3_ret_node``
      - output
      - 256
-     - 241.6 (368.7)
-     - 60.0 (0.0)
+     - 245.4 (368.7)
+     - 60.9 (0.0)
    * - surface
      - ``lane3_ret_u``
      - output
      - 16
-     - 150.6 (368.7)
-     - 37.8 (0.0)
+     - 147.6 (368.7)
+     - 36.8 (0.0)
    * - surface
      - ``lane3_ret_valid``
      - output
      - 1
-     - 118.0 (368.7)
-     - 53.4 (0.0)
+     - 120.2 (368.7)
+     - 53.7 (0.0)
    * - surface
      - ``lane3_ret_width``
      - output
      - 16
-     - 129.9 (368.7)
-     - 40.8 (0.0)
+     - 131.0 (368.7)
+     - 39.5 (0.0)
    * - surface
      - ``rst_n``
      - input
      - 1
-     - 418.1 (666.0)
-     - 195.2 (-40.0)
+     - 412.3 (666.0)
+     - 211.4 (-40.0)
    * - surface
      - ``scan_out``
      - output
      - 4
-     - 188.4 (368.7)
+     - 192.2 (368.7)
      - 47.4 (0.0)
 
 Scan
@@ -847,7 +860,8 @@ new grid. On the sixth pass's top (run top_eco_2), sign-off draws each
 partition's current at one node at the partition's center and gives 13.18% on
 VDD and 14.38% on VSS at the surface's node. With each partition's current
 spread over its via stacks (``make ir-spread``) the same layout gives 1.51% on
-VDD and 1.47% on VSS, the surface the worst, inside the top's 2%. A figure of
+VDD and 1.47% on VSS, the surface the worst, inside the top's 2%. The top of
+run clean_checkout_7 gives the same figures both ways. A figure of
 1.70% that the fourth pass gave for sign-off came from a run that drew the
 top's own cells alone, and does not stand. Inside the partitions, sign-off
 gives the lane 0.56% on VDD and 0.61% on VSS at its state SRAM (run
@@ -916,17 +930,17 @@ What is signed off
 
 The block is not signed off as a whole. The lane's figures below come from
 run top_route_4, the fourth full pass, the surface's from run top_route_5 and
-the top's from run top_eco_5, the ninth pass, which is the fifth pass's
-routed top repaired by the route ECO in a clock moves pass, a repair pass
-and a closing pass. The steps were run one by one, not as one command from
-a clean checkout. A rebuild of the lane from a clean checkout gave the same
-figures and SIGNOFF PASS (``runs/clean_checkout_1.rst``). The top's sign-off
-reads the SDC of the ninth pass, which holds the partitions' pins to the
-320 ps slew limit, and the layout was built before that limit.
+the top's from run clean_checkout_7. That run repaired the detailed route of
+run clean_checkout_2 by the route ECO, in a clock moves pass, a repair pass
+and a closing pass, with ``make top-final`` in a fresh clone that took the
+build of an earlier run. It was not one command from a clean checkout. The
+top of run clean_checkout_2 was the first built with the partitions' pins
+held to the 320 ps slew limit. A rebuild of the lane from a clean checkout
+gave the same figures and SIGNOFF PASS (run clean_checkout_1).
 
 ==========================  ==================  =================  ==========================
 Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
-                            (top_route_4)       (top_route_5)      (top_eco_5)
+                            (top_route_4)       (top_route_5)      (clean_checkout_7)
 ==========================  ==================  =================  ==========================
 verdict                     SIGNOFF PASS        OPEN               OPEN
 bench, gate-level runs,     pass                pass               pass
@@ -934,41 +948,48 @@ equivalence, crossings,
 coverage, mutants
 routing and LVS             pass                pass               pass
 DRC                         pass                pass               pass
-setup, slow corner          +1.1 ps             +5.9 ps            +3.2 ps
-hold, fast corner           +16.9 ps            +15.3 ps           +2.8 ps
-data slew, limit 320 ps     pass                pass               60 pins, worst 1,231 ps
-                                                                   at a lane input pin
-clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (49.7 ps)
-port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (50.7 ps at FF)
+setup, slow corner          +1.1 ps             +5.9 ps            +4.5 ps
+hold, fast corner           +16.9 ps            +15.3 ps           +9.4 ps
+data slew, limit 320 ps     pass                pass               2 pins, worst 425.4 ps
+                                                                   at a repeater on
+                                                                   ``host_rdata[28]``
+clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (34.6 ps)
+port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (40.8 ps at SS)
 IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
-                            0.61% VSS           0.68% VSS          and 1.48% VSS spread
-                                                                   (run top_eco_5)
-power                       16.66 mW            72.8 mW            pass
+                            0.61% VSS           0.68% VSS          and 1.47% VSS spread
+power                       16.66 mW            72.8 mW            pass (155.2 mW)
 scan shift                  4 chains pass       4 chains pass      22 chains pass
 ==========================  ==================  =================  ==========================
 
 Across the levels, timed flat at both corners, the functional mode misses
-setup by 28.1 ps at the slow corner, at ``scan_out[7]``, ``scan_out[15]``
-and ``scan_out[3]``, whose half period budget the lanes' last scan flops
-miss, and by 0.36 ps on one path inside the surface. The start spot and last
-step inputs of the lanes have two cycles (specification, Timing budgets).
-Hold is met in both modes at both corners. Counted flat, with the
-partitions' own cells, 85 pins exceed the 320 ps slew limit at the slow
-corner, up to 1,231.2 ps at the lanes' start spot inputs. The latest
-register arrives at 542.4 ps, inside the 595 ps insertion limit. The taps
-spread 7.4 ps at the slow corner, inside the 25 ps limit, and 32.8 ps at the
-fast one. The skew across the levels misses (165.1 ps at slow, 143.5 ps at
-fast, against 100 ps). The top's port
-registers on ``clk`` lie within the 53.3 ps limit of their mean at every
-corner.
+setup by 46.8 ps at the slow corner, at ``scan_out[11]``, ``scan_out[13]``,
+``scan_out[2]``, ``scan_out[7]`` and ``scan_out[3]``, whose half period
+budget the lanes' last scan flops miss. Every path inside the surface meets
+setup. The start spot and last step inputs of the lanes have two cycles
+(specification, Timing budgets). Hold is met at the slow corner in both
+modes. At the fast corner it misses by 2.1 ps in both modes, at the variate
+valid register and three variate word registers. Counted flat, with the
+partitions' own cells, 27 pins exceed the 320 ps slew limit at the slow
+corner, up to 697.7 ps, and 9 at the fast one. Thirteen of the slow corner's
+pins are hold buffers inside the surface, and none is a lane pin. The latest
+register arrives at 513.5 ps, inside the 595 ps insertion limit. The taps
+spread 9.8 ps at the slow corner and 14.7 ps at the fast one, both inside the
+25 ps limit. The skew across the levels misses (146.6 ps at slow, 105.2 ps
+at fast, against 100 ps). The top's port registers on ``clk`` lie within the
+53.3 ps limit of their mean at every corner.
 
 These items bear on your integration:
 
 * The variate inputs, ``res_valid`` and the shift mode's hold meet their
-  budgets (run top_eco_5).
-* The lanes' start spot and last step inputs see up to 1,231 ps of slew
-  inside the block. The layout was built before the top's SDC held the
-  partitions' pins to a limit.
+  budgets in the top's sign-off. Timed flat, the variate valid register
+  misses hold by 2.1 ps at the fast corner.
+* Twenty of the lanes' start spot and last step inputs arrive after their
+  port budget at the slow corner, up to 815.5 ps against 666 ps (see
+  `Partition budgets`_). Their slew, up to 1,231 ps in run top_eco_5, is now
+  inside the 320 ps limit.
+* In the top's sign-off, two pins exceed the 320 ps slew limit at the slow
+  corner, a repeater input on ``host_rdata[28]`` at 425.4 ps and the
+  ``scan_out[8]`` port at 322.0 ps.
 
 Hand-off views
 --------------

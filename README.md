@@ -9,81 +9,103 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-The design is not signed off as a whole. This is the tenth full pass. The
+The design is not signed off as a whole. This is the eleventh full pass. The
 lane (`mcs_lane`) is signed off: `signoff run` says SIGNOFF PASS on its
 layout of the fourth pass (run `top_route_4`), and again on the same layout
 rebuilt from a clean checkout (`runs/clean_checkout_1.rst`). The surface
 passes every check but a locked goal on its outline that misstates the
 frozen outline (SIGNOFF OPEN on its layout of run `top_route_5` and on its
-clean rebuild, pending as a misstated limit). The top of record is still
-run `top_eco_5` of the ninth pass, SIGNOFF OPEN with 26 checks passed,
-setup, hold and clocks among them, and every miss pending: slew pins that
-its layout was built without a limit on, the surface's open verdict and the
-IR drop, a `tool:` row since sign-off draws each partition's current at one
-node.
+clean rebuild, pending as a misstated limit). The top of record is now run
+`clean_checkout_7`, the committed flow's own top (flow of `93e3b9b`, built
+by `make top-final`): SIGNOFF OPEN with 25 checks passed, setup, hold
+and clocks among them, and every miss pending. Its misses are two slew pins
+at the slow corner and one at the typical and fast corners (60, 54 and 54
+on the previous top of record, run `top_eco_5`), the surface's open
+verdict, and the IR drop, a `tool:` row since sign-off draws each
+partition's current at one node.
 
-This pass brought the committed flow's own top much closer. The route ECO's clock
-moves now act only on registers predicted late and keep only the moves that
-help (`runs/clock_moves_prediction_1.rst`), its closing pass sizes output
-ports and splits long two-pin nets with repeaters on their own routes, and
-the route ECO and the partitions' views are rebuilt on content, not dates.
-The top rebuilt by make from the saved detailed route of run
-`clean_checkout_2` (run `clean_checkout_3`) has clock slew 62.1 ps at the
-typical corner (213.7 ps before), port skew 57.9 ps at the fast corner
-(69.2 ps) and three slew pins at most 13.3 ps over the limit (eight, up to
-781 ps). It still ends SIGNOFF FAIL, on setup (-34.5 ps on the step table's
-read data across the die) and on those two clock figures. With the register
-file's read data registers delayed toward the mean by a new kind of clock
-move (run `clean_checkout_5`, the flow of `5090803`), setup is
--25.5 ps, at the step server's SRAM address registers, and the clock
-figures are as before. Every miss of the top of record is in
-`signoff/pending` and under Status.
+This pass closed the committed flow's clock and setup misses in the route
+ECO. The moves pass now hands a register at the end of a long clock stub to
+a leaf of its own tree beside it, and puts a clock buffer on the route of
+the west channel's branch, which ran 233 um around the surface's south end
+with 333 ps of slew and made the variate valid register late. The closing
+pass keeps a hold buffer where its removal would slow the other loads of
+its driver, and works on the buffers of each failing endpoint's worst path.
+It sizes slow nets with a margin for routing, splits a BUFx24 of 76 loads
+with a copy, and places repeaters by route length. Run `clean_checkout_6`
+(flow of `7c2496d`) passed setup, hold and clocks, and run
+`clean_checkout_7` (flow of `93e3b9b`) also took the fast corner's slew pins
+from 25 to one.
 
-The picture is the top of run `top_eco_5` from its merged GDS
+The picture is the top of run `clean_checkout_7` from its merged GDS
 (`make top-picture`), M1 to M7 of every cell, so the partitions' contents
 show. The H-tree is not marked in it.
 
-![Top level, routed, with the partitions' contents](runs/top_eco_5_gds.png)
+![Top level, routed, with the partitions' contents](runs/clean_checkout_7_gds.png)
 
 ## Targets and results
 
-Each row names the run that made its figures. The top of run `top_eco_5` is
-run `top_route_6`'s route taken through the route ECO's moves, repair and
-closing passes with the flow of `9a2b419`, on 10 threads, and finished with
-the stock stages. Its sign-off and the flat and clock figures read the SDC
-of `3ffcbdf`. The surface is run `top_route_5`'s (flow of `96c6711`) and
-the lane run `top_route_4`'s (flow of `6698114`). Bench and coverage
+Each row names the run that made its figures. The top of run
+`clean_checkout_7` is run `clean_checkout_2`'s detailed route taken through
+the route ECO's moves, repair and closing passes and the stock finishing
+stages by `make top-final` with the flow of `93e3b9b`, on 14 threads. The
+surface is run `top_route_5`'s (flow of `96c6711`) and the lane run
+`top_route_4`'s (flow of `6698114`); the top was built on their clean
+rebuilds of run `clean_checkout_1`, which have the same figures. Bench and coverage
 figures are sign-off's and `make verify`'s on the RTL, which is unchanged
 since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN (26 checks pass, setup, hold and clocks among them; every miss pending); the committed flow's top FAIL (setup -25.5 ps, clock slew 62.1 ps at TT, port skew 57.8 ps at FF; every other check passes or is open as at the top of record) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `top_eco_5`, `clean_checkout_5` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN, the committed flow's own top (25 checks pass, setup, hold and clocks among them; every miss pending; the record check wrote its figures) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `clean_checkout_7` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
 | Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` | `make xprop` |
 | Setup / hold slack, lane | 0 | +1.1 ps / +16.9 ps | `top_route_4` |
 | Setup / hold slack, surface | 0 | +5.9 ps (after the VT swap ECO, -5.58 ps before) / +15.3 ps | `top_route_5` |
-| Setup / hold slack, top with partition views | 0 | +3.2 ps (-11.4 ps in `top_eco_4`, -75.7 ps in `top_route_6`) / +2.8 ps at FF (-39.4 ps in `top_route_6`); variate inputs and `res_valid` pass; shift hold +2.8 ps | `top_eco_5` (`top_eco_4`, `top_route_6`) |
-| Flat timing, func mode, slow / fast corner | 0 | setup -28.1 ps (`scan_out[7]`, `[15]`, `[3]`, one surface path at -0.36 ps; -78.2 ps into `u_lane1`, `u_lane3` in `top_eco_4` before the lanes' configuration paths had two cycles) / +121.8 ps; hold +28.3 ps / +6.1 ps; shift mode hold +28.3 ps / +6.1 ps | `top_eco_5`, `make flat-timing` |
-| Data slew | 320 ps | lane and surface pass; top 60 pins up to 1,231 ps at SS, 54 at TT and FF, with the partitions' pins now held to the limit: 51 lane input pins, 3 pins of `net9994`, 5 output ports, 2 clock nets across the surface (5 pins in `top_eco_4` without the partitions' pins); counted flat with the partitions' own cells, 85 pins up to 1,231.2 ps at SS | `top_route_4`, `top_route_5`, `top_eco_5` |
-| Clock slew, TT | 60 ps | lane 40.2 ps; surface 38.7 ps; top 49.7 ps | `top_route_4`, `top_route_5`, `top_eco_5` |
-| Port skew, `clk` | 53.3 ps | lane 17.7 ps; surface 36.9 ps; top 44.1 ps SS, 47.4 ps TT, 50.7 ps FF (70.1 ps at 76 of 166 port registers in `top_eco_2`) | `top_route_4`, `top_route_5`, `top_eco_5` |
-| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `top_route_4`, `top_route_5`, `top_eco_5` |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`, `top_eco_5`), 1.51% and 1.48% with each partition's current spread over its via stacks (`make ir-spread`) | `top_route_4`, `top_route_5`, `top_eco_5` |
-| Power, reference workload | | lane 16.66 mW, surface 72.8 mW, whole design 155.2 mW | `top_route_4`, `top_route_5`, `top_eco_5` |
-| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 64.8%, 16.1%, 9.58%; surface 56.3%, 8.26%, 9.06%; top 77.7%, 6.8%, 7.43% | `top_route_4`, `top_route_5`, `top_eco_5` |
+| Setup / hold slack, top with partition views | 0 | +4.5 ps (-25.5 ps in `clean_checkout_5`) / +9.4 ps at FF; output setup +50.6 ps; shift hold +9.4 ps | `clean_checkout_7` (`clean_checkout_5`) |
+| Flat timing, func mode, slow / fast corner | 0 | setup -46.8 ps (`scan_out[11]`, `[13]`, `[2]`, `[7]` on their half period budget) / +98.7 ps; hold +31.5 ps / -2.1 ps (`valid_sampled` and three variate word registers; -21.7 ps in `clean_checkout_5`); shift mode hold +31.5 ps / -2.1 ps | `clean_checkout_7`, `make flat-timing` |
+| Data slew | 320 ps | lane and surface pass; top 2 pins at SS (`repeater_9_host_rdata_28_/A` at 425.4 ps, `scan_out[8]` at 322.0 ps), 1 at TT and FF (60, 54 and 54 on run `top_eco_5`); counted flat with the partitions' own cells, 27 pins up to 697.7 ps at SS | `top_route_4`, `top_route_5`, `clean_checkout_7` |
+| Clock slew, TT | 60 ps | lane 40.2 ps; surface 38.7 ps; top 34.6 ps (62.1 ps in `clean_checkout_5`) | `top_route_4`, `top_route_5`, `clean_checkout_7` |
+| Port skew, `clk` | 53.3 ps | lane 17.7 ps; surface 36.9 ps; top 40.8 ps SS, 36.6 ps TT, 34.5 ps FF (57.8 ps at FF in `clean_checkout_5`) | `top_route_4`, `top_route_5`, `clean_checkout_7` |
+| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `top_route_4`, `top_route_5`, `clean_checkout_7` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `top_route_4`, `top_route_5`, `clean_checkout_7` |
+| Power, reference workload | | lane 16.66 mW, surface 72.8 mW, whole design 155.2 mW | `top_route_4`, `top_route_5`, `clean_checkout_7` |
+| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 64.8%, 16.1%, 9.58%; surface 56.3%, 8.26%, 9.06%; top 77.8%, 7.6%, 6.93% | `top_route_4`, `top_route_5`, `clean_checkout_7` |
 | Register insertion inside a partition, slow | 550 ps target overall | lane 176.3 to 212.5 ps, surface 201.0 to 283.8 ps | `top_route_4`, `top_route_5` |
-| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 7.4 ps, 542.4 ps, 165.1 ps (59.6 ps, 545.1 ps, 185.4 ps before the trim) | `top_eco_5` (`top_route_6`), `make clock-figures` |
-| Tap spread, skew across levels, fast | 25 ps, 100 ps | 32.8 ps, 143.5 ps (62.4 ps, 156.0 ps) | `top_eco_5` (`top_route_6`), `make clock-figures` |
-| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the surface's 4 chains | `make scan-shift-LEVEL`, `top_eco_5`, `top_route_5` |
+| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 9.8 ps, 513.5 ps, 146.6 ps | `clean_checkout_7`, `make clock-figures` |
+| Tap spread, skew across levels, fast | 25 ps, 100 ps | 14.7 ps, 105.2 ps (122.3 ps in `clean_checkout_5`) | `clean_checkout_7`, `make clock-figures` |
+| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the surface's 4 chains | `make scan-shift-LEVEL`, `clean_checkout_7`, `top_route_5` |
 | Mutants caught (all / control) | 85% / 70% | surface 86.7% / 70.0% by its own bench; every level passes sign-off's mutants check | `signoff run` |
 
 ## Status
 
 Closed:
 
+- The committed flow's top signs off OPEN (run `clean_checkout_7`, flow of
+  `93e3b9b`): setup +4.5 ps, hold +9.4 ps, clock slew 34.6 ps at the typical
+  corner and port skew within 40.8 ps at every corner, with every miss
+  pending. It is the top of record now, in place of run `top_eco_5`, which
+  was made by hand on an older flow and missed the slew limit at 60 pins.
+- Late variate valid register and clock slew at the typical corner: the
+  moves pass puts a clock buffer on the route of the west channel's branch,
+  which ran 233 um around the surface's south end between two BUFx12 with
+  333 ps of slew, and hands the collector register that hung 60 um from its
+  leaf to a leaf 8 um away (`flow/scripts/route_eco_clock_strays.tcl`). The
+  valid register came 28 ps earlier at the fast corner, and the port skew
+  there fell from 57.8 to 34.5 ps; the clock slew at the typical corner fell
+  from 62.1 to 34.6 ps (runs `clean_checkout_6` and `clean_checkout_7`).
+- Closing pass setup: the pass keeps a hold buffer whose removal would slow
+  the other loads of its driver, and works on the buffers of each failing
+  endpoint's worst path. In run `clean_checkout_5` it had taken off a
+  buffer whose wire then slowed an AND4x2 and the step server's
+  `sram_address` paths from -34.7 to -66.8 ps. Setup now passes after the
+  closing pass in both runs of this pass.
+- Slew pins of the top: the closing pass sizes to 20 ps under the limit,
+  watches every pin within 20 ps of it, splits a BUFx24 of 76 loads with a
+  copy, and places repeaters by route length. The fast corner's pins went
+  from 25 to one (runs `clean_checkout_6` and `clean_checkout_7`).
 - Clock moves on predicted arrivals: each entry of the top's list acts only
   when its registers are predicted late, from the extracted arrival and the
   change in Steiner estimates, and its moves stay only when they bring the
@@ -167,15 +189,16 @@ Closed:
   flat setup into the east lanes from -126.8 to -79.9 ps.
 - Top abstract: the ECO carries the route over to the partitions' current
   LEF views, and sign-off's LEF comparison of `mcs_surface` passes.
-- Top routing: DRC, LVS and the router are clean on the repaired top of run
-  `top_eco_5`.
-- Top sign-off: on run `top_eco_5` it says SIGNOFF OPEN lobelia_mcs, 26
-  checks passed, setup, hold and clocks among them, every miss pending, and
-  its figures are in `runs/signoff.csv` (written by `signoff run --record`).
-- Clock across levels: the latest register of the design arrives at 542.4 ps,
-  inside the 595 ps limit.
+- Top routing: DRC, LVS and the router are clean on the top of run
+  `clean_checkout_7`.
+- Top sign-off: on run `clean_checkout_7` it says SIGNOFF OPEN lobelia_mcs,
+  25 checks passed, setup, hold and clocks among them, every miss pending,
+  and its figures are in `runs/signoff.csv` (written by `signoff run
+  --record`, so the record check was not compared in that run).
+- Clock across levels: the latest register of the design arrives at 513.5 ps,
+  inside the 595 ps limit (run `clean_checkout_7`).
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
-  the top's ports of run `top_eco_5`.
+  the top's ports of run `clean_checkout_7`.
 - Rebuild of the top: `make signoff` in a clean checkout of `72189d1`, with
   the partitions of run `clean_checkout_1`, rebuilt the top without a stop,
   and the clock moves resolved by name on the rebuilt tree
@@ -184,11 +207,12 @@ Closed:
 - Hand-off: `make handoff` writes GDS, LEF, Liberty (slow, fast, typical),
   netlists, SPEF and SDC of all three levels with a manifest, and the pin
   order of the top's edges (`scripts/pin_order.py`). It was built from the
-  databases of runs `top_route_4` (lane), `top_route_5` (surface) and
-  `top_eco_5` (top), 32 files, at `28c1693` with a clean tree. The
-  integration notes are in `doc/integration.rst`,
-  with the partition port budgets against the flat check's arrivals of run
-  `top_eco_5` (all 3,757 timed ports pass).
+  databases of run `clean_checkout_7` (the top, on the partitions' clean
+  rebuilds of run `clean_checkout_1`), 32 files, at `9f22c0b` with a clean
+  tree. The integration notes are in `doc/integration.rst`, with the
+  partition port budgets against the flat check's arrivals of run
+  `clean_checkout_7` (3,737 of 3,757 timed ports pass at the slow corner,
+  every one at the fast corner).
 
 Open, with each sign-off miss in `signoff/pending`:
 
@@ -196,72 +220,66 @@ Open, with each sign-off miss in `signoff/pending`:
   frozen outline of 94.392 x 212.760 um is 20,082.84 um2. The item is pending
   as a misstated limit, so the surface cannot reach SIGNOFF PASS as locked,
   and the top's levels check stays open with it.
-- Top electrical: 60 pins over the 320 ps slew limit at SS (54 at TT and
-  FF) on run `top_eco_5`, which was built before the partitions' pins had a
-  limit: 51 lane input pins at the ends of nets across the surface, worst
-  `u_lane1/cfg_spot[31]` at 1,231 ps; the far pins of `net9994` (606.8 ps),
-  whose route zigzags across the surface around the grid's via stacks where
-  no repeater can stand, and which each closing pass has routed slower; five
-  output ports that the limit now covers (`scan_out[20]` at 566.2 ps); and
-  the clock nets `net6784` and `net6786` across the surface.
+- Top electrical: 2 pins over the 320 ps slew limit at SS and 1 at TT and
+  FF (run `clean_checkout_7`). The closing pass put the repeater of
+  `host_rdata[28]` 211 um along its 318 um route, since no point nearer the
+  middle is free, and the output buffer then drives that part alone at
+  425.4 ps. `scan_out[8]` (322.0 ps) runs along the die's south edge outside
+  the core, where no repeater can stand. Sizing the driver of a repeater's
+  input net again would fix the first.
 - Slew inside the partitions: counted flat with the partitions' own cells,
-  85 pins over 320 ps at the slow corner, up to 1,231.2 ps at the lanes'
-  start spot inputs (run `top_eco_5`).
+  27 pins over 320 ps at the slow corner, up to 697.7 ps at `output231/A`,
+  the top's buffer behind a lane's scan output (run `clean_checkout_7`).
 - Top IR: sign-off draws each partition's current at one node at its center,
   so it reports 13.18% VDD and 14.38% VSS at the surface's node. This is a
   `tool:` row in `signoff/pending` with the CSV evidence, and `make ir-spread`
-  stands in for it (1.51% and 1.48% on run `top_eco_5`). Tried again on
-  runs `top_eco_3`, `top_eco_4` and `top_eco_5`, sign-off gives the same
-  figures.
-- Clocks across the levels: skew 165.1 ps at slow and 143.5 ps at fast (run
-  `top_eco_5`). The partitions alone span 127 ps at the slow corner (lanes
-  413 to 454 ps, surface 460 to 540 ps, with taps matched within 7.4 ps),
-  since the surface's tree is about 70 ps longer than the lane's, and the
-  top's own registers spread from 377.3 to 542.4 ps. Meeting 100 ps needs
-  the partitions rebuilt to one insertion target: with their taps matched
-  exactly, the lane's registers (176.3 to 212.5 ps behind its tap) and the
-  surface's (201.0 to 283.8 ps) still span 107.5 ps. The committed flow's
-  top of run `clean_checkout_3` has 149.9 ps at slow and 122.3 ps at fast. The fast corner's taps
-  spread 32.8 ps, since the trim is sized at the slow corner (review case
-  CT4-1).
-- Flat timing: func setup -28.1 ps at `scan_out[7]`, `scan_out[15]` and
-  `scan_out[3]`, whose half period budget in the functional mode the lanes'
-  last scan flops miss through the lane and the top, and -0.36 ps on one
-  path inside the surface (run `top_eco_5`). In the shift mode, the flat
-  check's partition budgets fail: the lanes' inputs arrive up to 3,193.5 ps
-  against their 3,000 ps and the surface's earliest input at -34.3 ps
-  against 0 (run `top_eco_4`). Setup and hold themselves pass in the shift
-  mode.
+  stands in for it (1.51% and 1.47% on run `clean_checkout_7`). Tried
+  again on runs `top_eco_3`, `top_eco_4`, `top_eco_5` and `clean_checkout_7`,
+  sign-off gives the same figures.
+- Clocks across the levels: skew 146.6 ps at slow and 105.2 ps at fast
+  (run `clean_checkout_7`, taps within 9.8 and 14.7 ps). Meeting 100 ps
+  needs the partitions rebuilt to one insertion target: with their taps
+  matched exactly, the lane's registers (176.3 to 212.5 ps behind its tap)
+  and the surface's (201.0 to 283.8 ps) still span 107.5 ps, since the
+  surface's tree is about 70 ps longer than the lane's.
+- Flat timing: func setup -46.8 ps at `scan_out[11]`, then `[13]`, `[2]`
+  and `[7]`, whose half period budget in the functional mode the lanes'
+  last scan flops miss through the lane and the top, and fast hold -2.1 ps
+  at the variate valid register and three variate word registers, whose
+  inputs the top's own sign-off times with its budget and passes (run
+  `clean_checkout_7`; -21.7 ps in run `clean_checkout_5`). The closing pass
+  took a hold buffer off `word_sampled[46]`'s path with 24 ps of hold
+  predicted in the top's view. In the shift mode, the flat check's
+  partition budgets fail: the lanes' inputs arrive up to 3,233.7 ps against
+  their 3,000 ps and the surface's earliest input at -17.1 ps against 0.
+  Setup passes in the shift mode. In the functional mode 20 lane inputs,
+  the start spot and last step inputs whose paths have two cycles, arrive
+  at 684.3 to 815.5 ps against the lanes' budget of 666 ps, which does not
+  count the second cycle.
 - Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8, CT5-3
-  to CT5-5, CT5-7 to CT5-9, CT6-2 to CT6-8, CT7-1, CT7-3, CT7-5, CT7-6 and
-  CT7-9 are open, and CT5-1, CT5-6, CT6-1, CT7-2, CT7-4 and CT7-7 are done in
-  part (`doc/design_review.rst`).
-- The committed flow's top (run `clean_checkout_3`, SIGNOFF FAIL) misses
-  setup by 34.5 ps from the step table SRAM in the east band to the
-  register file's `read_data[17]`, through four long wire buffers that zigzag
-  in the surface's channels (about 600 um of wire for 260 um), and the step
-  server's `sram_address` paths, which carry hold buffers. The variate
-  valid register stands 57.9 ps after the mean at the fast corner, since its
-  move is undone on the slew guard, and one collector register's leaf sees
-  62.1 ps of clock slew at the typical corner. Slew pins: `wire6852/A`
-  (333.3 ps, a clock net), `host_rdata[16]` (324.7 ps) and `scan_out[8]`
-  (322.5 ps) at SS, 14 pins up to 328.3 ps at FF.
+  to CT5-5, CT5-7 to CT5-9, CT6-2 to CT6-8, CT7-1, CT7-3, CT7-5, CT7-6,
+  CT7-9, CT8-1 to CT8-5 and CT8-7 to CT8-10 are open, and CT5-1, CT5-6,
+  CT6-1, CT7-2, CT7-4 and CT7-7 are done in part (`doc/design_review.rst`).
+  Three of the new cases are high: the stray step acts on arrivals taken
+  before the moves (CT8-1), hands a register over without looking at the
+  mean (CT8-2), and the closing pass adds hold losses by setup path, not by
+  hold path (CT8-9). The driver copies, the watched margin and the long hop
+  repeaters were not reviewed.
 - Straightening the zigzag buffer chains on the straight line between their
   ends made the route far worse (setup -373.3 ps, 206 slew pins), since
   buffers moved off a lane along the line landed across it from their
   neighbors (run `clean_checkout_4`). It is off at the top.
-- Run `clean_checkout_5` (the committed flow's top, with the read data
-  registers delayed) fails setup by 25.5 ps from the access registers to
-  the step server's `sram_address[7]`, paths that the closing pass makes
-  about 30 ps slower, probably through its repeater on `_04616_`, which was
-  not confirmed. The port output sizing, the repeaters and the early
-  entries were not reviewed.
 - The moves' predictions scatter by group against the extraction, and the
   slew guard undid the word gate's move on run `top_route_6`'s tree, which
   had routed within the limits (review cases CT7-1 to CT7-9).
-- The top of run `top_eco_5` ran the route ECO of `9a2b419` on a copy of run
-  `top_route_6`'s build folder, with the SDC of that commit. Its sign-off,
-  flat timing and clock figures read the SDC of `3ffcbdf`.
+- Runs `clean_checkout_6` and `clean_checkout_7` were built by `make
+  top-final` in clones with an earlier run's build copied in. There make
+  merged the partitions' GDS again, and the files matched the ones that the
+  partitions' own runs had judged in every record but their dates. Run
+  `clean_checkout_6`'s sign-off therefore failed its levels check and
+  counted no partition power; for run `clean_checkout_7` the judged files
+  were copied back before the sign-off. A clean `make signoff` signs off the
+  partitions after their last build and is not affected.
 - Release 1.0 has not been made. One `make signoff` of all three levels
   from an empty `build/` takes about 2 hours for the partitions side by
   side, then about 3 hours 33 minutes for the top (run `clean_checkout_2`)
