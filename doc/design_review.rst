@@ -853,7 +853,8 @@ drive resistance, and ran no tool. Its cases are CT8-1 to CT8-10. Run
      - Open. Leave out nets driven by an H-tree buffer or loading a partition
        or SRAM clock pin, and predict the registers behind each repeater
        with the moves' estimator.
-     - tap spread and skew figures of run ``clean_checkout_6``
+     - tap spread and skew figures of run ``clean_checkout_7``, whose moves
+       pass is that of run ``clean_checkout_6`` (taps within 9.8 ps)
    * - CT8-9
      - Hold losses add up per chain, and a chain follows setup paths, not
        hold paths. Two buffers on one hold path that lie on different setup
@@ -864,7 +865,10 @@ drive resistance, and ran no tool. Its cases are CT8-1 to CT8-10. Run
        fast session and charge a loss to every change that shares one, then
        time the chosen set again and undo a change whose hold falls under
        the target.
-     - sign-off's fast hold on run ``clean_checkout_6``
+     - sign-off's fast hold on runs ``clean_checkout_6`` and
+       ``clean_checkout_7``, which passes. The flat check of run
+       ``clean_checkout_7`` finds ``word_sampled[46]``, whose hold buffer the
+       closing pass took off with 24 ps of hold predicted, 1.4 ps short.
    * - CT8-10
      - The drive resistance is the Liberty slew at the largest load over that
        load, which overstates the delay change about three times and leaves

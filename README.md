@@ -301,8 +301,8 @@ run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `4f55982` with HOME
-unset it passed in 18 minutes (1,055 s).
+what is missing and calls it. On a clean clone of commit `93e3b9b` with HOME
+unset it passed in 17 minutes (991 s).
 
 | Command | What it does |
 |---|---|
