@@ -77,7 +77,11 @@ Cell area                         3,114.2 um2
 ================================  ==========================================
 
 DRC, LVS, routing, gate-level simulation, power and every function check
-passed. The record check wrote the run's figures to ``runs/signoff.csv``.
+passed. The record check wrote the run's figures to ``runs/signoff.csv``. A
+second full run in the clone at ``9f22c0b``, with that file committed, gave
+the same figures and passed the record check::
+
+    SIGNOFF OPEN lobelia_mcs (not signed off): 26 passed; open: ir, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Flat timing and clock figures
 -----------------------------

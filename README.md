@@ -17,12 +17,13 @@ passes every check but a locked goal on its outline that misstates the
 frozen outline (SIGNOFF OPEN on its layout of run `top_route_5` and on its
 clean rebuild, pending as a misstated limit). The top of record is now run
 `clean_checkout_7`, the committed flow's own top (flow of `93e3b9b`, built
-by `make top-final`): SIGNOFF OPEN with 25 checks passed, setup, hold
-and clocks among them, and every miss pending. Its misses are two slew pins
-at the slow corner and one at the typical and fast corners (60, 54 and 54
-on the previous top of record, run `top_eco_5`), the surface's open
-verdict, and the IR drop, a `tool:` row since sign-off draws each
-partition's current at one node.
+by `make top-final`): SIGNOFF OPEN with 26 checks passed, setup, hold,
+clocks and the record among them, and every miss pending. Its misses are
+two slew pins at the slow corner and one at the typical and fast corners
+(60, 54 and 54 on the previous top of record, run `top_eco_5`), the
+surface's open verdict, and the IR drop, a `tool:` row since sign-off draws
+each partition's current at one node. Figures are those of `9f22c0b` and
+the records of `runs/` unless a row says otherwise.
 
 This pass closed the committed flow's clock and setup misses in the route
 ECO. The moves pass now hands a register at the end of a long clock stub to
@@ -57,7 +58,7 @@ since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN, the committed flow's own top (25 checks pass, setup, hold and clocks among them; every miss pending; the record check wrote its figures) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `clean_checkout_7` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN, the committed flow's own top (26 checks pass, setup, hold, clocks and the record among them; every miss pending) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `clean_checkout_7` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
@@ -192,9 +193,9 @@ Closed:
 - Top routing: DRC, LVS and the router are clean on the top of run
   `clean_checkout_7`.
 - Top sign-off: on run `clean_checkout_7` it says SIGNOFF OPEN lobelia_mcs,
-  25 checks passed, setup, hold and clocks among them, every miss pending,
-  and its figures are in `runs/signoff.csv` (written by `signoff run
-  --record`, so the record check was not compared in that run).
+  26 checks passed, setup, hold and clocks among them, every miss pending.
+  Its figures are in `runs/signoff.csv`, written by a first run with
+  `--record`, and a second run passed the record check against them.
 - Clock across levels: the latest register of the design arrives at 513.5 ps,
   inside the 595 ps limit (run `clean_checkout_7`).
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
