@@ -34,10 +34,18 @@ export EDGE_VIA_CLEARANCE = 0.4
 # Placement
 # Four scan chains on the core clock
 export SCAN_CHAINS = clk {0 1 2 3}
+export SCAN_OUT_BUFFER_AT_PORT = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/lane_edge.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/lane_edge_release.tcl
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+# Delay the tree at the clock pin so that the lanes' registers arrive with the surface's. On run
+# clean_checkout_8's lane the mean register arrival was 216.9 ps on estimates after the tree and
+# 189.2 ps routed, where the surface's registers arrived 58.7 ps later, taps matched. The target
+# is the estimate plus that difference (script clock_root_delay.tcl).
+export CLOCK_ROOT_TARGET = 275.6
 
 # Routing
 # With the platform's 25% reserve, global routing overflowed by 336 along the east edge, where the

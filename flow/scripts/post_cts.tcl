@@ -171,6 +171,11 @@ if {[info exists ::env(CLOCK_TRIM_TCL)]} {
   source $::env(CLOCK_TRIM_TCL)
 }
 
+# Delay the tree at the clock port of the levels that set an arrival target
+if {[info exists ::env(CLOCK_ROOT_TARGET)]} {
+  source $::env(FLOW_DIR)/scripts/clock_root_delay.tcl
+}
+
 # Read the level's SDC again with the tree built, so that port budgets count from the mean clock
 # arrival, then repair timing against it and legalize
 set ::clock_tree_built 1

@@ -198,6 +198,15 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
     lassign [[lindex $ordered end] getLocation] x y
+    # Place the buffer at the port where the level asks for it. At the chain's last flop it left the
+    # lanes' scan outputs on 2.9 to 5.3 kOhm of lane wire, which the lane's timing views keep as
+    # capacitance alone, and flat setup failed by 46.8 ps at scan_out[11] (run clean_checkout_8).
+    if {[info exists ::env(SCAN_OUT_BUFFER_AT_PORT)] && $::env(SCAN_OUT_BUFFER_AT_PORT)} {
+      set port_box [$scan_out getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+      set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
