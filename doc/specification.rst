@@ -154,7 +154,12 @@ top, host domain    1       ``host_clk``  ``scan_in[21]``     about 90
 ==================  ======  ============  ==================  ======================
 
 The top has 22 scan inputs and 22 scan outputs, and ``scan_out[n]`` ends the
-chain that ``scan_in[n]`` starts. The lengths are estimates from the flop
+chain that ``scan_in[n]`` starts. Each chain ends in a buffer that drives its
+``scan_out`` port. In the lane the buffer stands at the port
+(``SCAN_OUT_BUFFER_AT_PORT``). At the chain's last flop it left the lanes'
+scan outputs on 2.9 to 5.3 kOhm of lane wire, which the lane's timing views
+keep as capacitance alone, and the flat view found 145.3 ps more delay at
+``scan_out[11]`` than the top's view (run ``clean_checkout_8``). The lengths are estimates from the flop
 counts in `Area estimate`_. The longest chain, the top's core chain, takes
 about 26.5 us to load at 100 MHz.
 
@@ -605,6 +610,22 @@ clock gate, so that an SRAM keeps the gate of its clock net. Hung on leaves 70 t
 arrived 50 ps after its latest flop. Each level's views record its earliest,
 mean and latest register arrival, SRAMs included, at the slow and the fast
 corner.
+
+The lane's tree is delayed at its clock pin so that its registers arrive
+with the surface's. With matched taps, the lanes' registers arrived 183.8 ps
+after their tap and the surface's 242.5 ps after its own in run
+``clean_checkout_8``, so the two levels alone spent 58.7 ps of the skew
+limit across both levels. Where a level sets an arrival target
+(``CLOCK_ROOT_TARGET``, in ps from the clock port at the slow corner, on the
+estimates after the tree), the flow puts ``BUFx4_ASAP7_75t_L`` stages at the
+clock port between the port and every load of its net, one at a time, until
+the mean arrival of the flops and SRAMs lies within half a stage of the
+target (``flow/scripts/clock_root_delay.tcl``). The stages are common to
+every register of the level, so they add no skew inside it, and the level's
+port budgets move with them, since they count from the mean arrival. The
+lane's target of 275.6 ps is its estimate after the tree in run
+``clean_checkout_8`` (216.9 ps) plus the 58.7 ps. Its routed registers
+arrived 27.7 ps before that estimate (189.2 ps).
 
 At the top, the tree builder left the last buffers of the small gated trees
 beside their clock gates, up to 138 um from the registers that they drive,

@@ -31,7 +31,7 @@ if {($eco_pass eq "moves" && !$clock_changes)
 # Time the input as sign-off does, one corner a session
 if {![env_var_equals ECO_CHECK_BEFORE 0]} {
   foreach corner $::env(CORNERS) {
-    eco_check $::env(RESULTS_DIR)/$input $corner before
+    eco_check $::env(RESULTS_DIR)/$input $corner before_$eco_pass
   }
 }
 
@@ -241,7 +241,7 @@ if {![dict size $touched]} {
 
 if {[dict size $touched]} {
   # Route the changed nets globally
-  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$eco_pass.rpt
   set global_odb [file join $::env(OBJECTS_DIR) route_eco_global.odb]
   log_cmd write_db $global_odb
   if {[env_var_equals ECO_STOP_AFTER_GLOBAL_ROUTE 1]} {
@@ -258,9 +258,9 @@ if {[dict size $touched]} {
   set attempts [expr {[env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
   set ::env(ECO_ROUTE_INPUT) $global_odb
   set ::env(ECO_ROUTE_OUTPUT) $routed_odb
-  set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt
+  set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/5_4_route_eco_${eco_pass}_drc.rpt
   for {set attempt 1} {1} {incr attempt} {
-    set route_log $::env(LOG_DIR)/5_4_route_eco_route_$attempt.log
+    set route_log $::env(LOG_DIR)/5_4_route_eco_${eco_pass}_route_$attempt.log
     puts "Route ECO: detailed route, attempt $attempt, log $route_log"
     set route_start [clock seconds]
     set failed [catch {
@@ -325,13 +325,22 @@ if {$eco_pass eq $last_pass && [env_var_equals ECO_RELOAD_ABSTRACTS 1]} {
   foreach step {write read} {
     set ::env(ECO_RELOAD_STEP) $step
     exec $openroad -exit -no_splash $::env(FLOW_DIR)/scripts/route_eco_reload.tcl \
-      > $::env(LOG_DIR)/5_4_route_eco_reload_$step.log 2>@1
+      > $::env(LOG_DIR)/5_4_route_eco_${eco_pass}_reload_$step.log 2>@1
   }
   puts "Route ECO: $output read over the current LEF views"
 }
 
 # Time the result as sign-off does, one corner a session
+set over 0
 foreach corner $::env(CORNERS) {
-  eco_check $::env(RESULTS_DIR)/$output $corner after
+  lassign [eco_check $::env(RESULTS_DIR)/$output $corner after_$eco_pass] slew_pins cap_pins
+  incr over [expr {$slew_pins + $cap_pins}]
+}
+
+# Fail the last pass on any pin it leaves over the slew or capacitance limit
+# No pass follows it, and a passing stage writes the stamp that makes the next make take the route
+# as repaired.
+if {$eco_pass eq $last_pass && $over > 0} {
+  error "Route ECO: the $eco_pass pass left $over pins over the slew or capacitance limit, see the check logs after_$eco_pass"
 }
 puts "Route ECO: done in [expr {([clock seconds] - $start) / 60}] minutes"

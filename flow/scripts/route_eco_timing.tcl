@@ -30,13 +30,22 @@ proc eco_check {odb corner label} {
   if {$failed} {
     error "Route ECO: timing check of $odb at the $corner corner failed, see $log"
   }
+  # Pass the summary lines on and return the pins over the slew and capacitance limits
+  set over ""
   set handle [open $log]
   foreach line [split [read $handle] \n] {
     if {[string match "Route ECO: check*" $line]} {
       puts [string map [list "Route ECO: check" "Route ECO: $label"] $line]
     }
+    if {[regexp {^Route ECO: check, \S+ corner, (\d+) pins over the slew limit .*, (\d+) over the capacitance limit} $line -> slew_pins cap_pins]} {
+      set over [list $slew_pins $cap_pins]
+    }
   }
   close $handle
+  if {$over eq ""} {
+    error "Route ECO: no slew and capacitance line in $log"
+  }
+  return $over
 }
 
 # Report the slack of one corner in one line
