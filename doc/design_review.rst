@@ -919,15 +919,17 @@ of the cases is fixed yet.
        database at the slow corner gave the halves 49.1 and 36.2 ps at their
        loads, so the case is rated medium here, where the review gave high.
      - medium
-     - Open. Make the route ECO fail, before its stamp is written, when the
-       check after the last pass finds a pin over the slew limit at any
-       corner. Keep the repeater nets of both passes off M2 and M3 with a
-       layer range for those nets ahead of the incremental global route, or
-       place the slew pass's repeater so that each half passes at M3's
-       resistance.
-     - Sign-off's data slew check on run ``clean_checkout_8``, which passes
-       at 314.9, 290.4 and 288.1 ps at SS, TT and FF (``place6020/A`` and
-       ``wire6691/A``). Nothing in the flow fails before sign-off.
+     - Done in part in ``ba8a92c``. The check after each pass returns its
+       counts of pins over the slew and capacitance limits and fails on a
+       log without them, and the last pass fails before the stamp is
+       written when any corner has such a pin. Still open: keep the
+       repeater nets of both passes off M2 and M3 with a layer range for
+       those nets ahead of the incremental global route, or place the slew
+       pass's repeater so that each half passes at M3's resistance.
+     - A stand-in run on run ``clean_checkout_8``'s settled route, whose
+       check reported three slew pins a corner, failed the stage with exit
+       status 2. Sign-off's data slew check on run ``clean_checkout_8``
+       passes at 314.9, 290.4 and 288.1 ps at SS, TT and FF.
    * - CT9-2
      - The slew pass routes again nets that passed, with no watched margin.
        Every net of a resized or copied driver is unrouted, its input net and
@@ -1024,6 +1026,228 @@ of the cases is fixed yet.
        on summary lines, and the 1.5 ps setup loss of CT9-4 cannot be traced
        to a path.
      - low
-     - Open. Name the check, route, DRC, congestion and reload files by pass
-       (``5_4_route_eco_check_after_closing_slow.log`` and so on).
+     - Done in ``ba8a92c``. The check, route, DRC, congestion and reload
+       files carry the pass's name
+       (``5_4_route_eco_check_after_closing_slow.log``,
+       ``5_4_route_eco_closing_route_1.log`` and so on).
      - Not covered.
+
+Lane clock root delay of the thirteenth pass
+--------------------------------------------
+
+This review covered one change, commits ``4f0d332`` and ``ba8a92c``. The lane
+now delays its clock tree at the clock pin (``flow/scripts/clock_root_delay.tcl``,
+sourced from ``flow/scripts/post_cts.tcl``), places its scan output buffers
+at the ports (``flow/scripts/scan_stitch.tcl``), and the route ECO's last
+pass now fails on a pin left over the slew or capacitance limit
+(``flow/scripts/route_eco.tcl``, ``flow/scripts/route_eco_timing.tcl``). The
+reviewer read the two commits, the Clock tree, Scan, Timing budgets, Slew
+limit and Hold buffers sections of ``doc/specification.rst``, cases CT9-1
+and CT9-7 of ``doc/design_review.rst``, ``flow/flow.mk``, the stage rules of
+the stock flow's Makefile, ``post_cts.tcl``, ``top_trim.tcl``,
+``top_htree.tcl``, ``route_eco_tap_trim.tcl``, ``write_views.tcl``,
+``lane_pins.tcl``, ``port_buffers.tcl``, the lane and top SDCs and the
+levels' settings. The evidence is the lane's logs of run
+``clean_checkout_9`` up to its clock tree stage, its top's logs, the trial
+of the root delay on run ``clean_checkout_8``'s placed lane, and run
+``clean_checkout_8``'s build (the partitions' clock figure files in
+``views``, the lane's clock tree and placement logs, the top's clock tree
+and route ECO logs). No flow stage, sign-off or timing tool was run, so every figure below
+is read from a log or computed from logged figures. The reviewer did not read
+the stock flow's ``cts.tcl``, the sign-off sources beyond the procedure
+names ``at_mean_arrival`` and ``mean_clock_arrival``, ``doc/flat_timing.rst``,
+``doc/integration.rst``, the surface's flow, any database, or the lane's
+logs after clock tree synthesis, since routing was still running. The load
+list of the lane's clock port net was therefore not seen. The SRAM clock
+pin's hookup and the shift mode's hold repair in the lane run before or
+after the stages as before and gave no case. The moves and repair passes do
+not fail on the new check, since only the last pass acts on the counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT10-1
+     - The top's clock trim is not run again when the lanes' insertion
+       changes. ``top_trim.tcl`` (lines 13 to 22 and 99) reads
+       ``views/mcs_lane_clock_slow.txt`` at the top's clock tree stage, but
+       the top's stages depend by date on the partitions' LEF files, and the
+       lane's abstract (``write_abstract_lef -bloat_occupied_layers``) does
+       not change with two clock buffers. ``flow.mk`` copies only changed
+       views (line 124), so ``make top-final`` runs only the route ECO again,
+       whose inputs hold the views (line 73). Run ``clean_checkout_9`` was built so. The top's registers stay trimmed to the lanes' old mean (470.4
+       against 468.3 ps in the top's ``4_1_cts.log``), and the lanes'
+       registers now arrive about 49 ps later. Paths from the top's
+       registers into the lanes (step rows, variates, configuration,
+       ``res_credit``, scan inputs) lose that much hold at the slow corner
+       and about 27 ps at the fast one, beyond the lanes' −40 ps input
+       budget. Paths out of the lanes lose the same setup. The top's output
+       setup of +52.1 ps from ``u_lane3/scan_out[1]`` to ``scan_out[13]``
+       would fall to about +3 ps.
+     - high
+     - Make the top's clock tree stage depend on the partitions' clock
+       figure files. Have ``top_trim.tcl`` write the insertions that it used
+       into the top's results, and have ``top-final`` clean the top's
+       clock tree stage and the stages after it when the current files
+       differ. Make the route ECO fail when they differ by more than the
+       trim's 8 ps tolerance.
+     - Not covered. Sign-off's port skew measures the top's port registers
+       only. The flat clock figures would show it, run by hand.
+   * - CT10-2
+     - On a fresh top build the lanes' delay comes back as tap delay. With
+       the lanes about 49 ps later inside, ``top_trim.tcl`` (lines 130 to
+       160) finds the surface early on estimates and puts one or two
+       ``BUFx4_ASAP7_75t_L`` ahead of ``htree_surface_tap``. Until now this
+       branch never acted, since the surface was late. On estimates the
+       surface tap came 30 ps before the lane taps (248.7 against 278.8 ps,
+       from the trim's lines in run ``clean_checkout_8``), but routed it came
+       7.6 ps after them (217.6 against 209.9 and 210.1 ps in the tap trim's
+       lines). ``route_eco_tap_trim.tcl`` then delays every other tap to the
+       latest one (lines 50 and 67), so both lane taps take the same 25 to
+       50 ps. The lanes carry the root delay and the tap delay, the top's own
+       registers, trimmed to the lanes on estimates, end that much early,
+       and every partition register's insertion grows by that much against
+       the 595 ps limit (513.4 ps in run ``clean_checkout_8``).
+     - high
+     - Give the alignment one owner. Now that the lanes meet the surface
+       inside, leave out the surface branch of the top's trim when the two
+       partitions' clock figure files agree within half a stage. Or make
+       the tap trim align register arrivals (tap arrival plus the view's
+       mean insertion) instead of taps, and state in the specification
+       which one the taps' 25 ps spread limit is measured on.
+     - Not covered. The flat clock figures (skew across levels) and the tap
+       spread in sign-off would show the result after routing.
+   * - CT10-3
+     - The target is a constant from one run and is never checked after
+       routing. 275.6 ps is that run's lane estimate (216.9 ps) plus
+       58.7 ps measured flat from the taps. That difference holds the 7.6 ps
+       by which the tap trim left the surface tap after the lane taps, while
+       the views that the top's trim reads give 189.5 against 240.9 ps, a
+       difference of 51.4 ps. The lanes are therefore set about 7 ps past
+       the surface, and the next route's tap residual can lie anywhere
+       within the trim's 12.5 ps. The rebuilt lane of run ``clean_checkout_9`` came out of
+       its tree at 227.8 ps on estimates, 10.9 ps above the run the target
+       was taken from, and took two stages to 276.5 ps. Whether its routed
+       mean followed is known only when its views are written, and nothing
+       compares the two partitions' figure files. A rebuilt surface leaves
+       the constant wrong without a message.
+     - medium
+     - Take the target from the surface's ``views/mcs_surface_clock_slow.txt``
+       plus the lane's own offset between estimate and routed mean from its
+       last views, and print both. Make ``lane-views`` fail when the two
+       partitions' slow means differ by more than half a stage (12 ps) or
+       their fast means by more than 10 ps. State the 51.4 ps of the views
+       in the specification, not the flat 58.7 ps.
+     - Not covered. ``make clock-figures`` by hand (skew across levels
+       146.6 and 105.3 ps in run ``clean_checkout_8``).
+   * - CT10-4
+     - The fast corner is not looked at. ``root_mean_arrival`` reads
+       ``arrival_max_rise`` (line 27), which with both corners loaded is the
+       slow corner, and the stage count is chosen there alone. The views of
+       run ``clean_checkout_8`` give the lanes 107.3 ps and the surface
+       135.8 ps at the fast corner, 28.5 ps apart, against 51.4 ps at the
+       slow one. At the lane's own ratio of fast to slow insertion (0.57),
+       two stages give about 27 ps at the fast corner and match by chance.
+       Run ``clean_checkout_8``'s tree at 216.9 ps would have taken three
+       stages, about 40 ps at the fast corner and 11 ps past the surface.
+       The fast skew across levels already failed at 105.3 ps.
+     - medium
+     - Measure the mean at both corners in ``root_mean_arrival`` and print
+       both. Choose the count that keeps the worse of the slow error over
+       30 ps and the fast error over 20 ps smallest, against both
+       partitions' figure files.
+     - Not covered. The flat clock figures at the fast corner, by hand.
+   * - CT10-5
+     - The scan output buffer at the port moves the long wire onto a
+       functional net. The buffer takes the last flop's ``QN`` net
+       (``scan_stitch.tcl`` lines 183 and 198), which also drives that
+       flop's functional loads, since ``SDFHx1`` has only ``QN``. The
+       serpentine starts at the south row (line 59), where ``lane_pins.tcl``
+       puts the scan ports, so every chain ends at its strip's north end,
+       about 100 um from its port. In run ``clean_checkout_9`` the placement repair found
+       4 slew violations and put 15 buffers on 4 nets, where run
+       ``clean_checkout_8`` needed 2 resizes and no buffer, which matches
+       the four chain tails (the log does not name them). The last flops'
+       functional paths now carry that tree, and the surface's chains keep
+       the tail that the lanes were rid of.
+     - medium
+     - End each chain at the flop nearest its ``scan_out`` port by walking
+       the strip from the north, or keep a buffer at the last flop and add
+       the one at the port, so that the functional net stays short. Decide
+       whether the surface sets ``SCAN_OUT_BUFFER_AT_PORT`` as well, and
+       say so in the Scan section.
+     - Not covered. Flat setup at the scan outputs (``make flat-timing``),
+       by hand.
+   * - CT10-6
+     - The stages are measured where they cannot stay. Every stage is put on
+       the same point, the clock pin at the die's center (lines 42, 43 and
+       70), and the mean is measured with the stages stacked on each other
+       before legalization. The repair that follows in ``post_cts.tcl``
+       inserted 9,974 hold buffers, and ``detailed_placement`` then moved
+       cells up to 12.5 um. The stage chain's wires after legalization and
+       routing are never measured against the target.
+     - low
+     - Place the stages in a row beside the pin on legal sites when they
+       are made, mark them ``dont_touch``, measure again after
+       ``detailed_placement`` and print their positions and final mean.
+     - Not covered
+   * - CT10-7
+     - The script moves every input pin of the port net (lines 62 to 67),
+       whatever it is, and prints none of them. A level whose clock port
+       also feeds a data pin, a clock output or a pin that the tree
+       builder left outside the tree would delay it without a message. The
+       stages are not ``dont_touch``. When the twelfth stage reaches the
+       target the loop ends without its stop test, and line 81 reports a
+       failure.
+     - low
+     - Move only clock buffers, clock gates and register and SRAM clock
+       pins, fail on any other load, and print the moved pins. Test the
+       stop condition once more after the loop.
+     - Not covered
+   * - CT10-8
+     - The lane's clock tree stage is not rebuilt when the target or the
+       script changes. The stock flow's clock tree rule depends only on
+       ``3_place.odb`` and ``3_place.sdc``, and ``lane-final`` runs
+       ``cts route finish`` by date, so a changed ``CLOCK_ROOT_TARGET`` in
+       ``flow/mcs_lane/config.mk`` leaves an existing lane build as it was.
+     - low
+     - Write the target and the stage count into the lane's results, and
+       make ``lane-final`` clean the clock tree stage when the setting
+       differs, or say in the settings that the change needs
+       ``lane-orfs-clean_cts``.
+     - Not covered. A clean checkout rebuilds it, as run ``clean_checkout_9`` did.
+   * - CT10-9
+     - The route ECO's failure message counts pin and corner pairs of both
+       kinds (``route_eco.tcl`` line 337), so three pins over the limit at
+       both corners read as 6 pins, as in the commit's stand-in run, and the
+       message names no pin. A failed last pass leaves no stamp, so every
+       later ``make top-final`` runs all four passes again, about 80
+       minutes, and fails the same way on a route that repeats at a fixed
+       thread count. A build that kept run ``clean_checkout_8``'s logs, as run
+       ``clean_checkout_9`` did, keeps ``5_4_route_eco_check_after_slow.log`` and
+       ``5_4_route_eco_route_1.log`` beside the new names, where they can be
+       read for the new run.
+     - low
+     - Count distinct pins over both corners, and print each pin with its
+       corner and slew before the error. Remove the old names of the
+       pass logs when the route ECO starts. Keep the closing pass's route,
+       so that a failed slew pass can be taken up again from it.
+     - The commit's stand-in run, which failed with exit status 2
+
+Two notes on the cases above. On CT10-1, the routed top of run
+``clean_checkout_8`` did not have its registers with the lanes' either. Its
+clock figures put the top's own registers at a mean of 454.1 ps, the lanes'
+at 380.1 to 382.1 ps and the surface's at 448.3 ps at the slow corner, so
+the rebuilt lanes move toward both. The hold that the paths into the lanes
+lose is real, and the route ECO's repair pass and sign-off's hold check are
+what cover it in run ``clean_checkout_9``. On CT10-9, the message now gives
+each corner's counts, and a second stand-in run ended with "the slew pass
+left 3 pins over the slew limit and 0 over the capacitance limit at the slow
+corner, 3 pins over the slew limit and 0 over the capacitance limit at the
+fast corner" and exit status 2. The rest of CT10-9 and every other case are
+open.

@@ -331,16 +331,18 @@ if {$eco_pass eq $last_pass && [env_var_equals ECO_RELOAD_ABSTRACTS 1]} {
 }
 
 # Time the result as sign-off does, one corner a session
-set over 0
+set over {}
 foreach corner $::env(CORNERS) {
   lassign [eco_check $::env(RESULTS_DIR)/$output $corner after_$eco_pass] slew_pins cap_pins
-  incr over [expr {$slew_pins + $cap_pins}]
+  if {$slew_pins + $cap_pins > 0} {
+    lappend over "$slew_pins pins over the slew limit and $cap_pins over the capacitance limit at the $corner corner"
+  }
 }
 
 # Fail the last pass on any pin it leaves over the slew or capacitance limit
 # No pass follows it, and a passing stage writes the stamp that makes the next make take the route
 # as repaired.
-if {$eco_pass eq $last_pass && $over > 0} {
-  error "Route ECO: the $eco_pass pass left $over pins over the slew or capacitance limit, see the check logs after_$eco_pass"
+if {$eco_pass eq $last_pass && [llength $over]} {
+  error "Route ECO: the $eco_pass pass left [join $over {, }], see the check logs after_$eco_pass"
 }
 puts "Route ECO: done in [expr {([clock seconds] - $start) / 60}] minutes"
