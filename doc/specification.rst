@@ -624,8 +624,13 @@ target (``flow/scripts/clock_root_delay.tcl``). The stages are common to
 every register of the level, so they add no skew inside it, and the level's
 port budgets move with them, since they count from the mean arrival. The
 lane's target of 275.6 ps is its estimate after the tree in run
-``clean_checkout_8`` (216.9 ps) plus the 58.7 ps. Its routed registers
-arrived 27.7 ps before that estimate (189.2 ps).
+``clean_checkout_8`` (216.9 ps) plus the 58.7 ps, since that run's routed
+registers arrived 27.7 ps before the estimate (189.2 ps). In run
+``clean_checkout_9`` the rebuilt lane's tree came out at 227.8 ps on
+estimates, two stages took it to 276.5 ps, and the routed lane's views give
+a mean of 259.3 ps at the slow corner and 143.1 ps at the fast one, against
+the surface's 240.9 and 135.8 ps. The estimate's error is not the same from
+one tree to the next, so the target is not yet tied to the surface's views.
 
 At the top, the tree builder left the last buffers of the small gated trees
 beside their clock gates, up to 138 um from the registers that they drive,

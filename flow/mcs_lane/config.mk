@@ -52,3 +52,10 @@ export CLOCK_ROOT_TARGET = 275.6
 # gather inputs take their hold buffers (run lane_route_1), and by 3 with 15%. A 10% reserve leaves
 # the router room.
 export GRT_LAYER_ADJUSTMENT = 0.10
+
+# Finishing
+# Swap cells of the routed lane's failing setup paths to SLVT until setup reaches 3 ps, as the surface
+# and the top do. With its tree delayed at the clock pin, the lane's input registers clocked 26 ps
+# before the mean that the port budgets count from, and its sign-off failed setup by 8.8 ps from
+# step_row[5] through ten hold buffers (run clean_checkout_9, first route).
+export VT_ECO_SLACK_PS = 3
