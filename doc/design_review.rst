@@ -1030,7 +1030,8 @@ of the cases is fixed yet.
        files carry the pass's name
        (``5_4_route_eco_check_after_closing_slow.log``,
        ``5_4_route_eco_closing_route_1.log`` and so on).
-     - Not covered.
+     - The logs of run ``clean_checkout_9``, where each pass's route log
+       and check logs stand under their own names.
 
 Lane clock root delay of the thirteenth pass
 --------------------------------------------
@@ -1120,8 +1121,12 @@ not fail on the new check, since only the last pass acts on the counts.
        the tap trim align register arrivals (tap arrival plus the view's
        mean insertion) instead of taps, and state in the specification
        which one the taps' 25 ps spread limit is measured on.
-     - Not covered. The flat clock figures (skew across levels) and the tap
-       spread in sign-off would show the result after routing.
+     - Seen in the first start of run ``clean_checkout_9``, which rebuilt
+       the top from synthesis by mistake (the lane's views were new files).
+       Its trim put three delay buffers ahead of the top's tree roots (top
+       registers from 457.4 to 536.7 ps on estimates, lanes at 530.6 ps)
+       and two ahead of ``htree_surface_tap`` (487.6 to 543.1 ps). The start
+       was stopped in global routing, so nothing after the tree was seen.
    * - CT10-3
      - The target is a constant from one run and is never checked after
        routing. 275.6 ps is that run's lane estimate (216.9 ps) plus
@@ -1238,6 +1243,23 @@ not fail on the new check, since only the last pass acts on the counts.
        pass logs when the route ECO starts. Keep the closing pass's route,
        so that a failed slew pass can be taken up again from it.
      - The commit's stand-in run, which failed with exit status 2
+   * - CT10-10
+     - Found in run ``clean_checkout_9``, not by the review. A partition
+       rebuilt in a new folder (``make lane-clean``, or a clone without the
+       partition's build) writes every view as a new file, so the views
+       step's copy of changed files only keeps no date, and the top's
+       stages, which depend by date on the partitions' LEF files, are built
+       again from synthesis though the LEF is the same byte for byte. The
+       first start of run ``clean_checkout_9`` did so and was stopped in
+       global routing. The run gave the rebuilt lane's LEF the date of run
+       ``clean_checkout_8``'s, equal in content, before make was started
+       again.
+     - medium
+     - Keep a checksum of each view beside the top's floorplan, and give a
+       written view whose content matches it the recorded date, or make the
+       top's stages depend on a stamp of the LEF files' content instead of
+       the files.
+     - Not covered
 
 Two notes on the cases above. On CT10-1, the routed top of run
 ``clean_checkout_8`` did not have its registers with the lanes' either. Its
