@@ -189,6 +189,17 @@ traced on one endpoint of each kind. The other scan outputs and variate
 word registers that fail are the same kind of path, but they were not
 traced, nor was the shift mode.
 
+Run ``clean_checkout_9`` took both causes away in part. Its lanes' trees
+are delayed at the clock pin, so their registers arrive with the top's and
+the surface's (means 443.4 to 444.8, 448.5 and 454.5 ps at the slow
+corner), and the flat session's reference moved to the register nearest
+445.9 ps where the top's own is nearest 454.5 ps. The fast hold at the
+variate valid register passes flat. The lane's scan output buffers stand at
+their pins. The scan outputs still fail their half period budget flat, by
+up to 9.1 ps at ``scan_out[2]``, where the top's view gives that path
++7.6 ps, since the lanes now launch about 60 ps later. That difference of
+16.7 ps was not traced.
+
 Tool hazards
 ------------
 

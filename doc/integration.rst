@@ -17,7 +17,8 @@ formats are defined in the interface specification, and the block's structure
 and budgets in the specification. The figures of layout, timing, power and IR
 drop come from run top_route_2, the second full pass, unless a figure names
 another run. The top's clock arrivals, port budgets and sign-off figures come
-from run clean_checkout_8. The block is not yet signed off, and `What is
+from run clean_checkout_9, except for the top's power and IR drop, which still
+come from run clean_checkout_8. The block is not yet signed off, and `What is
 signed off`_ lists what remains open.
 
 Neighbours
@@ -110,25 +111,27 @@ The core clock
 this pin the top drives two trees. A scripted H-tree of ``BUFx16f`` buffers on
 M6 and M7 runs north to the die's center and splits west and east to the four
 lane clock pins, with a matched branch to the surface's clock pin at the
-center. Each partition then has its own tree from that pin. Beside the
-H-tree, the tree builder balances the top's own registers from the same pin,
-the flow then takes out its delay buffers and delays the early branches, and
-a trim delays whichever of the two trees comes out early. After routing, the
-route ECO delays the early H-tree taps to the latest one on the extracted
-delays. The plan is in the specification, Clock tree.
+center. Each partition then has its own tree from that pin. The lane delays
+its tree at its clock pin by two buffer stages, so that its registers arrive
+with the surface's (run clean_checkout_9). Beside the H-tree, the tree
+builder balances the top's own registers from the same pin, the flow then
+takes out its delay buffers and delays the early branches, and a trim delays
+whichever of the two trees comes out early. After routing, the route ECO
+delays the early H-tree taps to the latest one on the extracted delays. The
+plan is in the specification, Clock tree.
 
 Your clock tree sees the block's registers at these arrivals after the
 ``clk`` pin. An arrival is the midpoint of the early and the late latency of
 the rising edge.
 
 =================================  ===============  ===============
-Point, run clean_checkout_8        Slow (ps)        Fast (ps)
+Point, run clean_checkout_9        Slow (ps)        Fast (ps)
 =================================  ===============  ===============
-lane clock pins                    195.9 to 198.2   135.6 to 137.7
-surface clock pin                  205.8            150.5
-earliest register                  366.8            243.4
-mean of all registers              400.7            268.7
-latest register                    513.4            348.7
+lane clock pins                    194.3 to 195.1   134.3 to 135.0
+surface clock pin                  206.0            150.6
+earliest register                  389.6            246.0
+mean of all registers              445.9            294.8
+latest register                    513.7            348.8
 =================================  ===============  ===============
 
 The specification limits the latest arrival to 595 ps at the slow corner, and
@@ -136,8 +139,8 @@ plans every register at 550 ps ± 30 ps. Balance the generator's and the payoff
 block's registers to the block's port registers, for example by giving the
 ``clk`` pin a clock-tree sink offset equal to their arrival. The port budgets
 in `Timing budgets at the ports`_ count from that arrival. Sign-off takes it
-at the port registers' mean, which in run clean_checkout_8 came at 454.1 ps at
-the slow corner and 296.6 ps at the fast one. The Liberty view's clock-tree
+at the port registers' mean, which in run clean_checkout_9 came at 454.5 ps at
+the slow corner and 296.8 ps at the fast one. The Liberty view's clock-tree
 figures count only the top's part of the tree, with each partition's clock
 pin taken as a register (see `The top's timing model`_), so do not balance
 to them.
@@ -148,10 +151,10 @@ The host clock
 ``host_clk`` enters on the south edge at x = 30.444 um, among the register
 port's pins, and drives only the front end of the register port in the west
 band. It has an ordinary tree from the tree builder, with no limits of its
-own. In run clean_checkout_8 its 88 registers saw these arrivals:
+own. In run clean_checkout_9 its 88 registers saw these arrivals:
 
 =================================  ===============  ===============
-Point, run clean_checkout_8        Slow (ps)        Fast (ps)
+Point, run clean_checkout_9        Slow (ps)        Fast (ps)
 =================================  ===============  ===============
 earliest register                  107.1            56.3
 mean of all registers              221.2            139.0
@@ -259,21 +262,24 @@ every port in ``shift`` mode          10 ns         3.0 ns      6968 ps
 The variate budget is long because the generator's rounding stage and the
 route from it take most of the cycle. Every output comes straight from a
 register and every input goes straight to one. The resets are asynchronous
-and have no budget. In run clean_checkout_8, the top's sign-off meets the
+and have no budget. In run clean_checkout_9, the top's sign-off meets the
 budgets of ``res_valid`` and the variate inputs at every corner. Its worst
-setup slack at the slow corner is 5.2 ps and its worst hold slack at the fast
-corner 9.6 ps, both on internal paths, so the variate inputs have at least
+setup slack at the slow corner is 5.1 ps and its worst hold slack at the fast
+corner 9.4 ps, both on internal paths, so the variate inputs have at least
 that much. At the typical and the fast corner the worst setup path is a
-variate input, ``var_data[61]`` to ``word_sampled[61]``, with 120.8 ps and
-183.0 ps. Their own setup slack at the slow corner was not measured on run
-clean_checkout_8, and was 6.9 ps in run top_eco_5. Timed flat, with the
-partitions' own cells, the variate valid register misses hold by 1.9 ps at
-the fast corner in run clean_checkout_8. The flat check counts these budgets
-from the register nearest the mean clock arrival of all the levels'
-registers, which comes 26.8 ps earlier at the fast corner than the top's
-own, and that alone makes the miss. This was traced on run clean_checkout_7
-(Flat timing and clock figures, Where the flat view and the top's view
-differ).
+variate input, ``var_data[63]`` to ``word_sampled[63]``, with 122.7 ps and
+183.7 ps. Their own setup slack at the slow corner was not measured on run
+clean_checkout_9, and was 6.9 ps in run top_eco_5. Timed flat, with the
+partitions' own cells, every path meets hold in run clean_checkout_9, the
+worst by 9.4 ps at the fast corner. The flat check counts these budgets from
+the register nearest the mean clock arrival of all the levels' registers.
+When this was traced on run clean_checkout_7 (Flat timing and clock figures,
+Where the flat view and the top's view differ), that register came 26.8 ps
+earlier at the fast corner than the top's own, and that alone made the
+variate valid register miss hold, by 1.9 ps in run clean_checkout_8. In run
+clean_checkout_9 the lanes' registers arrive with the surface's, and the mean
+of all the levels' registers comes only 2.0 ps before the top's own at the
+fast corner.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -283,11 +289,11 @@ partitions' ports: an input may arrive at most 666 ps and at least -40 ps
 after the partition's mean register clock arrival, and an output must leave
 by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
 specification, Timing budgets. The flat check (``make flat-timing``) times
-every partition port against these budgets. In run clean_checkout_8, 3,737 of
+every partition port against these budgets. In run clean_checkout_9, 3,749 of
 the 3,757 timed ports pass at the slow corner and all of them at the fast
-one. The 20 that miss are start spot and last step inputs of the lanes, nine
-in lanes 1 and 3 each and one in lanes 0 and 2 each, the same ports as in
-run clean_checkout_7. They arrive 684.8 to 818.7 ps after the lane's mean
+one. The 8 that miss are start spot inputs of the lanes, bits 17, 19, 21 and
+26 of ``cfg_spot`` in lanes 1 and 3 each, all among the 20 ports that missed
+in run clean_checkout_8. They arrive 703.7 to 752.5 ps after the lane's mean
 clock arrival, against 666 ps. The check holds them to that budget although
 the specification gives these inputs two cycles. The other 65 ports have no
 arrival on ``clk`` in the functional mode. These are the 25 scan ports and
@@ -296,9 +302,9 @@ buffer keeps only bits 127 to 16 and 5 to 0 of a row, so the pins have no
 load inside it. The table gives each port group's latest arrival at the slow
 corner and its earliest at the fast one, in ps, with the budget in brackets.
 It was written by ``scripts/port_budget_table.py`` from the flat check's port
-reports of run clean_checkout_8, and the lane rows cover all four lanes. The
-script stops at a port that misses its budget, so the table comes from a
-copy of it that lets the 20 misses through.
+reports of run clean_checkout_9, and the lane rows cover all four lanes. The
+script takes the ports that miss their budget with the others, and stops on
+a port without a verdict.
 
 .. list-table::
    :header-rows: 1
@@ -314,158 +320,158 @@ copy of it that lets the 20 misses through.
      - ``cfg_busy``
      - output
      - 4
-     - 204.4 (368.7)
-     - 76.0 (0.0)
+     - 214.9 (368.7)
+     - 82.6 (0.0)
    * - lane
      - ``cfg_last_step``
      - input
      - 32
-     - 704.3 (666.0)
-     - 168.8 (-40.0)
+     - 637.0 (666.0)
+     - 135.5 (-40.0)
    * - lane
      - ``cfg_spot``
      - input
      - 128
-     - 818.7 (666.0)
-     - 107.8 (-40.0)
+     - 752.5 (666.0)
+     - 73.7 (-40.0)
    * - lane
      - ``cfg_start``
      - input
      - 4
-     - 615.4 (666.0)
-     - 167.2 (-40.0)
+     - 549.2 (666.0)
+     - 134.6 (-40.0)
    * - lane
      - ``cfg_step_done``
      - output
      - 4
-     - 161.1 (368.7)
-     - 59.1 (0.0)
+     - 183.9 (368.7)
+     - 69.7 (0.0)
    * - lane
      - ``req_credit``
      - input
      - 4
-     - 277.5 (666.0)
-     - 125.9 (-40.0)
+     - 216.2 (666.0)
+     - 93.6 (-40.0)
    * - lane
      - ``req_j``
      - output
      - 24
-     - 215.9 (368.7)
-     - 67.1 (0.0)
+     - 223.7 (368.7)
+     - 71.1 (0.0)
    * - lane
      - ``req_valid``
      - output
      - 4
-     - 196.1 (368.7)
-     - 77.4 (0.0)
+     - 191.3 (368.7)
+     - 76.8 (0.0)
    * - lane
      - ``req_x``
      - output
      - 64
-     - 236.7 (368.7)
-     - 53.7 (0.0)
+     - 253.4 (368.7)
+     - 59.4 (0.0)
    * - lane
      - ``res_credit``
      - input
      - 4
-     - 609.3 (666.0)
-     - 101.5 (-40.0)
+     - 549.7 (666.0)
+     - 67.6 (-40.0)
    * - lane
      - ``res_data``
      - output
      - 256
-     - 202.3 (368.7)
-     - 49.9 (0.0)
+     - 221.4 (368.7)
+     - 54.8 (0.0)
    * - lane
      - ``res_valid``
      - output
      - 4
-     - 175.5 (368.7)
-     - 70.5 (0.0)
+     - 198.0 (368.7)
+     - 81.4 (0.0)
    * - lane
      - ``ret_node``
      - input
      - 1024
-     - 333.4 (666.0)
-     - 91.6 (-40.0)
+     - 266.4 (666.0)
+     - 58.3 (-40.0)
    * - lane
      - ``ret_u``
      - input
      - 64
-     - 270.9 (666.0)
-     - 86.0 (-40.0)
+     - 210.2 (666.0)
+     - 51.0 (-40.0)
    * - lane
      - ``ret_valid``
      - input
      - 4
-     - 240.9 (666.0)
-     - 107.2 (-40.0)
+     - 175.7 (666.0)
+     - 72.0 (-40.0)
    * - lane
      - ``ret_width``
      - input
      - 64
-     - 274.0 (666.0)
-     - 91.3 (-40.0)
+     - 207.5 (666.0)
+     - 56.8 (-40.0)
    * - lane
      - ``rst_n``
      - input
      - 4
-     - 610.2 (666.0)
-     - 147.7 (-40.0)
+     - 548.4 (666.0)
+     - 113.6 (-40.0)
    * - lane
      - ``scan_out``
      - output
      - 16
-     - 188.6 (368.7)
-     - 49.8 (0.0)
+     - 353.0 (368.7)
+     - 101.7 (0.0)
    * - lane
      - ``step_index``
      - output
      - 32
-     - 195.7 (368.7)
-     - 60.5 (0.0)
+     - 222.1 (368.7)
+     - 68.5 (0.0)
    * - lane
      - ``step_req``
      - output
      - 4
-     - 135.4 (368.7)
-     - 57.5 (0.0)
+     - 152.1 (368.7)
+     - 66.3 (0.0)
    * - lane
      - ``step_row``
      - input
      - 472
-     - 340.2 (666.0)
-     - 38.4 (-40.0)
+     - 275.1 (666.0)
+     - 6.3 (-40.0)
    * - lane
      - ``step_valid``
      - input
      - 4
-     - 315.4 (666.0)
-     - 90.2 (-40.0)
+     - 253.2 (666.0)
+     - 55.6 (-40.0)
    * - lane
      - ``var_credit``
      - output
      - 4
-     - 185.0 (368.7)
-     - 73.6 (0.0)
+     - 193.2 (368.7)
+     - 77.1 (0.0)
    * - lane
      - ``var_data``
      - input
      - 128
-     - 281.8 (666.0)
-     - 55.6 (-40.0)
+     - 215.2 (666.0)
+     - 19.1 (-40.0)
    * - lane
      - ``var_valid``
      - input
      - 4
-     - 650.5 (666.0)
-     - 135.8 (-40.0)
+     - 586.4 (666.0)
+     - 104.0 (-40.0)
    * - surface
      - ``cfg_addr``
      - input
      - 11
-     - 298.0 (666.0)
-     - 62.9 (-40.0)
+     - 298.5 (666.0)
+     - 63.5 (-40.0)
    * - surface
      - ``cfg_conflict``
      - output
@@ -476,14 +482,14 @@ copy of it that lets the 20 misses through.
      - ``cfg_done``
      - output
      - 1
-     - 147.7 (368.7)
-     - 66.1 (0.0)
+     - 147.2 (368.7)
+     - 66.0 (0.0)
    * - surface
      - ``cfg_knot``
      - input
      - 1
-     - 182.9 (666.0)
-     - 69.9 (-40.0)
+     - 182.6 (666.0)
+     - 70.1 (-40.0)
    * - surface
      - ``cfg_rdata``
      - output
@@ -494,188 +500,188 @@ copy of it that lets the 20 misses through.
      - ``cfg_valid``
      - input
      - 1
-     - 202.9 (666.0)
-     - 67.0 (-40.0)
+     - 203.2 (666.0)
+     - 67.2 (-40.0)
    * - surface
      - ``cfg_wdata``
      - input
      - 64
-     - 328.3 (666.0)
-     - 34.4 (-40.0)
+     - 325.0 (666.0)
+     - 34.9 (-40.0)
    * - surface
      - ``cfg_write``
      - input
      - 1
-     - 177.8 (666.0)
-     - 70.0 (-40.0)
+     - 178.6 (666.0)
+     - 70.5 (-40.0)
    * - surface
      - ``lane0_req_credit``
      - output
      - 1
-     - 164.0 (368.7)
+     - 165.3 (368.7)
      - 64.8 (0.0)
    * - surface
      - ``lane0_req_j``
      - input
      - 6
-     - 183.6 (666.0)
-     - 51.0 (-40.0)
+     - 262.4 (666.0)
+     - 87.8 (-40.0)
    * - surface
      - ``lane0_req_valid``
      - input
      - 1
-     - 166.2 (666.0)
-     - 67.4 (-40.0)
+     - 221.8 (666.0)
+     - 96.2 (-40.0)
    * - surface
      - ``lane0_req_x``
      - input
      - 16
-     - 207.3 (666.0)
-     - 64.7 (-40.0)
+     - 287.1 (666.0)
+     - 100.9 (-40.0)
    * - surface
      - ``lane0_ret_node``
      - output
      - 256
-     - 173.7 (368.7)
+     - 173.9 (368.7)
      - 53.5 (0.0)
    * - surface
      - ``lane0_ret_u``
      - output
      - 16
      - 173.5 (368.7)
-     - 61.6 (0.0)
+     - 61.4 (0.0)
    * - surface
      - ``lane0_ret_valid``
      - output
      - 1
-     - 160.4 (368.7)
+     - 160.2 (368.7)
      - 68.9 (0.0)
    * - surface
      - ``lane0_ret_width``
      - output
      - 16
-     - 187.4 (368.7)
+     - 186.6 (368.7)
      - 63.8 (0.0)
    * - surface
      - ``lane1_req_credit``
      - output
      - 1
-     - 182.2 (368.7)
-     - 73.5 (0.0)
+     - 185.1 (368.7)
+     - 73.9 (0.0)
    * - surface
      - ``lane1_req_j``
      - input
      - 6
-     - 172.4 (666.0)
-     - 35.6 (-40.0)
+     - 245.0 (666.0)
+     - 74.2 (-40.0)
    * - surface
      - ``lane1_req_valid``
      - input
      - 1
-     - 145.0 (666.0)
-     - 50.8 (-40.0)
+     - 203.5 (666.0)
+     - 82.4 (-40.0)
    * - surface
      - ``lane1_req_x``
      - input
      - 16
-     - 184.7 (666.0)
-     - 59.2 (-40.0)
+     - 268.6 (666.0)
+     - 101.9 (-40.0)
    * - surface
      - ``lane1_ret_node``
      - output
      - 256
-     - 182.6 (368.7)
-     - 57.3 (0.0)
+     - 182.8 (368.7)
+     - 57.7 (0.0)
    * - surface
      - ``lane1_ret_u``
      - output
      - 16
-     - 156.3 (368.7)
-     - 63.6 (0.0)
+     - 158.6 (368.7)
+     - 63.7 (0.0)
    * - surface
      - ``lane1_ret_valid``
      - output
      - 1
-     - 141.4 (368.7)
+     - 141.2 (368.7)
      - 62.6 (0.0)
    * - surface
      - ``lane1_ret_width``
      - output
      - 16
-     - 161.4 (368.7)
-     - 69.8 (0.0)
+     - 162.6 (368.7)
+     - 70.0 (0.0)
    * - surface
      - ``lane2_req_credit``
      - output
      - 1
-     - 161.8 (368.7)
-     - 70.8 (0.0)
+     - 165.1 (368.7)
+     - 71.2 (0.0)
    * - surface
      - ``lane2_req_j``
      - input
      - 6
-     - 140.3 (666.0)
-     - 27.0 (-40.0)
+     - 212.3 (666.0)
+     - 64.0 (-40.0)
    * - surface
      - ``lane2_req_valid``
      - input
      - 1
-     - 122.7 (666.0)
-     - 39.7 (-40.0)
+     - 179.6 (666.0)
+     - 70.8 (-40.0)
    * - surface
      - ``lane2_req_x``
      - input
      - 16
-     - 165.4 (666.0)
-     - 33.5 (-40.0)
+     - 245.8 (666.0)
+     - 69.5 (-40.0)
    * - surface
      - ``lane2_ret_node``
      - output
      - 256
-     - 223.9 (368.7)
+     - 224.0 (368.7)
      - 38.4 (0.0)
    * - surface
      - ``lane2_ret_u``
      - output
      - 16
-     - 195.1 (368.7)
-     - 49.3 (0.0)
+     - 198.0 (368.7)
+     - 49.2 (0.0)
    * - surface
      - ``lane2_ret_valid``
      - output
      - 1
-     - 133.1 (368.7)
+     - 132.9 (368.7)
      - 62.3 (0.0)
    * - surface
      - ``lane2_ret_width``
      - output
      - 16
-     - 147.3 (368.7)
+     - 146.4 (368.7)
      - 47.8 (0.0)
    * - surface
      - ``lane3_req_credit``
      - output
      - 1
-     - 160.0 (368.7)
-     - 66.9 (0.0)
+     - 163.2 (368.7)
+     - 67.4 (0.0)
    * - surface
      - ``lane3_req_j``
      - input
      - 6
-     - 137.5 (666.0)
-     - 24.6 (-40.0)
+     - 211.6 (666.0)
+     - 63.4 (-40.0)
    * - surface
      - ``lane3_req_valid``
      - input
      - 1
-     - 125.9 (666.0)
-     - 41.1 (-40.0)
+     - 185.3 (666.0)
+     - 73.9 (-40.0)
    * - surface
      - ``lane3_req_x``
      - input
      - 16
-     - 178.6 (666.0)
-     - 39.3 (-40.0)
+     - 261.2 (666.0)
+     - 82.6 (-40.0)
    * - surface
      - ``lane3_ret_node``
      - output
@@ -686,26 +692,26 @@ copy of it that lets the 20 misses through.
      - ``lane3_ret_u``
      - output
      - 16
-     - 147.6 (368.7)
-     - 36.7 (0.0)
+     - 149.8 (368.7)
+     - 36.8 (0.0)
    * - surface
      - ``lane3_ret_valid``
      - output
      - 1
-     - 120.2 (368.7)
+     - 120.0 (368.7)
      - 53.7 (0.0)
    * - surface
      - ``lane3_ret_width``
      - output
      - 16
-     - 131.0 (368.7)
-     - 39.5 (0.0)
+     - 133.6 (368.7)
+     - 39.7 (0.0)
    * - surface
      - ``rst_n``
      - input
      - 1
-     - 413.0 (666.0)
-     - 212.0 (-40.0)
+     - 413.4 (666.0)
+     - 212.1 (-40.0)
    * - surface
      - ``scan_out``
      - output
@@ -872,7 +878,8 @@ run clean_checkout_8 gives the same figures both ways. A figure of
 1.70% that the fourth pass gave for sign-off came from a run that drew the
 top's own cells alone, and does not stand. Inside the partitions, sign-off
 gives the lane 0.56% on VDD and 0.61% on VSS at its state SRAM (run
-top_route_4), and the surface 0.96% and 0.68% (run top_route_5).
+clean_checkout_9, as in run top_route_4), and the surface 0.96% and 0.68%
+(run top_route_5).
 
 Placing the block
 -----------------
@@ -935,23 +942,28 @@ drop have been analysed for the block alone in R0 with its own bump pattern.
 What is signed off
 ------------------
 
-The block is not signed off as a whole. The lane's figures below come from
-run top_route_4, the fourth full pass, the surface's from run top_route_5 and
-the top's from run clean_checkout_8. That run repaired the detailed route of
-run clean_checkout_2 by the route ECO, in a clock moves pass, a repair pass,
-a closing pass and a slew pass, with the flow of commit fbeb75f and
-``make top-final`` in a copy of an earlier run's clone. It was not one
-command from a clean checkout. In this flow the closing pass reads an output
-port's slew as the worse of its two edges, because the tool's ``slew_max``
-property of a port gives its falling edge alone. The slew pass then sizes and
-splits, on the closing pass's own route, the pins that this route left over
-the slew limit. The top of run clean_checkout_2 was the first built with the
-partitions' pins held to the 320 ps slew limit. A rebuild of the lane from a
-clean checkout gave the same figures and SIGNOFF PASS (run clean_checkout_1).
+The block is not signed off as a whole. The lane's figures below come from run
+clean_checkout_9, the surface's from run top_route_5 and the top's from run
+clean_checkout_9. The top's IR drop and power are still those of run
+clean_checkout_8, because the top's first sign-off in run clean_checkout_9 did
+not count the surface's power. Run clean_checkout_9 rebuilt the lane from RTL,
+with its tree delayed at its clock pin by two buffer stages and its scan
+output buffers at its ``scan_out`` ports. It then repaired the detailed route
+of run clean_checkout_2 again by the route ECO on the new lane's views, in a
+clock moves pass, a repair pass, a closing pass and a slew pass, with the flow
+of commit 87af4fa and ``make top-final``. As in run clean_checkout_8, the top
+was not built by one command from a clean checkout. In this flow the closing
+pass reads an output port's slew as the worse of its two edges, because the
+tool's ``slew_max`` property of a port gives its falling edge alone. The slew
+pass then sizes and splits, on the closing pass's own route, the pins that
+this route left over the slew limit. The top of run clean_checkout_2 was the
+first built with the partitions' pins held to the 320 ps slew limit. The
+lane's sign-off says SIGNOFF PASS with 28 checks, as its layout of run
+top_route_4 did.
 
 ==========================  ==================  =================  ==========================
 Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
-                            (top_route_4)       (top_route_5)      (clean_checkout_8)
+                            (clean_checkout_9)  (top_route_5)      (clean_checkout_9)
 ==========================  ==================  =================  ==========================
 verdict                     SIGNOFF PASS        OPEN               OPEN
 bench, gate-level runs,     pass                pass               pass
@@ -959,64 +971,71 @@ equivalence, crossings,
 coverage, mutants
 routing and LVS             pass                pass               pass
 DRC                         pass                pass               pass
-setup, slow corner          +1.1 ps             +5.9 ps            +5.2 ps
-hold, fast corner           +16.9 ps            +15.3 ps           +9.6 ps
-data slew, limit 320 ps     pass                pass               pass (314.9 ps at SS)
-clock slew, limit 60 ps     pass (40.2 ps)      pass (38.7 ps)     pass (34.6 ps)
-port skew, limit 53.3 ps    pass (17.7 ps)      pass (36.9 ps)     pass (40.8 ps at SS)
+setup, slow corner          +4.1 ps             +5.9 ps            +5.1 ps
+hold, fast corner           +16.4 ps            +15.3 ps           +9.4 ps
+data slew, limit 320 ps     pass                pass               pass (302.7 ps at SS)
+clock slew, limit 60 ps     pass (44.3 ps)      pass (38.7 ps)     pass (34.6 ps)
+port skew, limit 53.3 ps    pass (15.6 ps)      pass (36.9 ps)     pass (40.7 ps at SS)
 IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
                             0.61% VSS           0.68% VSS          and 1.47% VSS spread
-power                       16.66 mW            72.8 mW            pass (155.2 mW)
+                                                                   (clean_checkout_8)
+power                       16.62 mW            72.8 mW            pass (155.2 mW,
+                                                                   clean_checkout_8)
 scan shift                  4 chains pass       4 chains pass      22 chains pass
 ==========================  ==================  =================  ==========================
 
-Across the levels, timed flat at both corners in run clean_checkout_8, the
-functional mode misses setup by 46.8 ps at the slow corner, at
-``scan_out[11]``, ``scan_out[13]``, ``scan_out[7]``, ``scan_out[3]`` and
-``scan_out[2]``, whose half period budget the lanes' last scan flops miss.
-The top's sign-off meets that budget at every scan output, the worst by
-52.1 ps at ``scan_out[13]``. Every path inside the surface meets setup. The
-start spot and last step inputs of the lanes have two cycles (specification,
-Timing budgets). Hold is met at the slow corner in both modes. At the fast
-corner it misses by 1.9 ps in both modes, at the variate valid register and
-one variate word register. Counted flat, with the partitions' own cells, 25
-pins exceed the 320 ps slew limit at the slow corner, up to 699.3 ps, and 8
-at the fast one. Thirteen of the slow corner's pins are hold buffers inside
+Across the levels, timed flat at both corners in run clean_checkout_9, the
+functional mode misses setup by 9.1 ps at the slow corner, at
+``scan_out[2]``, ``scan_out[1]``, ``scan_out[11]`` and ``scan_out[3]``, whose
+half period budget the lanes' last scan flops miss. The top's sign-off meets
+that budget at every scan output, the worst by 7.6 ps at ``scan_out[2]``.
+Every path inside the surface meets setup. The start spot and last step
+inputs of the lanes have two cycles (specification, Timing budgets). Hold is
+met at both corners in both modes, the worst by 9.4 ps at the fast corner.
+Counted flat, with the partitions' own cells, 17 pins exceed the 320 ps slew
+limit at the slow corner, up to 407.9 ps, and 2 at the fast one. Sixteen of
+the slow corner's pins and both of the fast corner's are hold buffers inside
 the surface, and none is a lane pin. The latest register arrives at
-513.4 ps, inside the 595 ps insertion limit. The taps spread 9.9 ps at the
-slow corner and 14.8 ps at the fast one, both inside the 25 ps limit. The
-skew across the levels misses (146.6 ps at slow, 105.3 ps at fast, against
+513.7 ps, inside the 595 ps insertion limit. The taps spread 11.7 ps at the
+slow corner and 16.3 ps at the fast one, both inside the 25 ps limit. The
+skew across the levels misses (124.1 ps at slow, 102.7 ps at fast, against
 100 ps). The top's port registers on ``clk`` lie within the 53.3 ps limit of
 their mean at every corner.
 
-The flat misses at the top's ports have two causes, traced on run
-clean_checkout_7 (Flat timing and clock figures, Where the flat view and
-the top's view differ). The port budgets count from the register nearest
-the mean clock arrival of the registers that the session sees. The top's
-sign-off sees its own 4,119 and the flat check all 28,512, where the lanes'
-registers pull the reference 54.6 ps earlier at the slow corner and 26.8 ps
-at the fast one. That alone makes the hold miss at the variate valid
-register. The lanes' scan outputs hang on 2.9 to 5.3 kOhm of lane wire that
-their Liberty views model as capacitance alone, which adds 145.3 ps to
-``scan_out[11]`` in the flat view.
+The flat misses at the top's ports of run clean_checkout_8 had two causes,
+traced on run clean_checkout_7 (Flat timing and clock figures, Where the flat
+view and the top's view differ). The port budgets count from the register
+nearest the mean clock arrival of the registers that the session sees. The
+top's sign-off sees its own 4,119 and the flat check all 28,512, where the
+lanes' registers pulled the reference 54.6 ps earlier at the slow corner and
+26.8 ps at the fast one. That alone made the hold miss at the variate valid
+register. The lanes' scan outputs hung on 2.9 to 5.3 kOhm of lane wire that
+their Liberty views model as capacitance alone, which added 145.3 ps to
+``scan_out[11]`` in the flat view. The lane of run clean_checkout_9 delays
+its tree at its clock pin, so the mean of all the levels' registers comes
+8.5 ps before the top's own at the slow corner and 2.0 ps at the fast one. It
+places its scan output buffers at its ``scan_out`` ports, so that the lane
+wire no longer hangs on the top's load, and the flat setup miss at the scan
+outputs falls from 46.8 ps to 9.1 ps.
 
 These items bear on your integration:
 
 * The variate inputs, ``res_valid`` and the shift mode's hold meet their
-  budgets in the top's sign-off. Timed flat, the variate valid register
-  misses hold by 1.9 ps at the fast corner (run clean_checkout_8), because
-  the flat check counts the budgets from an earlier reference. This was
-  traced on run clean_checkout_7 (Flat timing and clock figures, Where the
-  flat view and the top's view differ).
-* Twenty of the lanes' start spot and last step inputs arrive after their
-  port budget at the slow corner, up to 818.7 ps against 666 ps in run
-  clean_checkout_8 (see `Partition budgets`_). Their slew, up to 1,231 ps in
-  run top_eco_5, is now inside the 320 ps limit.
-* In the top's sign-off of run clean_checkout_8, no pin exceeds the 320 ps
-  slew limit at any corner. The worst is 314.9 ps at the slow corner, at
-  ``place6020/A``, 290.4 ps at the typical corner and 288.1 ps at the fast
-  one. Run clean_checkout_7 had left a repeater input on ``host_rdata[28]``
-  at 425.4 ps and the ``scan_out[8]`` port at 322.0 ps.
+  budgets in the top's sign-off, and timed flat in run clean_checkout_9.
+  Timed flat in run clean_checkout_8, the variate valid register missed hold
+  by 1.9 ps at the fast corner, because the flat check counted the budgets
+  from an earlier reference. This was traced on run clean_checkout_7 (Flat
+  timing and clock figures, Where the flat view and the top's view differ).
+* Eight of the lanes' start spot inputs arrive after their port budget at
+  the slow corner, up to 752.5 ps against 666 ps in run clean_checkout_9
+  (see `Partition budgets`_). Their slew, up to 1,231 ps in run top_eco_5, is
+  now inside the 320 ps limit.
+* In the top's sign-off of run clean_checkout_9, no pin exceeds the 320 ps
+  slew limit at any corner. The worst is 302.7 ps at the slow corner, at the
+  D pin of ``u_result_collector.data_sampled[168]``, 290.4 ps at the typical
+  corner and 288.1 ps at the fast one. Run clean_checkout_7 had left a
+  repeater input on ``host_rdata[28]`` at 425.4 ps and the ``scan_out[8]``
+  port at 322.0 ps.
 
 Hand-off views
 --------------
@@ -1114,8 +1133,11 @@ The clock insertion in the model counts only the top's own tree. It treats
 each partition's clock pin as a register clock pin and leaves out the
 partition's own tree. The earliest insertion at the slow corner, 164.4 ps, is
 the arrival at ``u_lane3/clk`` without the early derate (156.2 / 0.95 ps), and
-a lane's own tree adds 173.8 to 215.0 ps behind it. Take the register arrivals
-from `The core clock`_, not from ``min_clock_tree_path``.
+a lane's own tree adds 173.8 to 215.0 ps behind it. In run clean_checkout_9
+the lane's tree starts with two buffer stages at its clock pin, and its view
+puts its registers 232.2 to 283.1 ps behind the pin at the slow corner,
+259.3 ps on average, and 143.1 ps on average at the fast corner. Take the
+register arrivals from `The core clock`_, not from ``min_clock_tree_path``.
 
 ===============  ============  =============  ============  =============
 Corner           ``clk`` min   ``clk`` max    ``host_clk``  ``host_clk``

@@ -67,4 +67,6 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``clean_checkout_6``, top       signed off      +4.5 ps   0         +8.9 ps   148       0      3,112 um2
 ``clean_checkout_7``, top       signed off      +4.5 ps   0         +9.4 ps   148       0      3,114 um2
 ``clean_checkout_8``, top       signed off      +5.2 ps   0         +9.6 ps   148       0      3,114 um2
+``clean_checkout_9``, lane      signed off      +4.1 ps   0         +16.4 ps  0         0      7,415 um2
+``clean_checkout_9``, top       signed off      +5.1 ps   0         +9.4 ps   148       0      3,115 um2
 ==============================  ==============  ========  ========  ========  ========  =====  ============

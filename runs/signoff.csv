@@ -1,34 +1,34 @@
 name,figure,value
 lobelia_mcs,bench_issue_interval,5
 lobelia_mcs,bench_sustained_pct,98
-lobelia_mcs,cell_area_um2,3114.3
+lobelia_mcs,cell_area_um2,3114.59
 lobelia_mcs,core_area_um2,94082.2
 lobelia_mcs,die_area_um2,94302.5
 lobelia_mcs,excepted_endpoints,660
 lobelia_mcs,exceptions,20
-lobelia_mcs,hold_slack_ns,0.009614
+lobelia_mcs,hold_slack_ns,0.009404
 lobelia_mcs,max_delays_ns,16.0667
 lobelia_mcs,multicycles,3
 lobelia_mcs,period_ns,1.06667
-lobelia_mcs,power_mw,155.172
-lobelia_mcs,setup_slack_ns,0.005191
+lobelia_mcs,power_mw,155.006
+lobelia_mcs,setup_slack_ns,0.005111
 lobelia_mcs,synth_cells,12611
 lobelia_mcs,timed_endpoints,21328
-lobelia_mcs,wire_length_um,490471
+lobelia_mcs,wire_length_um,490401
 mcs_lane,bench_issue_interval,5
 mcs_lane,bench_sustained_pct,98
-mcs_lane,cell_area_um2,7392.48
+mcs_lane,cell_area_um2,7414.91
 mcs_lane,core_area_um2,12027.1
 mcs_lane,die_area_um2,12086.9
 mcs_lane,excepted_endpoints,0
 mcs_lane,exceptions,2
-mcs_lane,hold_slack_ns,0.016905
+mcs_lane,hold_slack_ns,0.016411
 mcs_lane,period_ns,1.06667
-mcs_lane,power_mw,16.6637
-mcs_lane,setup_slack_ns,0.001111
+mcs_lane,power_mw,16.6229
+mcs_lane,setup_slack_ns,0.00414
 mcs_lane,synth_cells,49430
 mcs_lane,timed_endpoints,20902
-mcs_lane,wire_length_um,220162
+mcs_lane,wire_length_um,221218
 mcs_surface,bench_issue_interval,5
 mcs_surface,bench_sustained_pct,98
 mcs_surface,cell_area_um2,5579.69

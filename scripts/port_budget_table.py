@@ -31,8 +31,9 @@ def read_report(path):
         level, pin, way, earliest, latest, verdict = match.groups()
         if earliest == "-":
             continue
-        if verdict != "pass":
-            raise ValueError(f"{path}: {level}/{pin} does not pass: {verdict}")
+        # Take failing ports too, since the table shows each group's arrival against its budget
+        if verdict not in ("pass", "FAIL"):
+            raise ValueError(f"{path}: {level}/{pin} has no verdict: {verdict}")
         kind = "lane" if level.startswith("u_lane") else level.removeprefix("u_")
         group = re.sub(r"\[\d+\]$", "", pin)
         rows[(kind, group, way, level, pin)] = (float(earliest), float(latest))
