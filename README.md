@@ -9,80 +9,100 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-The design is not signed off as a whole. This is the twelfth full pass. The
-lane (`mcs_lane`) is signed off: `signoff run` says SIGNOFF PASS on its
-layout of the fourth pass (run `top_route_4`), and again on the same layout
-rebuilt from a clean checkout (`runs/clean_checkout_1.rst`). The surface
-passes every check but a locked goal on its outline that misstates the
-frozen outline (SIGNOFF OPEN on its layout of run `top_route_5` and on its
-clean rebuild, pending as a misstated limit). The top of record is now run
-`clean_checkout_8`, the committed flow's own top (flow of `fbeb75f`, built
-by `make top-final`): SIGNOFF OPEN with 27 checks passed, setup, hold,
-clocks, electrical and the record among them. Its only misses are the
-surface's open verdict and the IR drop, a `tool:` row since sign-off draws
-each partition's current at one node. Figures are those of `2787b8b`, which
-records run `clean_checkout_8`, and of the records of `runs/` unless a row
-says otherwise.
+The design is not signed off as a whole. This is the thirteenth full pass.
+The lane (`mcs_lane`) is signed off: `signoff run` says SIGNOFF PASS with 28
+checks on its layout of run `clean_checkout_9`, rebuilt from RTL with its
+clock tree delayed at the clock pin and its scan output buffers at the
+ports, as it did on the fourth pass's layout before. The surface passes
+every check but a locked goal on its outline that misstates the frozen
+outline (SIGNOFF OPEN on its layout of run `top_route_5`, signed off again
+in run `clean_checkout_9`, pending as a misstated limit). The top of record
+is now run `clean_checkout_9`: run `clean_checkout_2`'s detailed route
+repaired again by the route ECO of the committed flow on the new lane's
+views (flow of `87af4fa`, `make top-final`). Its sign-off says SIGNOFF OPEN,
+with setup, hold, clocks and electrical passing; see the status below for
+its open items. Figures are those of `6c1d165`, which records run
+`clean_checkout_9`, and of the records of `runs/` unless a row says
+otherwise.
 
-This pass closed the top's last slew pins. The closing pass of the route
-ECO read an output port's slew from the tool's `slew_max` property, which
-gives a port's falling edge alone, so it left `scan_out[8]` at 322.0 ps on
-its BUFx2. It now takes the worse edge. A new slew pass follows the closing
-pass and sizes and splits, on the closing pass's own route, what that route
-left over the limit. It put a second repeater at the middle of the part of
-`host_rdata[28]` in front of the closing pass's repeater, which came back
-from routing at 417.6 ps (in run `clean_checkout_7` that part had 99 um of
-M3 and 425.4 ps). Run `clean_checkout_8` then had no pin over the limit at
-any corner, the worst at 314.9 ps. The flat check's misses were traced to two causes, the
-port budget reference and the lanes' scan output wires (see the open list).
+This pass moved the lanes' registers to the surface's clock arrival. With
+matched taps, the lanes' registers had arrived 51.4 ps before the surface's
+(their views' means, 189.5 against 240.9 ps at the slow corner), which
+alone spent half of the skew limit across both levels and pulled the flat
+check's port budget reference away from the top's. The lane's flow now puts
+delay stages at its clock pin until its mean register arrival on estimates
+reaches a target (`flow/scripts/clock_root_delay.tcl`), and its registers
+now arrive at a mean of 259.3 ps, 18.4 ps after the surface's. Its scan
+output buffers stand at the ports, where they stood at each chain's last
+flop on up to 5.3 kOhm of lane wire that the lane's Liberty view keeps as
+capacitance alone. The route ECO's last pass now fails on a pin left over
+the slew or capacitance limit, and each pass keeps its own logs.
 
-The picture is the top of run `clean_checkout_8` from its merged GDS
+The picture is the top of run `clean_checkout_9` from its merged GDS
 (`make top-picture`), M1 to M7 of every cell, so the partitions' contents
 show. The H-tree is not marked in it.
 
-![Top level, routed, with the partitions' contents](runs/clean_checkout_8_gds.png)
+![Top level, routed, with the partitions' contents](runs/clean_checkout_9_gds.png)
 
 ## Targets and results
 
 Each row names the run that made its figures. The top of run
-`clean_checkout_8` is run `clean_checkout_2`'s detailed route taken through
+`clean_checkout_9` is run `clean_checkout_2`'s detailed route taken through
 the route ECO's moves, repair, closing and slew passes and the stock
-finishing stages by `make top-final` with the flow of `fbeb75f`, on 14
-threads. The
-surface is run `top_route_5`'s (flow of `96c6711`) and the lane run
-`top_route_4`'s (flow of `6698114`); the top was built on their clean
-rebuilds of run `clean_checkout_1`, which have the same figures. Bench and coverage
+finishing stages by `make top-final` with the flow of `87af4fa`, on 14
+threads. Its lane is that run's, built from RTL by the same flow, and its
+surface is run `top_route_5`'s (flow of `96c6711`) as rebuilt in run
+`clean_checkout_1`, with the same figures. Bench and coverage
 figures are sign-off's and `make verify`'s on the RTL, which is unchanged
 since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (also from a clean checkout); surface OPEN (misstated outline goal only, also from a clean checkout); top OPEN, the committed flow's own top (27 checks pass, setup, hold, clocks, electrical and the record among them; open only the IR `tool:` rows and the surface's verdict) | `top_route_4`, `top_route_5`, `clean_checkout_1`, `clean_checkout_8` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (28 checks, with the record); surface OPEN (misstated outline goal only); top OPEN, the committed flow's own top on the rebuilt lane (26 checks pass, setup, hold, clocks and electrical among them; open only the IR `tool:` rows and the surface's verdict; the record check was not run against the figures that this run recorded) | `clean_checkout_9`, `top_route_5` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
 | Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` | `make xprop` |
-| Setup / hold slack, lane | 0 | +1.1 ps / +16.9 ps | `top_route_4` |
+| Setup / hold slack, lane | 0 | +4.1 ps (after the VT swap ECO, -8.8 ps before) / +16.4 ps | `clean_checkout_9` |
 | Setup / hold slack, surface | 0 | +5.9 ps (after the VT swap ECO, -5.58 ps before) / +15.3 ps | `top_route_5` |
-| Setup / hold slack, top with partition views | 0 | +5.2 ps (-25.5 ps in `clean_checkout_5`) / +9.6 ps at FF; output setup +52.1 ps; shift hold +9.6 ps | `clean_checkout_8` (`clean_checkout_5`) |
-| Flat timing, func mode, slow / fast corner | 0 | setup -46.8 ps (`scan_out[11]` on its half period budget) / +98.7 ps; hold +31.7 ps / -1.9 ps (`valid_sampled`, and `word_sampled[46]` at -0.1 ps; -21.7 ps in `clean_checkout_5`); shift mode hold +31.7 ps / -1.9 ps | `clean_checkout_8`, `make flat-timing` |
-| Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 314.9 ps at SS (2 / 1 / 1 pins at SS / TT / FF in `clean_checkout_7`, 60 / 54 / 54 in `top_eco_5`); counted flat with the partitions' own cells, 25 pins up to 699.3 ps at SS | `top_route_4`, `top_route_5`, `clean_checkout_8` |
-| Clock slew, TT | 60 ps | lane 40.2 ps; surface 38.7 ps; top 34.6 ps (62.1 ps in `clean_checkout_5`) | `top_route_4`, `top_route_5`, `clean_checkout_8` |
-| Port skew, `clk` | 53.3 ps | lane 17.7 ps; surface 36.9 ps; top 40.8 ps SS, 36.6 ps TT, 34.5 ps FF (57.8 ps at FF in `clean_checkout_5`) | `top_route_4`, `top_route_5`, `clean_checkout_8` |
-| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `top_route_4`, `top_route_5`, `clean_checkout_8` |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `top_route_4`, `top_route_5`, `clean_checkout_8` |
-| Power, reference workload | | lane 16.66 mW, surface 72.8 mW, whole design 155.2 mW | `top_route_4`, `top_route_5`, `clean_checkout_8` |
-| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 64.8%, 16.1%, 9.58%; surface 56.3%, 8.26%, 9.06%; top 77.8%, 7.6%, 6.93% | `top_route_4`, `top_route_5`, `clean_checkout_8` |
-| Register insertion inside a partition, slow | 550 ps target overall | lane 176.3 to 212.5 ps, surface 201.0 to 283.8 ps | `top_route_4`, `top_route_5` |
-| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 9.9 ps, 513.4 ps, 146.6 ps | `clean_checkout_8`, `make clock-figures` |
-| Tap spread, skew across levels, fast | 25 ps, 100 ps | 14.8 ps, 105.3 ps (122.3 ps in `clean_checkout_5`) | `clean_checkout_8`, `make clock-figures` |
-| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the surface's 4 chains | `make scan-shift-LEVEL`, `clean_checkout_8`, `top_route_5` |
+| Setup / hold slack, top with partition views | 0 | +5.1 ps / +9.4 ps at FF; output setup +7.6 ps (`u_lane0/scan_out[2]`, +52.1 ps in `clean_checkout_8`); shift hold +9.4 ps | `clean_checkout_9` |
+| Flat timing, func mode, slow / fast corner | 0 | setup -9.1 ps (`scan_out[2]`, 4 endpoints, on the half period budget; -46.8 ps at `scan_out[11]` in `clean_checkout_8`) / +180.9 ps; hold +31.3 ps / +9.4 ps (-1.9 ps in `clean_checkout_8`); shift mode hold +31.3 ps / +9.4 ps | `clean_checkout_9`, `make flat-timing` |
+| Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 302.7 ps at SS (2 / 1 / 1 pins at SS / TT / FF in `clean_checkout_7`, 60 / 54 / 54 in `top_eco_5`); counted flat with the partitions' own cells, 17 pins at SS up to 407.9 ps at a surface hold buffer's input (25 up to 699.3 ps in `clean_checkout_8`) and 2 at FF | `clean_checkout_9`, `top_route_5` |
+| Clock slew, TT | 60 ps | lane 44.3 ps; surface 38.7 ps; top 34.6 ps (62.1 ps in `clean_checkout_5`) | `clean_checkout_9`, `top_route_5` |
+| Port skew, `clk` | 53.3 ps | lane 15.6 ps; surface 36.9 ps; top 40.7 ps SS, 36.6 ps TT, 34.5 ps FF (57.8 ps at FF in `clean_checkout_5`) | `clean_checkout_9`, `top_route_5` |
+| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `clean_checkout_9`, `top_route_5` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `clean_checkout_9`, `top_route_5` |
+| Power, reference workload | | lane 16.62 mW, surface 72.8 mW, whole design 155.0 mW | `clean_checkout_9`, `top_route_5` |
+| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 65.0%, 16.0%, 9.84%; surface 56.3%, 8.26%, 9.06%; top 77.8%, 7.6%, 6.93% | `clean_checkout_9`, `top_route_5` |
+| Register insertion inside a partition, slow | 550 ps target overall | lane 232.2 to 283.1 ps (mean 259.3 ps, 176.3 to 212.5 ps before the root delay), surface 201.4 to 284.3 ps (mean 240.9 ps), from their views | `clean_checkout_9` |
+| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 11.7 ps, 513.7 ps, 124.1 ps (146.6 ps in `clean_checkout_8`), the top's own registers spanning 389.6 to 513.7 ps | `clean_checkout_9`, `make clock-figures` |
+| Tap spread, skew across levels, fast | 25 ps, 100 ps | 16.3 ps, 102.7 ps (105.3 ps in `clean_checkout_8`) | `clean_checkout_9`, `make clock-figures` |
+| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the lane's 4 chains of 5,128 flops; the surface's 4 chains | `make scan-shift-LEVEL`, `clean_checkout_9`, `top_route_5` |
 | Mutants caught (all / control) | 85% / 70% | surface 86.7% / 70.0% by its own bench; every level passes sign-off's mutants check | `signoff run` |
 
 ## Status
 
 Closed:
 
+- Lane clock arrival: the lane's flow delays its tree at the clock pin
+  until its mean register arrival on estimates reaches a target
+  (`CLOCK_ROOT_TARGET`, `flow/scripts/clock_root_delay.tcl`). Two
+  `BUFx4_ASAP7_75t_L` stages took the rebuilt lane's registers to a mean of
+  259.3 ps from its pin at the slow corner, 18.4 ps after the surface's
+  240.9 ps, where they had arrived 51.4 ps before it (run
+  `clean_checkout_9`). The wider tree left the lane's input registers 26 ps
+  before the register that its port budgets count from, and its first
+  sign-off failed setup by 8.8 ps; the lane now runs the VT swap ECO, as the
+  surface and the top do, and signs off with +4.1 ps.
+- Lane scan outputs: each chain's output buffer stands at its `scan_out`
+  port (`SCAN_OUT_BUFFER_AT_PORT`), so the top's load no longer hangs on up
+  to 5.3 kOhm of lane wire that the lane's Liberty view models as
+  capacitance alone.
+- Route ECO: the last pass fails, before the stamp is written, when its
+  check finds a pin over the slew or capacitance limit at any corner, and
+  each pass names its check, route, DRC, congestion and reload files by
+  pass (review cases CT9-1 in part and CT9-7). A stand-in run whose check
+  reported three slew pins a corner failed the stage.
 - Top electrical: no pin over the 320 ps slew limit at any corner in either
   mode (run `clean_checkout_8`, flow of `fbeb75f`), where run
   `clean_checkout_7` had 2, 1 and 1 at SS, TT and FF. The closing pass's
@@ -95,12 +115,13 @@ Closed:
   (99 um of M3 in front of it in run `clean_checkout_7`), and a second
   repeater at the middle of that part took it under the limit. Setup went from +2.9 to +1.4 ps in the
   route ECO's own check, and sign-off gives +5.2 ps.
-- The committed flow's top signs off OPEN (run `clean_checkout_8`, flow of
-  `fbeb75f`): setup +5.2 ps, hold +9.6 ps, clock slew 34.6 ps at the typical
-  corner, port skew within 40.8 ps and no slew pin over the limit at any
-  corner. Its only misses are the IR drop's `tool:` rows and the surface's
-  misstated outline goal. It is the top of record now, in place of run
-  `clean_checkout_7`.
+- The committed flow's top signs off OPEN on the rebuilt lane (run
+  `clean_checkout_9`, flow of `87af4fa`): setup +5.1 ps, hold +9.4 ps,
+  output setup +7.6 ps, clock slew 34.6 ps at the typical corner, port skew
+  within 40.7 ps and no slew pin over the limit at any corner (worst
+  302.7 ps). Its only misses are the IR drop's `tool:` rows and the
+  surface's misstated outline goal. It is the top of record now, in place
+  of run `clean_checkout_8`.
 - Late variate valid register and clock slew at the typical corner: the
   moves pass puts a clock buffer on the route of the west channel's branch,
   which ran 233 um around the surface's south end between two BUFx12 with
@@ -137,10 +158,11 @@ Closed:
   sizing leaves over the limit with a repeater on its own route. The slew
   pins of the rebuilt top went from 8, up to 781 ps at `scan_out[20]`, to 3
   at most 13.3 ps over (run `clean_checkout_3`).
-- Lane: signed off on the fourth pass's layout (`SIGNOFF PASS mcs_lane`, 28
-  checks), its figures recorded in `runs/signoff.csv`. Rebuilt from a clean
-  checkout of `102c457` by `make signoff`, it passed again with the same
-  figures (`runs/clean_checkout_1.rst`).
+- Lane: signed off on run `clean_checkout_9`'s layout (`SIGNOFF PASS
+  mcs_lane`, 28 checks), its figures recorded in `runs/signoff.csv` by a
+  first run with `--record` and checked against them by a second. Before,
+  it signed off on the fourth pass's layout and on that layout's rebuild
+  from a clean checkout of `102c457` (`runs/clean_checkout_1.rst`).
 - Surface: every check passes but the misstated outline goal. Figures
   recorded in `runs/signoff.csv`. Its clean rebuild gave the same verdict
   and passed the record check.
@@ -203,16 +225,18 @@ Closed:
 - Top abstract: the ECO carries the route over to the partitions' current
   LEF views, and sign-off's LEF comparison of `mcs_surface` passes.
 - Top routing: DRC, LVS and the router are clean on the top of run
-  `clean_checkout_8`.
-- Top sign-off: on run `clean_checkout_8` it says SIGNOFF OPEN lobelia_mcs,
-  27 checks passed, setup, hold, clocks, electrical and the record among
+  `clean_checkout_9`.
+- Top sign-off: on run `clean_checkout_9` it says SIGNOFF OPEN
+  lobelia_mcs, 26 checks passed, setup, hold, clocks and electrical among
   them, open only ir and levels, both pending. Its figures are in
-  `runs/signoff.csv`, written by a first run with `--record`, and a second
-  run passed the record check against them.
-- Clock across levels: the latest register of the design arrives at 513.4 ps,
-  inside the 595 ps limit (run `clean_checkout_8`).
+  `runs/signoff.csv`, written by that run with `--record`; the second run
+  that checks the record against them was not made for lack of time. On
+  run `clean_checkout_8` a second run passed the record check.
+- Clock across levels: the latest register of the design arrives at 513.7 ps,
+  inside the 595 ps limit (run `clean_checkout_9`).
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
-  the top's ports of run `clean_checkout_8`.
+  the top's ports of run `clean_checkout_9`, and the rebuilt lane's 4
+  chains with their buffers at the ports.
 - Rebuild of the top: `make signoff` in a clean checkout of `72189d1`, with
   the partitions of run `clean_checkout_1`, rebuilt the top without a stop,
   and the clock moves resolved by name on the rebuilt tree
@@ -235,63 +259,64 @@ Open, with each sign-off miss in `signoff/pending`:
   as a misstated limit, so the surface cannot reach SIGNOFF PASS as locked,
   and the top's levels check stays open with it.
 - Slew inside the partitions: counted flat with the partitions' own cells,
-  25 pins over 320 ps at the slow corner, up to 699.3 ps at `output231/A`,
-  the top's buffer behind a lane's scan output (run `clean_checkout_8`).
-  The lane's scan outputs leave through buffers that stand at the last flop
-  of each chain, so each pin hangs on 2.9 to 5.3 kOhm of the lane's wire,
-  and the lane's Liberty view keeps that wire's capacitance but not its
-  resistance. The top's view therefore sees 218 ps at the top's next
-  buffer where the flat view sees 653 ps (flat timing notes, Where the flat
-  view and the top's view differ, traced on run `clean_checkout_7`).
-  Buffers at the lane's scan output pins need a lane rebuild.
+  17 pins over 320 ps at the slow corner, up to 407.9 ps at the inputs of
+  the surface's hold buffers, and 2 at the fast corner (run
+  `clean_checkout_9`). The top's buffers behind the lanes' scan outputs, up
+  to 699.3 ps in run `clean_checkout_8`, are no longer among them. The
+  remaining pins were not traced.
 - Top IR: sign-off draws each partition's current at one node at its center,
   so it reports 13.18% VDD and 14.38% VSS at the surface's node. This is a
   `tool:` row in `signoff/pending` with the CSV evidence, and `make ir-spread`
-  stands in for it (1.51% and 1.47% on run `clean_checkout_8`). Tried
-  again on runs `top_eco_3`, `top_eco_4`, `top_eco_5`, `clean_checkout_7` and
-  `clean_checkout_8`, sign-off gives the same figures.
-- Clocks across the levels: skew 146.6 ps at slow and 105.3 ps at fast
-  (run `clean_checkout_8`, taps within 9.9 and 14.8 ps). Meeting 100 ps
-  needs the partitions rebuilt to one insertion target: with their taps
-  matched exactly, the lane's registers (176.3 to 212.5 ps behind its tap)
-  and the surface's (201.0 to 283.8 ps) still span 107.5 ps, since the
-  surface's tree is about 70 ps longer than the lane's.
-- Flat timing: func setup -46.8 ps at `scan_out[11]`, whose half period
-  budget in the functional mode the lanes' last scan flops miss through the
-  lane and the top, and fast hold -1.9 ps at the variate valid register and
-  -0.1 ps at `word_sampled[46]`, whose inputs the top's own sign-off times
-  with its budget and passes (run `clean_checkout_8`; -21.7 ps in run
-  `clean_checkout_5`). Traced on run `clean_checkout_7`'s databases, the
-  two views agree to 0.1 ps on everything they both model, and two causes
-  make up the rest (flat timing notes, Where the flat view and the top's
-  view differ). The port budgets count from the
-  register nearest the mean clock arrival of the registers that the session
-  sees: the top's own 4,119 in its sign-off, all 28,512 in the flat check,
-  where the lanes' registers pull the reference 54.6 ps earlier at slow and
-  26.8 ps at fast. That alone makes the hold miss. The lanes' scan output
-  wires, above, add 145.3 ps to `scan_out[11]`. The closing pass took a hold
-  buffer off `word_sampled[46]`'s path with 24 ps of hold predicted in the
-  top's view. In the shift mode, the flat check's partition budgets fail:
-  the lanes' inputs arrive up to 3,233.7 ps against their 3,000 ps and the
-  surface's earliest input at -11.8 ps at slow and -17.2 ps at fast
-  against 0.
-  Setup passes in the shift mode. In the functional mode the lanes' start
-  spot and last step inputs, whose paths have two cycles, arrive at up to
-  818.7 ps against the lanes' budget of 666 ps, which does not count the
-  second cycle.
+  stands in for it (1.51% and 1.47% on run `clean_checkout_9`). Tried
+  again on runs `top_eco_3`, `top_eco_4`, `top_eco_5` and `clean_checkout_7`
+  to `clean_checkout_9`, sign-off gives the same figures.
+- Clocks across the levels: skew 124.1 ps at slow and 102.7 ps at fast
+  (run `clean_checkout_9`, taps within 11.7 and 16.3 ps). The lanes now
+  arrive with the surface and the top (means 443.6, 448.5 and 454.5 ps at
+  slow), and the skew is the top's own span, from 389.6 ps at the core
+  reset's output register and the step server's SRAM write register to
+  513.7 ps at the step table's row 0 registers, whose clock gate hangs on a
+  leaf 82 ps after the other rows' gates. Two clock moves for them were
+  tried in the moves pass on run `clean_checkout_2`'s detailed route,
+  stopped after global routing, and did not act: moving row 0's
+  gate one level up raised its clock slew to 72.2 ps, and the early pair
+  shares its leaf with 53 other registers before the moves. Meeting 100 ps
+  needs the top's tree rebuilt with those groups in it.
+- Flat timing: func setup -9.1 ps at `scan_out[2]`, and -6.2 and -3.6 ps at
+  `scan_out[1]` and `scan_out[11]`, on the half period budget of the scan
+  outputs in the functional mode (run `clean_checkout_9`). The top's own
+  sign-off gives that path +7.6 ps. With the buffers at the lane's pins the
+  lane wire no longer adds its 145.3 ps, but the lanes' later clock moved
+  the launch by about 60 ps. The fast hold miss is gone (+9.4 ps, was
+  -1.9 ps at the variate valid register), since the lanes' registers no
+  longer pull the flat session's budget reference away from the top's (all
+  registers' mean 445.9 ps against the top's 454.5 ps at slow, 400.7
+  against 454.1 ps before). The difference of 16.7 ps between the two views
+  at `scan_out[2]` was not traced. In the shift mode the flat check's
+  partition budgets fail: the lanes' inputs arrive up to 3,211.9 ps and the
+  surface's up to 3,042.4 ps against their 3,000 ps; the surface's earliest
+  input, -17.2 ps before, now passes at +7.3 ps. Setup passes in the shift
+  mode. In the functional mode the start spot inputs of lanes 1 and 3, whose
+  paths have two cycles, arrive at up to 752.5 ps against the lanes' budget
+  of 666 ps, which does not count the second cycle.
 - Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8, CT5-3
   to CT5-5, CT5-7 to CT5-9, CT6-2 to CT6-8, CT7-1, CT7-3, CT7-5, CT7-6,
-  CT7-9, CT8-1 to CT8-5, CT8-7 to CT8-10 and CT9-1 to CT9-7 are open, and
-  CT5-1, CT5-6, CT6-1, CT7-2, CT7-4 and CT7-7 are done in part
-  (`doc/design_review.rst`). Three cases are high: the stray step acts on
+  CT7-9, CT8-1 to CT8-5, CT8-7 to CT8-10, CT9-2 to CT9-6 and CT10-1 to
+  CT10-10 are open, and CT5-1, CT5-6, CT6-1, CT7-2, CT7-4, CT7-7, CT9-1 and
+  CT10-9 are done in part (`doc/design_review.rst`). Three cases are high: the stray step acts on
   arrivals taken before the moves (CT8-1), hands a register over without
   looking at the mean (CT8-2), and the closing pass adds hold losses by
   setup path, not by hold path (CT8-9). Of the slew pass's cases, CT9-1
-  says that it is the last to route and nothing in the flow fails on a pin
-  it leaves over the limit, while its repeaters' halves are routed with the
-  layer settings that gave 99 um of M3 before (run `clean_checkout_8`'s
-  halves came back at 49.1 and 36.2 ps). The driver copies, the watched
-  margin and the long hop repeaters were not reviewed.
+  is left with its repeaters' halves routed by the layer settings that gave
+  99 um of M3 before (run `clean_checkout_8`'s halves came back at 49.1 and
+  36.2 ps). The driver copies, the watched margin and the long hop
+  repeaters were not reviewed. Two of the clock root delay's cases are
+  high: make does not run the top's clock trim again when the lanes'
+  insertion changes (CT10-1), so the top of run `clean_checkout_9` keeps a
+  tree trimmed against the earlier lane, and a top built afresh would turn
+  the lanes' delay into tap delay (CT10-2), which the first start of run
+  `clean_checkout_9` showed on estimates: three delay buffers ahead of the
+  top's tree and two ahead of the surface's tap.
 - Straightening the zigzag buffer chains on the straight line between their
   ends made the route far worse (setup -373.3 ps, 206 slew pins), since
   buffers moved off a lane along the line landed across it from their
@@ -299,21 +324,29 @@ Open, with each sign-off miss in `signoff/pending`:
 - The moves' predictions scatter by group against the extraction, and the
   slew guard undid the word gate's move on run `top_route_6`'s tree, which
   had routed within the limits (review cases CT7-1 to CT7-9).
-- Runs `clean_checkout_6`, `clean_checkout_7` and `clean_checkout_8` were
-  built by `make top-final` in clones with an earlier run's build copied
-  in. There make merged the partitions' GDS again, and the files matched
-  the ones that the partitions' own runs had judged in every record but
-  their dates. Run `clean_checkout_6`'s sign-off therefore failed its
-  levels check and counted no partition power; for runs `clean_checkout_7`
-  and `clean_checkout_8` the judged files were copied back before the
-  sign-off. A clean `make signoff` signs off the
-  partitions after their last build and is not affected.
+- Runs `clean_checkout_6` to `clean_checkout_9` were built by `make
+  top-final` in clones with an earlier run's build copied in. There make
+  merged the surface's GDS again each time, since its VT swap ECO writes
+  the GDS on every run, and the files matched the judged ones in every
+  record but their dates. For runs `clean_checkout_7` and `clean_checkout_8`
+  the judged files were copied back before the sign-off. In run
+  `clean_checkout_9` the surface was signed off in the clone, but its first
+  run recorded a GDS that make merged again while it ran, so the top's
+  first sign-off counted no surface power and found no run of the
+  surface's own on its GDS; the surface was signed off once more before the
+  top's sign-off of record. The same run rebuilt the lane in a new folder,
+  so its views were new files, and make rebuilt the top from synthesis
+  though the LEF was the same byte for byte (review case CT10-10); that
+  start was stopped and the LEF given the earlier file's date. A clean
+  `make signoff` signs off the partitions after their last build and
+  builds the top once, and is not affected.
 - Release 1.0 has not been made. One `make signoff` of all three levels
-  from an empty `build/` takes about 2 hours for the partitions side by
-  side, then about 3 hours 33 minutes for the top (run `clean_checkout_2`)
-  and 45 minutes for its sign-off, about 6.5 hours in all on this machine.
-  The slew pass adds about 20 minutes to the top. It has not yet been run
-  in one piece.
+  from an empty `build/` takes about 1 to 2 hours for the partitions side
+  by side (the lane alone took 55 minutes in run `clean_checkout_9`), then
+  about 3 hours 33 minutes for the top (run `clean_checkout_2`), 20 more
+  for the slew pass, and 45 minutes for its sign-off, about 6 hours in all
+  on this machine. It has not yet been run in one piece, and a top built
+  afresh on the new lanes would meet case CT10-2 first.
 
 ## Tools
 
@@ -330,8 +363,9 @@ run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `2787b8b` with HOME
-unset it passed in 15 minutes (911 s).
+what is missing and calls it. On a clean clone of commit `6b2845a` with HOME
+unset it passed in 19 minutes (1,126 s), beside a sign-off run of the top
+on 10 threads; alone it took 15 minutes (911 s at `2787b8b`).
 
 | Command | What it does |
 |---|---|
