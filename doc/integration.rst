@@ -17,8 +17,7 @@ formats are defined in the interface specification, and the block's structure
 and budgets in the specification. The figures of layout, timing, power and IR
 drop come from run top_route_2, the second full pass, unless a figure names
 another run. The top's clock arrivals, port budgets and sign-off figures come
-from run clean_checkout_9, except for the top's power and IR drop, which still
-come from run clean_checkout_8. The block is not yet signed off, and `What is
+from run clean_checkout_9. The block is not yet signed off, and `What is
 signed off`_ lists what remains open.
 
 Neighbours
@@ -874,7 +873,7 @@ partition's current at one node at the partition's center and gives 13.18% on
 VDD and 14.38% on VSS at the surface's node. With each partition's current
 spread over its via stacks (``make ir-spread``) the same layout gives 1.51% on
 VDD and 1.47% on VSS, the surface the worst, inside the top's 2%. The top of
-run clean_checkout_8 gives the same figures both ways. A figure of
+runs clean_checkout_8 and clean_checkout_9 give the same figures both ways. A figure of
 1.70% that the fourth pass gave for sign-off came from a run that drew the
 top's own cells alone, and does not stand. Inside the partitions, sign-off
 gives the lane 0.56% on VDD and 0.61% on VSS at its state SRAM (run
@@ -944,9 +943,10 @@ What is signed off
 
 The block is not signed off as a whole. The lane's figures below come from run
 clean_checkout_9, the surface's from run top_route_5 and the top's from run
-clean_checkout_9. The top's IR drop and power are still those of run
-clean_checkout_8, because the top's first sign-off in run clean_checkout_9 did
-not count the surface's power. Run clean_checkout_9 rebuilt the lane from RTL,
+clean_checkout_9, from the top's second sign-off in that run. The first did
+not count the surface's power, since the surface's record in the clone was
+of a GDS that make had merged again, and the surface was signed off once
+more before it. Run clean_checkout_9 rebuilt the lane from RTL,
 with its tree delayed at its clock pin by two buffer stages and its scan
 output buffers at its ``scan_out`` ports. It then repaired the detailed route
 of run clean_checkout_2 again by the route ECO on the new lane's views, in a
@@ -978,9 +978,8 @@ clock slew, limit 60 ps     pass (44.3 ps)      pass (38.7 ps)     pass (34.6 ps
 port skew, limit 53.3 ps    pass (15.6 ps)      pass (36.9 ps)     pass (40.7 ps at SS)
 IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
                             0.61% VSS           0.68% VSS          and 1.47% VSS spread
-                                                                   (clean_checkout_8)
-power                       16.62 mW            72.8 mW            pass (155.2 mW,
-                                                                   clean_checkout_8)
+                                                                   (clean_checkout_9)
+power                       16.62 mW            72.8 mW            pass (155.0 mW)
 scan shift                  4 chains pass       4 chains pass      22 chains pass
 ==========================  ==================  =================  ==========================
 

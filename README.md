@@ -245,12 +245,13 @@ Closed:
 - Hand-off: `make handoff` writes GDS, LEF, Liberty (slow, fast, typical),
   netlists, SPEF and SDC of all three levels with a manifest, and the pin
   order of the top's edges (`scripts/pin_order.py`). It was built from the
-  databases of run `clean_checkout_8` (the top, on the partitions' clean
-  rebuilds of run `clean_checkout_1`), 32 files, at `2787b8b` with a clean
-  tree. The integration notes are in `doc/integration.rst`, with the
-  partition port budgets against the flat check's arrivals of run
-  `clean_checkout_8` (3,737 of 3,757 timed ports pass at the slow corner,
-  every one at the fast corner).
+  databases of run `clean_checkout_9` (the top and the rebuilt lane, with
+  the surface of run `clean_checkout_1`), 32 files, at `5eef12e` with a
+  clean tree, in 2 minutes. The integration notes are in
+  `doc/integration.rst`, with the partition port budgets against the flat
+  check's arrivals of run `clean_checkout_9` (3,749 of 3,757 timed ports
+  pass at the slow corner, every one at the fast corner; the 8 misses are
+  start spot inputs of lanes 1 and 3, whose paths have two cycles).
 
 Open, with each sign-off miss in `signoff/pending`:
 
