@@ -177,8 +177,10 @@ all, IR 1.74%) and its levels check said the surface's run was not on the
 same GDS. The surface was signed off once more on the file that the top
 merges, with the same verdict and figures, and the top's sign-off above is
 the one after it. Its record check wrote the run's figures to
-``runs/signoff.csv``. A second full run to pass the record check against
-them was not made for lack of time.
+``runs/signoff.csv``. A second full run in the clone at ``65ab6c0``, with
+that file committed, gave the same figures and passed the record check::
+
+    SIGNOFF OPEN lobelia_mcs (not signed off): 27 passed; open: ir, levels; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Flat timing and clock figures
 -----------------------------

@@ -58,7 +58,7 @@ since `81876fe`. Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (28 checks, with the record); surface OPEN (misstated outline goal only); top OPEN, the committed flow's own top on the rebuilt lane (26 checks pass, setup, hold, clocks and electrical among them; open only the IR `tool:` rows and the surface's verdict; the record check was not run against the figures that this run recorded) | `clean_checkout_9`, `top_route_5` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (28 checks, with the record); surface OPEN (misstated outline goal only); top OPEN, the committed flow's own top on the rebuilt lane (27 checks pass, setup, hold, clocks, electrical and the record among them; open only the IR `tool:` rows and the surface's verdict) | `clean_checkout_9`, `top_route_5` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
@@ -227,11 +227,10 @@ Closed:
 - Top routing: DRC, LVS and the router are clean on the top of run
   `clean_checkout_9`.
 - Top sign-off: on run `clean_checkout_9` it says SIGNOFF OPEN
-  lobelia_mcs, 26 checks passed, setup, hold, clocks and electrical among
-  them, open only ir and levels, both pending. Its figures are in
-  `runs/signoff.csv`, written by that run with `--record`; the second run
-  that checks the record against them was not made for lack of time. On
-  run `clean_checkout_8` a second run passed the record check.
+  lobelia_mcs, 27 checks passed, setup, hold, clocks, electrical and the
+  record among them, open only ir and levels, both pending. Its figures are
+  in `runs/signoff.csv`, written by a first run with `--record`, and a
+  second run passed the record check against them.
 - Clock across levels: the latest register of the design arrives at 513.7 ps,
   inside the 595 ps limit (run `clean_checkout_9`).
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
