@@ -204,9 +204,10 @@ A core reset alone ends the run, discards the results and variates in flight
 and restarts the variate stream at variate 0. It keeps the configuration,
 and a register access that is waiting is served after the reset. A host reset
 alone lowers ``host_ack``, and an access in progress may or may not have been
-performed. If both resets fall during an access, the access is lost and you
-start it again after both resets. The full rules are in the interface
-specification (Clocks and resets, and Resets during a register access).
+performed. If both resets fall during an access, ``host_ack`` falls, and the
+access may or may not have been performed. Start it again after both resets.
+The full rules are in the interface specification (Clocks and resets, and
+Resets during a register access).
 
 Programming a run
 -----------------

@@ -21,8 +21,13 @@ Port          Period      Use
 ``host_clk``  5.0 ns      Register port handshake.
 ============  ==========  ====================================================
 
-The two clocks are asynchronous to each other. In the ``shift`` mode both run at
-10 ns and ``scan_en`` is 1.
+The two clocks are asynchronous to each other. Every rule in this document,
+the minimum reset lengths included, holds at these periods. In the ``func``
+mode the block is not specified at other periods. In the ``shift`` mode both
+run at 10 ns and ``scan_en`` is 1.
+
+``host_clk`` may stop at any time outside a host reset. An access in progress
+completes when it runs again.
 
 ``rst_n`` resets the core domain and ``host_rst_n`` the host domain. Both are
 active low and may change at any time. Each passes through a two-stage
@@ -137,14 +142,18 @@ The register port is a four-phase handshake on ``host_clk``:
    ``host_rdata`` is valid from the edge where ``host_ack`` rises until the
    edge where it falls.
 3. The controller lowers ``host_req``.
-4. The block lowers ``host_ack`` on the next edge or later. The controller
-   starts the next access only after it has seen ``host_ack`` low.
+4. The block lowers ``host_ack`` at the second ``host_clk`` edge after
+   ``host_req`` falls. The controller starts the next access only after it
+   has seen ``host_ack`` low.
 
 ``host_ack`` stays high until ``host_req`` falls, whatever the core does, and
-an acknowledged access is never performed again. While the core is in reset
-the request waits; the core serves it after the reset ends and then
-acknowledges it. An access takes about four ``host_clk`` cycles and eight
-``clk`` cycles from ``host_req`` to ``host_ack``.
+an acknowledged access is never performed again, unless a host reset comes
+between. While the core is in reset the request waits; the core serves it
+after the reset ends and then acknowledges it. At the periods in `Clocks and
+resets`_, ``host_ack`` rises at most eight ``host_clk`` cycles after
+``host_req`` rises, or after ``rst_n`` rises where the request waited through
+a core reset. Where the request came during a host reset, it rises at most
+ten ``host_clk`` cycles after ``host_rst_n`` rises.
 
 ``host_addr`` is a word address. Reads of addresses that hold nothing return 0,
 and writes to them have no effect.
@@ -162,7 +171,8 @@ Address       Name                Type  Contents
 0x0004        ``START_SPOT``      RW    [31:0] start log-spot *s0*, signed, 24 fraction bits
 0x0005        ``PARAMETERS``      RO    [3:0] ``ISSUE_INTERVAL``
 0x0008        ``PERF_STEPS``      RO    path steps completed since the last start
-0x0009        ``PERF_CYCLES``     RO    ``clk`` cycles since the last start while ``BUSY``
+0x0009        ``PERF_CYCLES``     RO    ``clk`` edges after the one that performs ``START``, up to and
+                                        including the one at which ``BUSY`` falls
 0x000A        ``PERF_CONFLICTS``  RO    arbiter conflict cycles since the last start
 0x0100 + *k*  ``KNOT[k]``         RW    [15:0] knot *K[k]*, [31:16] reciprocal width *R[k]*, *k* = 0 to 31
 0x1000 + *n*  ``GRID``            RW    node word, see below
@@ -171,7 +181,8 @@ Address       Name                Type  Contents
 
 Unused bits read 0. The performance counters are 32 bits wide, wrap, and are
 cleared by ``START``. An arbiter conflict cycle is a ``clk`` cycle in which at
-least one request queue head is valid and is not granted.
+least one request queue head that has finished its interval search is not
+granted.
 
 ``GRID``: node (*k*, *t*), *k* = 0 to 31 (strike) and *t* = 0 to 63 (time),
 word *w* = 0 or 1, lies at 0x1000 + 128 *k* + 2 *t* + *w*. Word 0 is bits
@@ -214,7 +225,8 @@ Writes to the read-only registers have no effect at any time and never set
 
 ``START`` clears ``DROPPED`` and the performance counters, sets ``BUSY``, and
 starts all four lanes. ``BUSY`` falls when every lane has written back its last
-path step and all 512 results have left ``res_data``.
+path step and all 512 results have left ``res_data``. It falls at the ``clk``
+edge after the last result leaves.
 
 Formats
 -------
@@ -385,8 +397,11 @@ Reset                                                Outcome
 ===================================================  ==============================================================================
 ``rst_n`` alone before the core performs the access  the access waits; the core performs it after the reset
 ``rst_n`` alone after the core performs it           performed once, acknowledged once; ``host_ack`` holds until ``host_req`` falls
-``host_rst_n`` alone during an access                ``host_ack`` falls; the access may or may not have been performed
-both together                                        the access is lost; start again after both resets
+``host_rst_n`` alone during an access                ``host_ack`` falls, and the access may or may not have been performed. If it
+                                                     is performed, that happens before any later access.
+``host_req`` still high when ``host_rst_n`` rises    served as a new access, also if it was performed before the reset
+both together                                        ``host_ack`` falls, and the access may or may not have been performed. Start
+                                                     it again after both resets.
 access in the first cycle after a reset ends         served normally
 ===================================================  ==============================================================================
 
@@ -428,9 +443,17 @@ Port               Dir  Width  Meaning
 ``cfg_start``      in   1      start a run (pulse)
 ``cfg_last_step``  in   8      ``LAST_STEP``, held during a run
 ``cfg_spot``       in   32     ``START_SPOT``, held during a run
-``cfg_busy``       out  1      the lane has path steps or results outstanding
+``cfg_busy``       out  1      the lane has path steps of the run
+                               outstanding. Falls at the write-back of the
+                               last one, with the last result on
+                               ``res_valid``, before its credit returns.
 ``cfg_step_done``  out  1      one path step written back (pulse)
 =================  ===  =====  ==============================================
+
+In each run the lane pulses ``step_req`` for one cycle for each row, rows 0 to
+``LAST_STEP`` in order, with the row number on ``step_index``, and has one row
+request outstanding at a time. The top answers each with one ``step_valid``
+pulse and the row on ``step_row``, in order, after any number of cycles.
 
 The lane starts with 4 request credits, 4 variate credits (the top counts
 these) and 8 result credits (the top holds eight results for each lane). It

@@ -210,8 +210,10 @@ Gather pipeline
 ~~~~~~~~~~~~~~~
 
 The gather loop takes 7 cycles from the lane's request register to node data
-in the lane's return register, without contention. The limit is 8, and the
-spare cycle is kept for a long path found at placement.
+in the lane's return register, without contention. The limit is 8. At an
+interval of 3 the lane's four return FIFO entries cover only the 7-cycle loop,
+so a gather of 8 cycles, or one that waits behind a conflict, lowers the lane
+to 80% of peak. At an interval of 4 they cover gathers of up to 9 cycles.
 
 ====  ===============================================================  =======
 Edge  Register                                                         Level
@@ -308,11 +310,13 @@ results (last step only)    1 a cycle             1 a cycle       100%
 
 Results are sent only after the last step, so the result port is busy only
 at the end of a run. At an interval of 3 the variate and bank use rise to
-67%, and the last step's results come at 1.33 a cycle. The lanes then wait
-for result credits during that step, which costs at most a quarter of one
-step's time. At peak, a run of ``LAST_STEP`` + 1 steps takes
-128 x (``LAST_STEP`` + 1) x ``ISSUE_INTERVAL`` cycles, or 131,072 cycles
-(140 us) for 256 steps at the planned interval.
+67%, and the last step's demand for results to 1.33 a cycle. In the last step
+each lane also waits for its result credits, because a credit returns about
+36 cycles after the path that took it. With every credit returned at once, a
+lane's last step takes 564 cycles at an interval of 3 (1.47 step times) and
+632 at an interval of 4 (1.23). At peak, every step before the last takes
+128 x ``ISSUE_INTERVAL`` cycles, so a run of 256 steps at the planned interval
+takes 255 x 512 + 632 = 131,192 cycles (140 us).
 
 The testbench's workload run reads ``PERF_STEPS`` and ``PERF_CYCLES`` at the
 end of the run and ``ISSUE_INTERVAL`` from ``PARAMETERS``. It prints
