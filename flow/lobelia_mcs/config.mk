@@ -56,6 +56,11 @@ export ROUTE_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # pins detached. The scripted H-tree to the partitions follows it, and the trim aligns the two.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
 export CLOCK_TRIM_TCL = $(FLOW_DIR)/scripts/top_htree.tcl
+# Leave the trim out and report its estimates. The lanes' clock root delay now aligns their
+# registers with the surface's and the top's after routing (run clean_checkout_9, means 443.4 to
+# 454.5 ps), and on placement estimates the lanes look 73 ps later than after routing, so the trim
+# would put three buffers ahead of the top's tree and two ahead of the surface tap.
+export TOP_CLOCK_TRIM = 0
 # Move clock buffers that stand more than 20 um from the registers they drive onto them. The builder
 # left the last buffers of the top's small gated trees beside their clock gates, up to 138 um away,
 # which gave 221 ps of clock slew on estimates and 286 ps at 51 pins after routing (run top_route_3).

@@ -128,6 +128,15 @@ proc remove_trim_buffer {targets index} {
 estimate_parasitics -placement
 set early [expr {[lane_target] - [top_arrival]}]
 set branches [list top [expr {$early > 0 ? [builder_roots] : "htree_root"}] surface htree_surface_tap]
+
+# Report the estimates alone where the level leaves the trim out
+# On placement estimates the H-tree's taps come about 73 ps later against the builder's tree than
+# after routing, so a trim on them undoes the lanes' own clock root delay (design review CT10-2).
+if {[info exists ::env(TOP_CLOCK_TRIM)] && !$::env(TOP_CLOCK_TRIM)} {
+  puts [format "Clock trim: left out, top registers at %.1f ps, surface registers at %.1f ps, lanes at %.1f ps on estimates" \
+    [top_arrival] [expr {[pin_arrival u_surface/clk] + $surface_insertion}] [lane_target]]
+  set branches {}
+}
 foreach {branch target_buffer} $branches {
   set previous ""
   for {set index 0} {$index < 24} {incr index} {
