@@ -24,8 +24,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
 
-# Outline at RTL freeze: 94.392 x 212.760 um, 52% starting utilization
+# Outline at RTL freeze: 94.392 x 212.760 um (20,082.84 um2), 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
-min = 20083
-max = 20084
+min = 20082
+max = 20083
