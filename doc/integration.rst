@@ -113,9 +113,10 @@ lane clock pins, with a matched branch to the surface's clock pin at the
 center. Each partition then has its own tree from that pin. The lane delays
 its tree at its clock pin by two buffer stages, so that its registers arrive
 with the surface's (run clean_checkout_9). Beside the H-tree, the tree
-builder balances the top's own registers from the same pin, the flow then
-takes out its delay buffers and delays the early branches, and a trim delays
-whichever of the two trees comes out early. After routing, the route ECO
+builder balances the top's own registers from the same pin, and the flow then
+takes out its delay buffers and delays the early branches. The two trees are
+not trimmed against each other, since the lanes' delay at their clock pins
+already brings their registers to the others'. After routing, the route ECO
 delays the early H-tree taps to the latest one on the extracted delays. The
 plan is in the specification, Clock tree.
 

@@ -641,7 +641,7 @@ beside their clock gates, up to 138 um from the registers that they drive,
 which gave 286 ps of clock slew. After the tree is built and the SRAMs have
 joined it, the flow moves each buffer of the builder that drives register
 clock pins and stands more than 20 um from the center of its loads onto that
-center, before the trim and the repairs. The H-tree's buffers and the SRAMs'
+center, before the repairs. The H-tree's buffers and the SRAMs'
 own leaf buffers stay where they are.
 
 The builder also balances the clock gates' clock pins as if they were macro

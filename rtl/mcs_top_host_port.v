@@ -47,9 +47,12 @@ module mcs_top_host_port (
       ack <= 1'b0;
     end else begin
       request_sampled <= host_req;
+      // Clear the flag whenever host_req is low. A legal controller holds host_req
+      // until host_ack, so this drops only a flag left from power-up, which the
+      // core would otherwise serve when its reset ends before the host reset.
       if (start)
         request <= 1'b1;
-      else if (finish)
+      else if (finish | ~request_sampled)
         request <= 1'b0;
       if (finish)
         ack <= 1'b1;

@@ -177,27 +177,39 @@ the data inputs to X wherever the interface leaves them undefined:
 ``host_wdata`` while ``host_req`` is 0, and ``scan_in`` throughout, with
 ``scan_en`` at 0.
 
-Both resets are low from power-up and are held for the minimum lengths of the
-interface specification (section Clocks and resets): ``rst_n`` for 24
-``clk`` edges and ``host_rst_n`` for 4 ``host_clk`` edges. One run releases
-``host_rst_n`` first, the other ``rst_n`` first. In the middle of every clock
-cycle the bench checks the interface's reset rules and that ``var_ready``,
-``res_valid`` and ``host_ack`` are neither X nor Z once their reset is
-released. The interface names no other control or handshake output. After
+Each reset is held for the minimum length of the interface specification
+(section Clocks and resets): ``rst_n`` for 24 ``clk`` edges and
+``host_rst_n`` for 4 ``host_clk`` edges. In two runs both resets are low
+from power-up, and one releases ``host_rst_n`` first, the other ``rst_n``
+first. In the third run ``host_rst_n`` is high at power-up, ``rst_n`` is
+released first, and ``host_rst_n`` falls 20 ``clk`` edges later, so the core
+leaves its reset while the host side still holds its power-up state. In the
+middle of every clock cycle the bench checks the interface's reset rules and
+that ``var_ready``, ``res_valid`` and ``host_ack`` are neither X nor Z once
+their reset is released. At every ``clk`` edge with ``rst_n`` high it also
+checks that the register file's capture signal is known, since Icarus takes
+an ``if`` on X as false and an X request would otherwise stay hidden from the
+ports. The interface names no other control or handshake output. After
 reset it reads ``ID``, ``STATUS`` and ``PARAMETERS``, writes the 46
 configuration words of the case ``short``, starts a one-step run of 512 paths,
 feeds its variates, takes the results with a random ``res_ready`` and matches
 each result with the case's expected results. Any read that returns X with
 ``host_ack`` high fails, and so does any result that is not expected.
 
-=================  ==============  =============================================  ========================================
-Run                Control X or Z  Data outputs X after reset                     Data outputs X after traffic
-=================  ==============  =============================================  ========================================
-host_rst_n first   0 of 3,809      ``res_data`` 64 bits, ``host_rdata`` 32 bits   none
-rst_n first        0 of 3,849      ``res_data`` 64 bits, ``host_rdata`` 32 bits   none
-=================  ==============  =============================================  ========================================
+=====================  ==============  =============================================  ========================================
+Run                    Control X or Z  Data outputs X after reset                     Data outputs X after traffic
+=====================  ==============  =============================================  ========================================
+host_rst_n first       0 of 3,809      ``res_data`` 64 bits, ``host_rdata`` 32 bits   none
+rst_n first            0 of 3,849      ``res_data`` 64 bits, ``host_rdata`` 32 bits   none
+rst_n before host      0 of 3,866      ``res_data`` 64 bits, ``host_rdata`` 32 bits   none
+=====================  ==============  =============================================  ========================================
 
-Both runs pass. After reset ``var_ready`` is 1, and ``res_valid`` and
+All three runs pass, with the capture signal known at every ``clk`` edge. On
+the host port as it was before the request flag was cleared with
+``host_req`` low, the third run failed. The core's capture signal was X from
+29.9 ns, 4.5 ns after ``rst_n`` rose, for 29 ``clk`` cycles until the host
+reset acted, and the after-reset checkpoint failed. The other two runs
+passed on it. After reset ``var_ready`` is 1, and ``res_valid`` and
 ``host_ack`` are 0. ``res_data`` is X because the datapath has no reset and no
 result has been sent. ``host_rdata`` is X because its clock gate opens during
 the host reset and captures the core's read data register, which has no reset
@@ -219,6 +231,7 @@ Bad input                           Result
 ``var_ready`` X from power-up       fails, ``var_ready x`` at the 2nd ``clk`` edge of ``rst_n``
 ``host_ack`` Z after both resets    fails, ``host_ack z in the idle phase`` and the after-reset checkpoint
 ``res_valid`` X during the traffic  fails, ``res_valid x in the traffic phase``, after-reset checkpoint passes
+request flag X to the host reset    fails, capture X with ``rst_n`` high, in the third run's order
 bench with a syntax error           fails at compile
 run stalled past a 5 s limit        fails, timed out
 ``iverilog`` missing                fails, script exit 1
@@ -235,8 +248,10 @@ Limits and what was not run
   ``else`` arm and a ``case`` on X matches no item, so an X inside the design
   can stay hidden from the ports. The check looks at the top's ports only.
   No gate-level four-state simulation was run.
-* The four-state check uses the minimum reset lengths and two release orders
-  only, and the ``shift`` mode (``scan_en`` at 1) is not simulated.
+* The four-state check uses the minimum reset lengths and three reset orders
+  only, with both clocks running from power-up, and the ``shift`` mode
+  (``scan_en`` at 1) is not simulated. The capture check names a signal
+  inside the register file.
 * Expression coverage and the coverage of the partition benches were not
   measured.
 * The older Verilator 5.032 that is also installed writes no point types into

@@ -28,6 +28,21 @@ iverilog -g2005 -o "$build/top_tb.vvp" -s top_tb \
   "$root"/tests/models/ICGx1_ASAP7_75t_R.v \
   $partitions
 
-echo "running"
+echo "running the smoke sequence"
 vvp -n "$build/top_tb.vvp" | tee "$build/top_tb.log"
-grep -q " 0 failed" "$build/top_tb.log"
+
+echo "running the power-up case"
+vvp -n "$build/top_tb.vvp" +power_up_request | tee "$build/top_power_up.log"
+
+# Pass only if each run reports its checks with none failed
+status=0
+for log in "$build/top_tb.log" "$build/top_power_up.log"; do
+  if ! grep -q "^[1-9][0-9]* passed, 0 failed$" "$log"; then
+    echo "FAIL: $log"
+    status=1
+  fi
+done
+if [ "$status" -eq 0 ]; then
+  echo "top: smoke sequence and power-up case pass"
+fi
+exit $status

@@ -175,6 +175,42 @@ module top_tb;
     lane_busy_before = dut.lane_busy;
   end
 
+  // Watch the outputs and the core's captures in the power-up case
+  // Count an edge where res_valid is not low, var_ready is not low before
+  // the 5th edge after rst_n rises or X after it, host_ack is X once the host
+  // reset has acted, or the core takes a request before the controller has
+  // made one.
+  reg         power_up_watch = 1'b0;
+  reg         host_reset_done = 1'b0;
+  reg         controller_started = 1'b0;
+  integer     power_up_rise_edges = 0;
+  integer     power_up_results = 0;
+  integer     power_up_var_ready = 0;
+  integer     power_up_unknown = 0;
+  integer     power_up_captures = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (power_up_watch) begin
+      if (rst_n)
+        power_up_rise_edges = power_up_rise_edges + 1;
+      if (res_valid !== 1'b0)
+        power_up_results = power_up_results + 1;
+      if ((!rst_n || power_up_rise_edges < 5) && var_ready !== 1'b0)
+        power_up_var_ready = power_up_var_ready + 1;
+      if (rst_n && var_ready !== 1'b0 && var_ready !== 1'b1)
+        power_up_unknown = power_up_unknown + 1;
+      if (!controller_started && dut.u_register_file.capture !== 1'b0)
+        power_up_captures = power_up_captures + 1;
+    end
+  end
+
+  always @(posedge host_clk) begin
+    #1;
+    if (power_up_watch && host_reset_done && host_ack !== 1'b0 && host_ack !== 1'b1)
+      power_up_unknown = power_up_unknown + 1;
+  end
+
   reg  [31:0] value;
   reg  [31:0] row_word [0:3];
   reg  [127:0] row_seen;
@@ -184,9 +220,106 @@ module top_tb;
   integer     attempt;
   integer     repeats;
 
+  // Power-up with a request flag left set
+  // Deposit the power-up state at time 0, before any clock edge. The host
+  // side holds a START write with its request flag set, and the core's
+  // acknowledge and the host's copy of it are low. host_rst_n is high from
+  // power-up, so only a host reset clears the flag, and rst_n is released
+  // 60 clk cycles before that reset.
+  // Also start each reset synchronizer at the level of its input. Otherwise
+  // the core's reset chain is X for four edges and the core_ack update turns
+  // the deposited 0 into X before rst_n has acted.
+  task power_up_request;
+    begin
+      $display("power-up with a START write in the host port");
+      host_rst_n = 1'b1;
+      dut.u_reset.u_host_sync.stage1 = 1'b1;
+      dut.u_reset.u_host_sync.stage2 = 1'b1;
+      dut.u_reset.u_core_sync.stage1 = 1'b0;
+      dut.u_reset.u_core_sync.stage2 = 1'b0;
+      dut.u_reset.core_reset_delay_n = 1'b0;
+      dut.u_reset.core_reset_out_n = 1'b0;
+      dut.u_host_port.request_sampled = 1'b0;
+      dut.u_host_port.ack = 1'b0;
+      dut.u_host_port.request = 1'b1;
+      dut.u_host_port.request_write = 1'b1;
+      dut.u_host_port.request_address = 16'h0001;
+      dut.u_host_port.request_data = 32'h00000001;
+      dut.u_host_port.u_ack_sync.stage1 = 1'b0;
+      dut.u_host_port.u_ack_sync.stage2 = 1'b0;
+      dut.u_register_file.core_ack = 1'b0;
+
+      // Read the deposited state back
+      #1;
+      $display("  request %b, write %b, address %h, data %h, core_ack %b, acknowledge synchronizer %b%b",
+               dut.u_host_port.request, dut.u_host_port.request_write, dut.u_host_port.request_address,
+               dut.u_host_port.request_data, dut.u_register_file.core_ack, dut.u_host_port.u_ack_sync.stage1,
+               dut.u_host_port.u_ack_sync.stage2);
+      check(dut.u_host_port.request === 1'b1 && dut.u_host_port.request_write === 1'b1
+            && dut.u_host_port.request_address === 16'h0001 && dut.u_host_port.request_data === 32'h00000001,
+            "request flag and START write deposited");
+      check(dut.u_register_file.core_ack === 1'b0 && dut.u_host_port.u_ack_sync.stage1 === 1'b0
+            && dut.u_host_port.u_ack_sync.stage2 === 1'b0, "core_ack and its synchronizer deposited low");
+      check(host_rst_n === 1'b1 && dut.u_reset.host_reset_n === 1'b1 && dut.core_reset_n === 1'b0,
+            "host side out of reset, core in reset");
+
+      // Hold rst_n for 30 cycles, watching from the 2nd edge
+      repeat (2) @(posedge clk);
+      power_up_watch = 1'b1;
+      repeat (28) @(posedge clk);
+      #300;
+      $display("release rst_n, request flag %b", dut.request);
+      rst_n = 1'b1;
+
+      // Assert host_rst_n 60 cycles later for 5 host_clk cycles
+      repeat (60) @(posedge clk);
+      #300;
+      $display("assert host_rst_n, request flag %b, BUSY %b", dut.request, dut.u_register_file.busy);
+      host_rst_n = 1'b0;
+      repeat (5) @(posedge host_clk);
+      #1000;
+      host_rst_n = 1'b1;
+      $display("release host_rst_n");
+      repeat (2) @(posedge host_clk);
+      host_reset_done = 1'b1;
+      repeat (2) @(posedge host_clk);
+
+      // Read STATUS as the controller's first access
+      controller_started = 1'b1;
+      host_read(16'h0002, value);
+      $display("  STATUS %h", value);
+      check(value[0] === 1'b0, "BUSY reads 0 after both resets");
+      check(value[1] === 1'b0, "DROPPED reads 0 after both resets");
+      check(power_up_captures == 0, "core takes no request before the controller");
+      repeat (20) @(posedge clk);
+      $display("  edges with res_valid not low %0d, var_ready not low early %0d, var_ready or host_ack X %0d",
+               power_up_results, power_up_var_ready, power_up_unknown);
+      check(power_up_results == 0, "no result on res_valid");
+      check(power_up_var_ready == 0, "var_ready low to the 5th edge after rst_n");
+      check(power_up_unknown == 0, "var_ready and host_ack known after the resets");
+
+      // Write and read back a run setting
+      $display("register access after both resets");
+      host_write(16'h0003, 32'h0000003C);
+      host_read(16'h0003, value);
+      check(value === 32'h0000003C, "LAST_STEP reads back");
+      host_read(16'h0000, value);
+      check(value === 32'h4C4D4353, "ID reads 0x4C4D4353");
+      check(access_timeouts == 0, "no register access timed out");
+      power_up_watch = 1'b0;
+    end
+  endtask
+
   initial begin
     for (lane = 0; lane < 4; lane = lane + 1)
       lane_count[lane] = 0;
+
+    // Run the power-up case instead of the smoke sequence if asked
+    if ($test$plusargs("power_up_request")) begin
+      power_up_request;
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
 
     // Reset both domains
     $display("reset both domains");

@@ -80,12 +80,13 @@ simulate() {
   return 1
 }
 
-# Check the design with both release orders
+# Check the design with each reset order
+orders=(host_first core_first core_before_host)
 if [ "$mode" = check ]; then
   passed=0
   failed=0
   if compile design; then
-    for order in host_first core_first; do
+    for order in "${orders[@]}"; do
       if simulate design "design_$order" yes +order="$order"; then
         passed=$((passed + 1))
       else
@@ -93,7 +94,7 @@ if [ "$mode" = check ]; then
       fi
     done
   else
-    failed=2
+    failed=${#orders[@]}
   fi
   echo "$passed passed, $failed failed"
   if [ "$failed" -eq 0 ]; then
@@ -143,6 +144,16 @@ if [ "$result" -ne 0 ] && ! grep -q '^  pass after reset' "$build/break_res_vali
   result=0
 fi
 expect_fail break_res_valid "$result" "res_valid X during the traffic"
+
+# Hold the host request flag at X from power-up until host_rst_n falls
+compile break_request_flag -DXPROP_BREAK=u_host_port.request -DXPROP_BREAK_UNTIL_HOST_RESET \
+  && simulate break_request_flag break_request_flag no +order=core_before_host
+result=$?
+if [ "$result" -ne 0 ] && ! grep -q '^  FAIL after reset' "$build/break_request_flag.log"; then
+  echo "  the after-reset checkpoint did not report the fault"
+  result=0
+fi
+expect_fail break_request_flag "$result" "request flag X until the host reset, core released first"
 
 # Compile a bench with a syntax error
 compile break_compile -DXPROP_BREAK_COMPILE && simulate break_compile break_compile no

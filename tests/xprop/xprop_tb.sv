@@ -9,6 +9,7 @@ module xprop_tb;
 
   localparam CORE_RESET_CYCLES = 24;
   localparam HOST_RESET_CYCLES = 4;
+  localparam HOST_RESET_DELAY  = 20;
   localparam HOST_TIMEOUT      = 400;
   localparam ERROR_LIMIT       = 20;
   localparam RUN_RESULTS       = 512;
@@ -116,9 +117,11 @@ module xprop_tb;
     phase_name = p == PHASE_RESET ? "reset" : p == PHASE_IDLE ? "idle" : "traffic";
   endfunction
 
-  // Self-test: force one output of the design
-  // XPROP_BREAK names the output, XPROP_BREAK_VALUE gives the value (X unless
+  // Self-test: force one signal of the design
+  // XPROP_BREAK names the signal, XPROP_BREAK_VALUE gives the value (X unless
   // given) and XPROP_BREAK_PHASE the phase from which it is forced.
+  // XPROP_BREAK_UNTIL_HOST_RESET releases it when host_rst_n falls, so that a
+  // host-side register keeps the forced value until the host reset clears it.
 `ifdef XPROP_BREAK
 `ifndef XPROP_BREAK_VALUE
 `define XPROP_BREAK_VALUE 1'bx
@@ -129,8 +132,13 @@ module xprop_tb;
   initial begin
     wait (phase >= `XPROP_BREAK_PHASE);
     force dut.`XPROP_BREAK = `XPROP_BREAK_VALUE;
-    $display("%0.3f ns: self-test forces one output of the design from the %0s phase", $realtime / 1000.0,
+    $display("%0.3f ns: self-test forces one signal of the design from the %0s phase", $realtime / 1000.0,
              phase_name(phase));
+`ifdef XPROP_BREAK_UNTIL_HOST_RESET
+    @(negedge host_rst_n);
+    release dut.`XPROP_BREAK;
+    $display("%0.3f ns: self-test releases the signal as host_rst_n falls", $realtime / 1000.0);
+`endif
   end
 `endif
 
@@ -187,13 +195,36 @@ module xprop_tb;
   end
 
   // Check host_ack in the middle of each host_clk cycle
+  // Skip the X check until the host reset has been held for its minimum, as
+  // host_rst_n may be high from power-up and host_ack is then undefined.
   always @(negedge host_clk) begin
     control_samples = control_samples + 1;
     if (!host_rst_n && host_fall_edges >= 2 && host_ack !== 1'b0)
       fail($sformatf("host_ack %b at host_clk edge %0d of host_rst_n, expected 0", host_ack, host_fall_edges));
-    if (host_rst_n && unknown_bit(host_ack)) begin
+    if (host_rst_n && host_fall_edges >= HOST_RESET_CYCLES && unknown_bit(host_ack)) begin
       control_x[phase] = control_x[phase] + 1;
       fail($sformatf("host_ack %b in the %0s phase", host_ack, phase_name(phase)));
+    end
+  end
+
+  // Check the core's capture of a host request in the middle of each clk cycle
+  // Report an unknown capture as an error although no output shows it yet. The
+  // simulator takes an X condition as false, so the core stays idle here where
+  // the silicon may perform an access that the controller never made. Report
+  // each stretch of X once, at its start.
+  integer capture_x = 0;
+  integer capture_x_samples = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && unknown_bit(dut.u_register_file.capture)) begin
+      if (capture_x == 0)
+        fail($sformatf("register port capture %b with rst_n high, request %b, core_ack %b", dut.u_register_file.capture,
+                       dut.request, dut.core_ack));
+      capture_x = capture_x + 1;
+      capture_x_samples = capture_x_samples + 1;
+    end else if (capture_x != 0) begin
+      $display("%0.3f ns: register port capture known again after %0d clk cycles", $realtime / 1000.0, capture_x);
+      capture_x = 0;
     end
   end
 
@@ -360,9 +391,14 @@ module xprop_tb;
     void'($value$plusargs("order=%s", order));
     load_case();
 
-    // Hold both resets from power-up for their minimum length
-    $display("%0.3f ns: power-up with every register at X, both resets low, release %0s", $realtime / 1000.0,
-             order);
+    // Apply the resets in the chosen order
+    // host_first and core_first hold both resets from power-up for their
+    // minimum length. core_before_host holds only rst_n from power-up and
+    // asserts host_rst_n after the core has left its reset.
+    if (order == "core_before_host")
+      host_rst_n = 1'b1;
+    $display("%0.3f ns: power-up with every register at X, rst_n %b, host_rst_n %b, order %0s", $realtime / 1000.0,
+             rst_n, host_rst_n, order);
     if (order == "host_first") begin
       wait (host_fall_edges == HOST_RESET_CYCLES);
       #1000;
@@ -372,7 +408,7 @@ module xprop_tb;
       #300;
       rst_n = 1'b1;
       $display("%0.3f ns: rst_n released after %0d clk edges", $realtime / 1000.0, core_fall_edges);
-    end else begin
+    end else if (order == "core_first") begin
       wait (core_fall_edges == CORE_RESET_CYCLES);
       #300;
       rst_n = 1'b1;
@@ -381,6 +417,26 @@ module xprop_tb;
       #1000;
       host_rst_n = 1'b1;
       $display("%0.3f ns: host_rst_n released after %0d host_clk edges", $realtime / 1000.0, host_fall_edges);
+    end else if (order == "core_before_host") begin
+      wait (core_fall_edges == CORE_RESET_CYCLES);
+      #300;
+      rst_n = 1'b1;
+      $display("%0.3f ns: rst_n released after %0d clk edges", $realtime / 1000.0, core_fall_edges);
+
+      // Assert host_rst_n once the core runs
+      // Until then the core faces the host side's power-up state, which must
+      // not start an access or leave the core unknown.
+      wait (core_rise_edges == HOST_RESET_DELAY);
+      #700;
+      host_rst_n = 1'b0;
+      $display("%0.3f ns: host_rst_n asserted %0d clk edges after rst_n rose", $realtime / 1000.0, core_rise_edges);
+      wait (host_fall_edges == HOST_RESET_CYCLES);
+      #1000;
+      host_rst_n = 1'b1;
+      $display("%0.3f ns: host_rst_n released after %0d host_clk edges", $realtime / 1000.0, host_fall_edges);
+    end else begin
+      $display("XPROP FAIL: unknown order %0s", order);
+      $finish;
     end
     phase = PHASE_IDLE;
     repeat (20) @(posedge clk);
@@ -433,6 +489,8 @@ module xprop_tb;
     $display("%0.3f ns: %0d samples of the control outputs, X or Z in reset %0d, idle %0d, traffic %0d",
              $realtime / 1000.0, control_samples, control_x[PHASE_RESET], control_x[PHASE_IDLE],
              control_x[PHASE_TRAFFIC]);
+    $display("%0.3f ns: register port capture X or Z at %0d clk edges with rst_n high", $realtime / 1000.0,
+             capture_x_samples);
     if (errors == 0)
       $display("XPROP PASS");
     else
