@@ -55,6 +55,7 @@ SIGNOFF_STATUS := build/signoff-status
 SIGNOFF_STEPS := "$(MAKE) scan-shift-mcs_lane scan-shift-mcs_surface scan-shift-lobelia_mcs" \
   "$(MAKE) figures-mcs_lane figures-mcs_surface figures-lobelia_mcs" \
   "$(MAKE) -k flat-timing clock-figures" \
+  "$(MAKE) htree-layers" \
   "$(MAKE) ir-spread"
 
 .PHONY: signoff-levels signoff-mcs_lane signoff-mcs_surface signoff-lobelia_mcs

@@ -25,6 +25,24 @@ $(FIGURES_TARGETS): figures-%:
 figures-selftest:
 	openroad -python -no_splash -exit -threads 2 $(FIGURES_SCRIPTS)/level_figures.py mcs_lane --selftest --build $(BUILD_DIR)
 
+# Routed length of the top's H-tree nets by layer, held to M6 and M7
+HTREE_DIR := $(BUILD_DIR)/clock/htree
+.PHONY: htree-layers htree-layers-selftest
+htree-layers:
+	mkdir -p $(HTREE_DIR)
+	set -o pipefail; HTREE_ODB=$(BUILD_DIR)/lobelia_mcs/results/asap7/lobelia_mcs/base/6_final.odb \
+	  HTREE_OUT=$(HTREE_DIR)/htree_layers.txt \
+	  openroad -no_splash -no_init -threads 1 -exit $(FIGURES_SCRIPTS)/htree_layers.tcl 2>&1 | tee $(HTREE_DIR)/htree_layers.log
+
+# Require the report to fail on the lane's database, which has no H-tree
+htree-layers-selftest:
+	mkdir -p $(HTREE_DIR)/selftest
+	if HTREE_ODB=$(BUILD_DIR)/mcs_lane/results/asap7/mcs_lane/base/6_final.odb HTREE_OUT=$(HTREE_DIR)/selftest/htree_layers.txt \
+	    openroad -no_splash -no_init -threads 1 -exit $(FIGURES_SCRIPTS)/htree_layers.tcl > $(HTREE_DIR)/selftest/htree_layers.log 2>&1; then \
+	  echo "htree-layers-selftest: FAIL, the report passed on a database without an H-tree"; exit 1; fi
+	grep -q 'no htree_\* net' $(HTREE_DIR)/selftest/htree_layers.log
+	echo "htree-layers-selftest: PASS, the report fails on the lane's database"
+
 # Static drop of the top with each partition's current spread over the top's via stacks on its pins
 # The partitions draw the power of their own sign-off runs, and the top's cells that of its run.
 IR_BLOCKS = $(shell python3 -c 'import json; print(" ".join("%s=%.6g" % (level, json.load(open("$(BUILD_DIR)/signoff/%s/report.json" % level))["figures"]["power_mw"] / 1000) for level in ("mcs_lane", "mcs_surface")))')
