@@ -1273,3 +1273,279 @@ left 3 pins over the slew limit and 0 over the capacitance limit at the slow
 corner, 3 pins over the slew limit and 0 over the capacitance limit at the
 fast corner" and exit status 2. The rest of CT10-9 and every other case are
 open.
+
+Register port mend and top clock trim of the fourteenth pass
+------------------------------------------------------------
+
+This review covered three commits after ``f75e91a``. Commit ``fa925fc``
+clears the host side's request flag whenever the sampled ``host_req`` is low
+(``rtl/mcs_top_host_port.v``) and adds a third reset order to
+``tests/xprop`` and a power-up case to ``tests/top``. Commit ``60607e0``
+leaves the top's clock trim out (``TOP_CLOCK_TRIM = 0`` in
+``flow/lobelia_mcs/config.mk``) and keeps the trim's report of its
+estimates (``flow/scripts/top_trim.tcl``). Commit ``23b5a90`` adds the
+H-tree layer report (``scripts/htree_layers.tcl`` and the ``htree-layers``
+targets in ``scripts/figures.mk`` and the ``Makefile``). The reviewer read
+the three commits, ``rtl/mcs_top_host_port.v``,
+``rtl/mcs_top_register_file.v``, ``rtl/mcs_sync.v``,
+``rtl/mcs_top_reset.v``, ``rtl/mcs_clock_gate.v``, the interface
+specification (Clocks and resets, Register port, Resets during a register
+access), the Clock tree and Top logic sections of the specification, the
+integration notes (Clocks, Resets), the new tests, the ``[[crossing]]``
+entries of ``signoff/lobelia_mcs.toml``, ``top_htree.tcl``,
+``top_trim.tcl``, ``post_cts.tcl``, ``clock_root_delay.tcl``,
+``route_eco_tap_trim.tcl``, ``route_eco_repeaters.tcl``, the donor search
+of ``route_eco_clock_moves.tcl``, ``write_views.tcl``,
+``scripts/clock_figures.tcl``, the lane's and the top's settings, cases
+CT10-1 to CT10-4 above, the notes of run ``clean_checkout_9``, the running
+top's clock tree log (``4_1_cts.log``) and the source of the OpenDB wire
+decoder that the report relies on. The reviewer ran ``tests/top`` (smoke
+sequence and power-up case, 12 of 12 checks passed in the power-up case)
+and ``tests/xprop`` (3 of 3 orders passed) with their build folders outside
+the repository. The reviewer also ran short Icarus Verilog simulations of
+the top's RTL with its partitions, on the host port as committed and on the
+port before ``fa925fc``, with the power-up state deposited as the cases
+below say. No flow stage, sign-off, ``make htree-layers`` or timing tool
+was run. The running top was read up to its clock tree stage, since it was
+in global routing, so no routed top built without the trim was seen, and the
+layer report had no routed database of this checkout to read. The reviewer
+did not read the sign-off tool's crossing check, the stock flow's clock tree
+script or the rest of the route ECO.
+
+The change to the host port keeps the crossings that the sign-off
+configuration declares. The request flag is still a ``host_clk`` register
+into the core's two-flop synchronizer, and its new input comes from another
+``host_clk`` register. The holding registers still change only when an
+access starts, which needs the flag low, so a flag cleared through
+``host_req`` stays low for at least one ``host_clk`` cycle (5 ns) before
+new fields are loaded. The core's last capture of the old flag comes at
+most three ``clk`` edges (3.2 ns) after it falls. The review found no legal
+controller sequence that the change breaks. Back-to-back accesses, a
+request held through a host reset, a request that waits through a core
+reset and an access across a stopped ``host_clk`` all keep ``host_req``
+high until ``host_ack`` rises, and the new term then never acts. The
+report's length accounting follows the decoder, in which a via changes the
+layer and a junction restarts at its own point, and the review found no
+miscount in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT11-1
+     - The power-up request that ``fa925fc`` removes is still served
+       whenever ``host_clk`` starts after the core's reset has ended,
+       since the flag clears only on ``host_clk`` edges. The interface
+       specification lets ``host_clk`` stop at any time outside a host
+       reset and gives no order of the resets at power-up. In the review's
+       simulation the flag and a write of 1 to ``CONTROL`` were set at
+       power-up, ``host_rst_n`` was low from power-up and ``host_clk`` was
+       stopped. ``rst_n`` rose at 31.8 ns, the core took the request at
+       36.8 ns and performed ``START`` at 37.9 ns. ``host_clk`` started at
+       95.5 ns, the host reset was held for five cycles, and ``STATUS``
+       then read ``BUSY`` = 1 where it should read 0. A clear flag does not
+       help either. With ``host_rst_n`` again low from power-up but
+       ``request_sampled`` and the host reset synchronizer at 1, the first
+       ``host_clk`` edge starts an access from whatever the idle bus holds,
+       and the second edge clears it. With the bus holding a write of 0x77 to ``LAST_STEP``,
+       the core took it at 99.7 ns, and ``LAST_STEP`` read 0x77 after both
+       resets instead of the 0x10 it held. The port before ``fa925fc``
+       gave the same two results.
+     - medium
+     - State the power-up order in the interface specification, Clocks and
+       resets, as the integration notes (Resets) already do. Both clocks
+       run, and both resets are held for their minimum before ``rst_n``
+       first rises. The case that ``fa925fc`` mends lies outside that rule
+       too, so say which rule the port relies on. A
+       host side that tolerates a late ``host_clk`` would need a reset that
+       acts without its clock, which no ASAP7 scan flop has (specification,
+       Clocks, modes and resets). Add a late ``host_clk`` run to
+       ``tests/top`` that shows the limit of the rule.
+     - Not covered. The power-up case of ``tests/top`` and the third order
+       of ``tests/xprop`` run both clocks from time 0. The first deposits
+       ``request_sampled`` at 0 and the synchronizers at their input
+       level, and in the second Icarus takes ``if (start)`` with an X
+       ``request_sampled`` as false, so neither can show the start at the
+       first edge.
+   * - CT11-2
+     - The acknowledge path acts on power-up state in the same way, under
+       the order that the commit allows, with ``host_rst_n`` high from
+       power-up. With the flag, ``core_ack``, the core's request
+       synchronizer and the host's acknowledge synchronizer at 1 and
+       ``ack`` at 0, the first ``host_clk`` edge finishes an access that no
+       controller made and raises ``host_ack`` for one cycle, from 2.5 to
+       7.5 ns in the review's simulation. A controller that saw
+       ``host_ack`` low and raised ``host_req`` on that edge for a write of
+       0x5A to ``LAST_STEP`` read ``host_ack`` high at the next edge and
+       ended its access. The core never took the write, and ``LAST_STEP``
+       read 0x10 after ``rst_n`` rose, where it should read 0x5A. The port
+       before ``fa925fc`` behaves the same.
+     - low
+     - The power-up rule of CT11-1 removes it, since a host reset then
+       comes before the first access. Say in the interface specification,
+       Register port, that the first access follows a host reset.
+     - Not covered. ``tests/xprop`` skips the ``host_ack`` check until the
+       host reset has been held, and the power-up case of ``tests/top``
+       deposits the acknowledge path at 0.
+   * - CT11-3
+     - A controller that lowers ``host_req`` before ``host_ack`` now
+       withdraws its request, and no document says what follows. The
+       interface specification, Register port, says only that the fields
+       hold until ``host_ack`` rises, and the opening of Resets during a
+       register access and the specification's Top logic still say that
+       the flag is held until the core's completion has crossed back. In
+       the review's simulation the core took a knot read at 130.7 ns,
+       ``host_req`` fell at 135 ns and rose at 140 ns for a write of 0x33
+       to ``LAST_STEP``. The committed port performed the read without
+       acknowledging it, then performed the write and acknowledged it with
+       0. The port before ``fa925fc`` acknowledged the write with the
+       knot's value (0xBEEF1234) and never performed it. The new outcome
+       is the right one, but it rests on one ``clk`` cycle. The knot read
+       takes 8 ``clk`` edges from capture to ``core_ack``, and the table
+       and local accesses are shorter. With ``host_req`` high for one
+       sampled edge, low for one and high again for the write, the
+       committed port performed both accesses and acknowledged the write
+       with 0 at 11 phases of ``clk`` from 0 to 1,000 ps. At the four
+       phases traced, the knot read completed one ``clk`` edge before the
+       new request reached the core's synchronizer output. An access one
+       cycle longer would let the old completion acknowledge the new
+       request, as in the old port.
+     - low
+     - After a flag cleared without an acknowledge, start the next access
+       no earlier than three ``host_clk`` cycles later, which covers the
+       longest access and both synchronizers. State in the interface
+       specification, Register port and Resets during a register access,
+       that a request withdrawn before ``host_ack`` may or may not be
+       performed and is not acknowledged, and correct the specification's
+       Top logic. Add the short-gap sequence to ``tests/top``.
+     - Not covered. The review's simulations only.
+   * - CT11-4
+     - Nothing now aligns the top's own registers with the partitions',
+       and nothing compares them. The trim was the only step that moved
+       the builder's tree against the H-tree. The lanes' root delay targets
+       the surface (``CLOCK_ROOT_TARGET`` of 275.6 ps), and the route ECO's
+       tap trim delays early taps to the latest one, so it only moves
+       partitions later. When a partition's insertion changes, its
+       registers move against the top's by the whole change. A rebuilt
+       lane whose tree comes out as run ``clean_checkout_8``'s did
+       (216.9 ps on estimates) takes three root stages instead of two,
+       about 25 ps more (CT10-4). A surface tap that routes more than
+       12.5 ps after the lane taps makes the tap trim put a buffer of about
+       25 ps ahead of each lane tap. It came 7.6 ps after them in run
+       ``clean_checkout_8`` and 11.2 to 11.6 ps after them in run
+       ``clean_checkout_9``. The top's registers stay where the builder put
+       them. The commit's evidence, the top's mean of 454.5 ps against
+       443.4 to 444.8 ps for the lanes and 448.5 ps for the surface, comes
+       from a top whose clock tree is run
+       ``clean_checkout_2``'s, built with the trim on (run
+       ``clean_checkout_9``, First start of the top). The running top
+       reports its registers at 464.9 ps, the surface's at 490.9 ps and the
+       lanes' at 533.9 ps on estimates, and the flow compares these with
+       nothing after routing.
+     - medium
+     - Measure the routed means in the route ECO after the tap trim. Print
+       the mean of the top's own registers and of each partition's
+       registers (tap arrival plus the mean in its views), delay the
+       builder's roots or the H-tree's root by whole buffers when they
+       differ by more than half a buffer, and fail the route ECO when they
+       still differ by more than 15 ps. Until then, say in the
+       specification, Clock tree, that the flow does not align the top's
+       own registers with the partitions'.
+     - Not covered. ``make clock-figures``, which ``make signoff`` runs,
+       holds every level to 550 ± 30 ps at the slow corner and the skew
+       to 100 ps. In run ``clean_checkout_9`` every level already missed
+       the target (earliest 389.6 to 416.9 ps) and the skew failed at
+       124.1 ps, so a partition's shift changes no verdict. No check
+       compares the levels' means.
+   * - CT11-5
+     - The integration notes (Clocks, The core clock) now say that the two
+       trees are not trimmed against each other because the lanes' delay
+       at their clock pins already brings their registers to the others'.
+       The lanes' target was taken from the surface's offset alone
+       (specification, Clock tree), so it says nothing about the top's own
+       registers. The arrivals that the same section gives you for
+       balancing the generator and the payoff block, such as the port
+       registers' mean of 454.5 ps slow and 296.8 ps fast, were measured
+       on run ``clean_checkout_9``, whose top tree was built with the
+       trim. A top built from this checkout has a new builder tree and no
+       trim, so an integrator who balances to 454.5 ps may meet another
+       arrival, and the notes do not say so.
+     - low
+     - Say in the integration notes that the tree builder alone places the
+       top's own registers, drop the stated reason, and mark the arrival
+       tables as coming from a top with the trim until a top built without
+       it has been measured. Name the owner of the alignment in the
+       specification, Clock tree (CT11-4).
+     - Not covered
+   * - CT11-6
+     - With the trim left out, the clock tree stage still depends on both
+       partitions' clock figure files, which it now only prints.
+       ``partition_insertion`` in ``top_trim.tcl`` stops the stage with an
+       error when a file is missing, as it is for the trial views
+       ``views_3_place`` that ``PARTITION_VIEWS`` can select, since
+       ``write_views.tcl`` records the figures only from a built tree. The
+       setting also does not rebuild an existing top. The stock clock tree
+       rule depends only on the placed database and its constraints
+       (CT10-8), so ``make top-final`` on a build made with the trim keeps
+       its trim buffers, while the route ECO, which counts the settings in
+       its checksum, runs again on the old tree.
+     - low
+     - Where ``TOP_CLOCK_TRIM`` is 0, read the figures only if present and
+       say so when they are not. Write the setting into the top's results
+       and clean the clock tree stage when it differs, or state in the
+       settings that the change needs ``top-orfs-clean_cts``.
+     - Not covered. The running top was built from synthesis, so its tree
+       has no trim buffers.
+   * - CT11-7
+     - The layer report fails on any step off M6 and M7, with no
+       allowance, so it cannot pass on a routed top even where the tree is
+       held to those layers. Every H-tree net ends on the M1 pins of
+       ``BUFx16f_ASAP7_75t_SL`` buffers, and the tap nets on the
+       partitions' clock pins on M5 (``lane_pins.tcl``,
+       ``surface_pins.tcl``), so each net has a stack through the lower
+       layers at each end, and any step that the router takes in those
+       stacks counts. The route ECO's tap trim puts its buffers beside the
+       tap buffer on nets that it names after the tap
+       (``<tap>_trim_clk``), which the pattern takes in. Such a net runs a
+       few um between neighboring cells, and the router has no reason to
+       lift it to M6. A tree that runs 100 um of a branch on M4 and a tree
+       held to M6 and M7 with a 0.2 um step on M2 at one pin both read
+       HTREE LAYERS FAIL, where only the first should. ``make signoff``
+       then fails on this step whenever any pin stack takes a step,
+       whatever the branches do.
+     - medium
+     - Count as off the layers only wire that lies more than a set
+       distance, such as 2 um, from the net's pins, and print the longest
+       such run with its layer and position. Report the tap trim chains
+       apart. Hold the H-tree nets to M6 and M7 in the flow before the
+       report gates sign-off, and check the report on a routed top in both
+       states.
+     - Not covered. ``htree-layers-selftest`` runs only the database
+       without H-tree nets.
+   * - CT11-8
+     - The report takes nets by the name pattern ``htree_*`` and passes
+       when it finds any. It leaves out the ``clk`` net from the pin to
+       ``htree_root``, which also carries the tree builder's roots. It
+       leaves out the driver side of a clock repeater that the moves pass
+       puts on an H-tree net. The repeater step names that side
+       ``clock_repeater_<n>_<net>_net`` while the load side keeps the H-tree
+       name (``route_eco_repeaters.tcl``), and any two-pin H-tree net
+       whose load sees more than 256 ps can take one (``htree_west_clk``,
+       ``htree_east_clk``, ``htree_surface_clk``,
+       ``htree_surface_tap_clk``). A top whose tree lost or renamed some of
+       its seven nets passes on the rest. The self-test shows only the
+       failure without any net, not that a net with wire off M6 and M7
+       fails or that a clean net passes.
+     - low
+     - Trace the tree from the ``clk`` port through buffers to the five
+       partition clock pins and report every net on those paths whatever
+       its name, with the stem from the pin to ``htree_root`` reported
+       apart. Require the seven scripted nets by name. Add self-tests that
+       point the report at a net known to run on M4 and require a failure,
+       and at a net on the allowed layers and require a pass.
+     - Not covered

@@ -30,6 +30,17 @@ if {![llength $nets]} {
 }
 puts "H-tree layers: [llength $nets] nets in $odb_file"
 
+# Require every net that the H-tree script builds
+if {$pattern eq "htree_*"} {
+  foreach buffer {htree_root htree_west htree_east htree_lane_west htree_lane_east htree_surface htree_surface_tap} {
+    if {[$block findNet ${buffer}_clk] eq "NULL"} {
+      puts "H-tree layers: ${buffer}_clk is missing"
+      puts "HTREE LAYERS FAIL"
+      exit 1
+    }
+  }
+}
+
 # Sum each net's wire segments by layer
 set report [open $out w]
 puts $report [format "%-28s %9s %s %9s" net total_um [join [lmap layer $layers {format %7s $layer}] " "] off_M6_M7]
