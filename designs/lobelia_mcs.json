@@ -65,9 +65,9 @@
       "+test=tworuns +seed=3",
       "+test=core_reset +seed=4",
       "+test=host_reset +seed=5",
-      "+test=min_resets +seed=6",
+      "+test=min_resets +seed=6 +power_up=core_first_host_late",
       "+test=reset_transfer +seed=7",
-      "+test=reset_phase +seed=8",
+      "+test=reset_phase +seed=8 +power_up=core_first_host_late",
       "+test=edges +seed=9",
       "+test=backpressure +seed=10",
       "+test=conflicts +seed=11",

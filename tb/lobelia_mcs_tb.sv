@@ -82,6 +82,7 @@ module lobelia_mcs_tb;
 
   // Run settings
   string test_name;
+  string power_up_order;
   int    seed;
   int    errors;
   real   clk_cycle;
@@ -305,6 +306,8 @@ module lobelia_mcs_tb;
   int   host_rise_edges;
   logic host_acted;
   int   host_resets;
+  int   host_early_acks;
+  logic run_requested;
 
   always @(negedge rst_n) begin
     core_held = 1'b1;
@@ -448,6 +451,10 @@ module lobelia_mcs_tb;
     if (core_acted && !quiet && ($isunknown(var_ready) || $isunknown(res_valid)))
       fail($sformatf("var_ready %b res_valid %b unknown after reset", var_ready, res_valid));
 
+    // Check that no result appears before the bench starts a run
+    if (core_acted && !quiet && !run_requested && res_valid !== 1'b0)
+      fail($sformatf("res_valid is %b before any START", res_valid));
+
     // Check that outputs changed only at the edge
     if (core_acted && (var_ready !== var_ready_after_edge || res_valid !== res_valid_after_edge
                        || res_data !== res_data_after_edge))
@@ -500,6 +507,11 @@ module lobelia_mcs_tb;
       fail("host_ack unknown after reset");
     if (host_acted && (host_ack !== host_ack_after_edge || host_rdata !== host_rdata_after_edge))
       fail("host_ack or host_rdata changed between host_clk edges");
+
+    // Count acknowledges that the core gives before the host side has been reset. The host side is not
+    // judged then, so these are only reported.
+    if (!host_acted && !core_held && host_ack === 1'b1 && host_ack_seen !== 1'b1)
+      host_early_acks++;
 
     // Count acknowledges of each request
     if (host_req === 1'b1 && host_req_seen !== 1'b1)
@@ -613,6 +625,8 @@ module lobelia_mcs_tb;
     if (host_port_busy)
       fail("two register accesses overlap in the bench");
     host_port_busy = 1'b1;
+    if (write && address == ADDRESS_CONTROL && data[0])
+      run_requested = 1'b1;
 
     // Start on the edge where the last access saw host_ack low, else on the next edge
     if ($realtime != host_access_end)
@@ -752,9 +766,18 @@ module lobelia_mcs_tb;
     arm_results(CHECK_NONE, 0);
   endtask
 
+  // Power up with both resets low, or with host_rst_n high until after rst_n has been released
   task automatic power_up();
+    logic host_late;
+    power_up_order = "together";
+    void'($value$plusargs("power_up=%s", power_up_order));
+    host_late = power_up_order == "core_first_host_late";
+    if (!host_late && power_up_order != "together") begin
+      fail($sformatf("unknown power-up order %s", power_up_order));
+      finish_test();
+    end
     rst_n = 1'b0;
-    host_rst_n = 1'b0;
+    host_rst_n = host_late;
     var_valid = 1'b0;
     var_data = 64'h0;
     res_ready = 1'b0;
@@ -769,11 +792,13 @@ module lobelia_mcs_tb;
     core_rise_edges = 0;
     core_acted = 1'b0;
     core_resets = 0;
-    host_held = 1'b1;
+    host_held = !host_late;
     host_fall_edges = 0;
     host_rise_edges = 0;
     host_acted = 1'b0;
     host_resets = 0;
+    host_early_acks = 0;
+    run_requested = 1'b0;
     result_hold = 1'b0;
     result_held = 64'h0;
     results_total = 0;
@@ -795,6 +820,10 @@ module lobelia_mcs_tb;
     set_traffic(VAR_OFF, 0, RES_STALLED, 0);
     arm_results(CHECK_NONE, 0);
     start_clocks();
+    if (host_late) begin
+      power_up_host_late();
+      return;
+    end
 
     // Release both resets after their minimum length
     #(40 * clk_cycle);
@@ -805,6 +834,47 @@ module lobelia_mcs_tb;
     rst_n = 1'b1;
     repeat (8) @(posedge clk);
     $display("%0.3f ns: out of power-up reset", $realtime);
+  endtask
+
+  // Reset the host side only after the core has left reset. Until then the host side runs from its power-up
+  // state, and the core must not serve a request that it finds there.
+  task automatic power_up_host_late();
+    logic [31:0] status;
+    int          delay;
+
+    // Leave a write of START on the idle bus. The fields are free while host_req is low, and this value turns
+    // any request that the host side starts from its power-up state into a START that STATUS shows.
+    host_we = 1'b1;
+    host_addr = ADDRESS_CONTROL;
+    host_wdata = 32'h1;
+
+    // Release rst_n after its minimum length
+    #(CORE_RESET_CYCLES * clk_cycle);
+    clear_of_edge(clk_first_rise, clk_cycle);
+    rst_n = 1'b1;
+    $display("%0.3f ns: rst_n released after %0d clk cycles, host_rst_n still high", $realtime, CORE_RESET_CYCLES);
+
+    // Assert host_rst_n for its minimum length a few tens of clk cycles later
+    delay = 30 + $urandom % 20;
+    #(delay * clk_cycle);
+    $display("%0.3f ns: host_rst_n for %0d host_clk cycles, %0d clk cycles after rst_n rose",
+             $realtime, HOST_RESET_CYCLES, delay);
+    hold_host_reset(HOST_RESET_CYCLES);
+    repeat (8) @(posedge clk);
+    $display("%0.3f ns: out of power-up reset", $realtime);
+
+    // Check that the core served no access and moved no data
+    if (host_early_acks > 0)
+      $display("note: %0d host_ack pulses before host_rst_n acted, with no request from the bench",
+               host_early_acks);
+    reg_read(ADDRESS_STATUS, status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS reads %08x after both resets, expected BUSY 0 and DROPPED 0", status));
+    if (results_total != 0 || variates_accepted != 0)
+      fail($sformatf("%0d results and %0d variate words moved before the bench started a run",
+                     results_total, variates_accepted));
+    $display("%0.3f ns: STATUS %08x after both resets, %0d results, %0d variate words", $realtime, status,
+             results_total, variates_accepted);
   endtask
 
   // Runs
