@@ -107,10 +107,14 @@ The core clock
 ~~~~~~~~~~~~~~
 
 ``clk`` enters at the middle of the south edge, on M5 at x = 204.012 um. From
-this pin the top drives two trees. A scripted H-tree of ``BUFx16f`` buffers on
-M6 and M7 runs north to the die's center and splits west and east to the four
-lane clock pins, with a matched branch to the surface's clock pin at the
-center. Each partition then has its own tree from that pin. The lane delays
+this pin the top drives two trees. A scripted H-tree of ``BUFx16f`` buffers
+runs north to the die's center and splits west and east to the four lane
+clock pins, with a matched branch to the surface's clock pin at the center.
+Its nets are routed on M4 to M7, not on M6 and M7 alone. On the detailed
+route of run clean_checkout_10 its west and east branches ran on M4 in the
+channels beside the surface, the surface's tap ran 77.9 um on M3, and 247.9
+of its 949.7 um lay off M6 and M7, so the clock takes M4 and M5 in the
+channels too. Each partition then has its own tree from that pin. The lane delays
 its tree at its clock pin by two buffer stages, so that its registers arrive
 with the surface's (run clean_checkout_9). Beside the H-tree, the tree
 builder balances the top's own registers from the same pin, and the flow then

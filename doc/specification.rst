@@ -592,11 +592,18 @@ making up the rest.
 Clock tree
 ----------
 
-The top's ``clk`` tree is a scripted H-tree on M6 (horizontal) and M7
-(vertical). The root runs from the ``clk`` pin at the middle of the south
-edge up to the die's center. It splits west and east on M6 to the lane
-columns, and then north and south on M7 to the clock pins at the four lane
-centers. The surface's tap at the die's center gets a matched delay so that
+The top's ``clk`` tree is a scripted H-tree, planned on M6 (horizontal) and
+M7 (vertical) as the requirements ask. The root runs from the ``clk`` pin at
+the middle of the south edge up to the die's center. It splits west and east
+to the lane columns, and then north and south to the clock pins at the four
+lane centers. The script places the tree's buffers, but no step holds their
+nets to M6 and M7, and the router takes them on its clock layers, M4 to M7,
+with stubs on M2 and M3 at the pins. On the detailed route of run
+``clean_checkout_10``, before the route ECO, the seven H-tree nets ran
+949.7 um, 247.9 um of it off M6 and M7 (``scripts/htree_layers.tcl``, which
+``make htree-layers`` runs on the final database). The west and east
+branches ran almost wholly on M4, and the surface tap's net 77.9 um on M3.
+This is a miss against the requirement. The surface's tap at the die's center gets a matched delay so that
 it arrives with the lane taps. The bands and the channels hang on separate
 balanced branches of their own. The taps are built and placed by script, and
 the tree builder works below them only. ``host_clk`` drives only the west
