@@ -1549,3 +1549,12 @@ miscount in it.
        point the report at a net known to run on M4 and require a failure,
        and at a net on the allowed layers and require a pass.
      - Not covered
+
+The top's clock trim, left out in ``60607e0``, answers CT10-1 and CT10-2: a
+top built afresh no longer turns the lanes' delay into delay ahead of the
+top's tree and the surface tap at the clock tree stage, and there is no
+trim for make to run again when the lanes' insertion changes. Run
+``clean_checkout_10`` printed the estimates without acting on them. Its
+route ECO's tap trim then found the surface tap 39 and 51 ps after the lane
+taps and delayed the lane taps to it, which is case CT11-4 seen on a routed
+top.

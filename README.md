@@ -9,81 +9,105 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-The design is not signed off as a whole. This is the thirteenth full pass.
-The lane (`mcs_lane`) is signed off: `signoff run` says SIGNOFF PASS with 28
-checks on its layout of run `clean_checkout_9`, rebuilt from RTL with its
-clock tree delayed at the clock pin and its scan output buffers at the
-ports, as it did on the fourth pass's layout before. The surface passes
-every check but a locked goal on its outline that misstates the frozen
-outline (SIGNOFF OPEN on its layout of run `top_route_5`, signed off again
-in run `clean_checkout_9`, pending as a misstated limit). The top of record
-is now run `clean_checkout_9`: run `clean_checkout_2`'s detailed route
-repaired again by the route ECO of the committed flow on the new lane's
-views (flow of `87af4fa`, `make top-final`). Its sign-off says SIGNOFF OPEN,
-with setup, hold, clocks and electrical passing; see the status below for
-its open items. Figures are those of `6c1d165`, which records run
-`clean_checkout_9`, and of the records of `runs/` unless a row says
+The design is not signed off as a whole. This is the fourteenth full pass,
+the first in which every level was built from RTL on an empty `build/` in
+one go (run `clean_checkout_10`, flow of `23b5a90`): the lane and the
+surface side by side, then the top by `make top-final`. The lane and the
+surface are signed off: `signoff run` says SIGNOFF PASS with 29 checks on
+each, the surface now that the locked goal on its outline holds the frozen
+outline. The top on the mended RTL was not finished in this pass. Its build
+reached the route ECO, which was still running when the pass ended, so it
+has no sign-off. The top of record is still run `clean_checkout_9`, built
+on the RTL before the register port's mend, which says SIGNOFF OPEN with
+only the IR `tool:` rows and the surface's verdict open. Its databases are
+not on this machine. Figures are those of `@@RECORDCOMMIT@@`, which records run
+`clean_checkout_10`, and of the records of `runs/` unless a row says
 otherwise.
 
-This pass moved the lanes' registers to the surface's clock arrival. With
-matched taps, the lanes' registers had arrived 51.4 ps before the surface's
-(their views' means, 189.5 against 240.9 ps at the slow corner), which
-alone spent half of the skew limit across both levels and pulled the flat
-check's port budget reference away from the top's. The lane's flow now puts
-delay stages at its clock pin until its mean register arrival on estimates
-reaches a target (`flow/scripts/clock_root_delay.tcl`), and its registers
-now arrive at a mean of 259.3 ps, 18.4 ps after the surface's. Its scan
-output buffers stand at the ports, where they stood at each chain's last
-flop on up to 5.3 kOhm of lane wire that the lane's Liberty view keeps as
-capacitance alone. The route ECO's last pass now fails on a pin left over
-the slew or capacitance limit, and each pass keeps its own logs.
+This pass mends the register port. Its host side kept a request flag that
+only the host reset, the start and the end of an access changed, and the
+core could not tell whether the host side had been reset. A flag that came
+up set at power-up was therefore served when `rst_n` rose before the host
+reset acted: with a write of 1 to `CONTROL` in the holding registers, the
+core performed `START` and `STATUS` read `BUSY` = 1 after both resets. The
+host side now clears the flag whenever the sampled `host_req` is low, which
+a legal controller never has during an access. The four-state check has a
+third reset order for it, the top's unit test a power-up case, and the
+sign-off bench a power-up order with the host reset late. The top's clock
+trim is left out, since the lanes' delay at their clock pins now brings
+their registers to the others', and on placement estimates the trim would
+undo it (design review CT10-2). The H-tree is not held to M6 and M7. Its
+nets take the router's clock layers, M4 to M7, and `make htree-layers`
+reports each net's length by layer and fails on any length off M6 and M7
+(247.9 of 949.7 um on the top's detailed route of run `clean_checkout_10`).
 
-The picture is the top of run `clean_checkout_9` from its merged GDS
-(`make top-picture`), M1 to M7 of every cell, so the partitions' contents
-show. The H-tree is not marked in it.
+The picture is the top of run `clean_checkout_10` after detailed routing,
+before the route ECO, drawn from its database by `flow/scripts/layout_image.tcl`:
+the four lanes and the surface as abstracts with the power grid over them,
+and the top's cells in the channels and bands. The top of record's picture,
+from its merged GDS, is `runs/clean_checkout_9_gds.png`.
 
-![Top level, routed, with the partitions' contents](runs/clean_checkout_9_gds.png)
+![Top level after detailed routing, run clean_checkout_10](runs/clean_checkout_10_route.png)
 
 ## Targets and results
 
-Each row names the run that made its figures. The top of run
-`clean_checkout_9` is run `clean_checkout_2`'s detailed route taken through
-the route ECO's moves, repair, closing and slew passes and the stock
-finishing stages by `make top-final` with the flow of `87af4fa`, on 14
-threads. Its lane is that run's, built from RTL by the same flow, and its
-surface is run `top_route_5`'s (flow of `96c6711`) as rebuilt in run
-`clean_checkout_1`, with the same figures. Bench and coverage
-figures are sign-off's and `make verify`'s on the RTL, which is unchanged
-since `81876fe`. Records are in `runs/`.
+Each row names the run that made its figures. In run `clean_checkout_10`
+every level was built from RTL by the flow of `23b5a90`, the lane on 8
+threads, the surface on 7 and the top on 14, with the route ECO's moves,
+repair, closing and slew passes at the top. Bench and coverage figures are
+sign-off's and `make verify`'s on the RTL of `fa925fc` (the register port's
+mend). Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (28 checks, with the record); surface OPEN (misstated outline goal only); top OPEN, the committed flow's own top on the rebuilt lane (27 checks pass, setup, hold, clocks, electrical and the record among them; open only the IR `tool:` rows and the surface's verdict) | `clean_checkout_9`, `top_route_5` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN on the RTL before the register port's mend (27 checks pass, setup, hold, clocks, electrical and the record among them; open only the IR `tool:` rows and the surface's verdict, which now passes); the top on the mended RTL has no sign-off yet | `clean_checkout_10`, `clean_checkout_9` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
-| Line and branch coverage | 90% | 98.9% and 97.2% (top bench over `rtl/`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
-| Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` | `make xprop` |
-| Setup / hold slack, lane | 0 | +4.1 ps (after the VT swap ECO, -8.8 ps before) / +16.4 ps | `clean_checkout_9` |
-| Setup / hold slack, surface | 0 | +5.9 ps (after the VT swap ECO, -5.58 ps before) / +15.3 ps | `top_route_5` |
-| Setup / hold slack, top with partition views | 0 | +5.1 ps / +9.4 ps at FF; output setup +7.6 ps (`u_lane0/scan_out[2]`, +52.1 ps in `clean_checkout_8`); shift hold +9.4 ps | `clean_checkout_9` |
-| Flat timing, func mode, slow / fast corner | 0 | setup -9.1 ps (`scan_out[2]`, 4 endpoints, on the half period budget; -46.8 ps at `scan_out[11]` in `clean_checkout_8`) / +180.9 ps; hold +31.3 ps / +9.4 ps (-1.9 ps in `clean_checkout_8`); shift mode hold +31.3 ps / +9.4 ps | `clean_checkout_9`, `make flat-timing` |
-| Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 302.7 ps at SS (2 / 1 / 1 pins at SS / TT / FF in `clean_checkout_7`, 60 / 54 / 54 in `top_eco_5`); counted flat with the partitions' own cells, 17 pins at SS up to 407.9 ps at a surface hold buffer's input (25 up to 699.3 ps in `clean_checkout_8`) and 2 at FF | `clean_checkout_9`, `top_route_5` |
-| Clock slew, TT | 60 ps | lane 44.3 ps; surface 38.7 ps; top 34.6 ps (62.1 ps in `clean_checkout_5`) | `clean_checkout_9`, `top_route_5` |
-| Port skew, `clk` | 53.3 ps | lane 15.6 ps; surface 36.9 ps; top 40.7 ps SS, 36.6 ps TT, 34.5 ps FF (57.8 ps at FF in `clean_checkout_5`) | `clean_checkout_9`, `top_route_5` |
-| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `clean_checkout_9`, `top_route_5` |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `clean_checkout_9`, `top_route_5` |
-| Power, reference workload | | lane 16.62 mW, surface 72.8 mW, whole design 155.0 mW | `clean_checkout_9`, `top_route_5` |
-| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 65.0%, 16.0%, 9.84%; surface 56.3%, 8.26%, 9.06%; top 77.8%, 7.6%, 6.93% | `clean_checkout_9`, `top_route_5` |
-| Register insertion inside a partition, slow | 550 ps target overall | lane 232.2 to 283.1 ps (mean 259.3 ps, 176.3 to 212.5 ps before the root delay), surface 201.4 to 284.3 ps (mean 240.9 ps), from their views | `clean_checkout_9` |
-| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 11.7 ps, 513.7 ps, 124.1 ps (146.6 ps in `clean_checkout_8`), the top's own registers spanning 389.6 to 513.7 ps | `clean_checkout_9`, `make clock-figures` |
-| Tap spread, skew across levels, fast | 25 ps, 100 ps | 16.3 ps, 102.7 ps (105.3 ps in `clean_checkout_8`) | `clean_checkout_9`, `make clock-figures` |
-| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the lane's 4 chains of 5,128 flops; the surface's 4 chains | `make scan-shift-LEVEL`, `clean_checkout_9`, `top_route_5` |
-| Mutants caught (all / control) | 85% / 70% | surface 86.7% / 70.0% by its own bench; every level passes sign-off's mutants check | `signoff run` |
+| Line and branch coverage | 90% | 98.9% and 97.4% (top bench over `rtl/`, sign-off at `2b69f86`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
+| Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` in three reset orders, the last with `rst_n` released before the host reset acts; the register file's capture known at every `clk` edge | `make xprop` |
+| Setup / hold slack, lane | 0 | +4.1 ps (after the VT swap ECO, -8.8 ps before) / +16.4 ps | `clean_checkout_10`, as `clean_checkout_9` |
+| Setup / hold slack, surface | 0 | +9.0 ps (after the VT swap ECO of 8 cells) / +15.5 ps | `clean_checkout_10` |
+| Setup / hold slack, top with partition views | 0 | +5.1 ps / +9.4 ps at FF; output setup +7.6 ps (`u_lane0/scan_out[2]`, +52.1 ps in `clean_checkout_8`); shift hold +9.4 ps | `clean_checkout_9` (RTL before the mend) |
+| Flat timing, func mode, slow / fast corner | 0 | setup -9.1 ps (`scan_out[2]`, 4 endpoints, on the half period budget; -46.8 ps at `scan_out[11]` in `clean_checkout_8`) / +180.9 ps; hold +31.3 ps / +9.4 ps (-1.9 ps in `clean_checkout_8`); shift mode hold +31.3 ps / +9.4 ps | `clean_checkout_9` (RTL before the mend), `make flat-timing` |
+| Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 302.7 ps at SS (2 / 1 / 1 pins at SS / TT / FF in `clean_checkout_7`, 60 / 54 / 54 in `top_eco_5`); counted flat with the partitions' own cells, 17 pins at SS up to 407.9 ps at a surface hold buffer's input (25 up to 699.3 ps in `clean_checkout_8`) and 2 at FF | `clean_checkout_9` (RTL before the mend), `top_route_5` |
+| Clock slew, TT | 60 ps | lane 44.3 ps; surface 38.8 ps; top 34.6 ps (62.1 ps in `clean_checkout_5`) | `clean_checkout_10`, `clean_checkout_9` |
+| Port skew, `clk` | 53.3 ps | lane 15.6 ps; surface 37.1 ps; top 40.7 ps SS, 36.6 ps TT, 34.5 ps FF (57.8 ps at FF in `clean_checkout_5`) | `clean_checkout_10`, `clean_checkout_9` |
+| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `clean_checkout_10`, `clean_checkout_9` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `clean_checkout_10`, `clean_checkout_9` |
+| Power, reference workload | | lane 16.62 mW, surface 72.85 mW, whole design 155.0 mW | `clean_checkout_10`, `clean_checkout_9` |
+| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 65.0%, 16.0%, 9.84%; surface 56.3%, 8.26%, 9.07%; top 77.8%, 7.6%, 6.93% | `clean_checkout_10`, `clean_checkout_9` |
+| Register insertion inside a partition, slow | 550 ps target overall | lane 232.2 to 283.1 ps (mean 259.3 ps, 176.3 to 212.5 ps before the root delay), surface 201.4 to 284.3 ps (mean 240.9 ps), from their views | `clean_checkout_10`, as `clean_checkout_9` |
+| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 11.7 ps, 513.7 ps, 124.1 ps (146.6 ps in `clean_checkout_8`), the top's own registers spanning 389.6 to 513.7 ps | `clean_checkout_9` (RTL before the mend), `make clock-figures` |
+| Tap spread, skew across levels, fast | 25 ps, 100 ps | 16.3 ps, 102.7 ps (105.3 ps in `clean_checkout_8`) | `clean_checkout_9` (RTL before the mend), `make clock-figures` |
+| H-tree layers | M6 and M7 | 247.9 of 949.7 um off M6 and M7 (west and east branches on M4, 77.9 um of the surface tap's net on M3), a miss | `clean_checkout_10`, detailed route before the route ECO |
+| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the lane's 4 chains of 5,128 flops; the surface's 4 chains of 3,869 flops | `make scan-shift-LEVEL`, `clean_checkout_9`, `clean_checkout_10` |
+| Mutants caught (all / control) | 85% / 70% | top 86.7% / 85.0% (sign-off at `2b69f86`); surface 86.7% / 70.0% by its own bench; every level passes sign-off's mutants check | `signoff run` |
 
 ## Status
 
 Closed:
 
+- Register port at power-up: the host side clears its request flag
+  whenever the sampled `host_req` is low, so a flag that comes up set is
+  gone within two `host_clk` edges and the core no longer serves it when
+  `rst_n` rises before the host reset acts. The four-state check's third
+  reset order and the top unit test's power-up case fail on the port
+  before the change and pass on it; the sign-off bench's `min_resets` and
+  `reset_phase` runs power up with the host reset late, and a sweep of
+  random start states on the old port failed 19 of 2,100 seeds, which pass
+  on the new one (`runs/coverage.rst`).
+- Surface: SIGNOFF PASS with 29 checks on its rebuild of run
+  `clean_checkout_10`, now that the locked goal on its outline holds the
+  frozen outline (20,082 to 20,083 um2). Its figures lie within the
+  record's 2% of run `top_route_5`'s.
+- Lane: SIGNOFF PASS with 29 checks on its rebuild of run
+  `clean_checkout_10`, which came out as run `clean_checkout_9`'s to the
+  last figure.
+- Documents: the specification's throughput and gather pipeline sections
+  at an interval of 3, and the interface specification's rules on clock
+  periods, a stopped `host_clk`, the bound on `host_ack`, `BUSY`,
+  `PERF_CYCLES`, conflict cycles, accesses cut by resets, the lane's step
+  row exchange and `cfg_busy`.
 - Lane clock arrival: the lane's flow delays its tree at the clock pin
   until its mean register arrival on estimates reaches a target
   (`CLOCK_ROOT_TARGET`, `flow/scripts/clock_root_delay.tcl`). Two
@@ -158,14 +182,6 @@ Closed:
   sizing leaves over the limit with a repeater on its own route. The slew
   pins of the rebuilt top went from 8, up to 781 ps at `scan_out[20]`, to 3
   at most 13.3 ps over (run `clean_checkout_3`).
-- Lane: signed off on run `clean_checkout_9`'s layout (`SIGNOFF PASS
-  mcs_lane`, 28 checks), its figures recorded in `runs/signoff.csv` by a
-  first run with `--record` and checked against them by a second. Before,
-  it signed off on the fourth pass's layout and on that layout's rebuild
-  from a clean checkout of `102c457` (`runs/clean_checkout_1.rst`).
-- Surface: every check passes but the misstated outline goal. Figures
-  recorded in `runs/signoff.csv`. Its clean rebuild gave the same verdict
-  and passed the record check.
 - Top setup: the one miss of run `top_eco_4` (-11.4 ps, from the register
   file's access registers to the step server's `sram_address[2]`) came from
   two branch balance buffers ahead of the access gate on a branch that
@@ -226,7 +242,8 @@ Closed:
   LEF views, and sign-off's LEF comparison of `mcs_surface` passes.
 - Top routing: DRC, LVS and the router are clean on the top of run
   `clean_checkout_9`.
-- Top sign-off: on run `clean_checkout_9` it says SIGNOFF OPEN
+- Top sign-off: on run `clean_checkout_9`, on the RTL before the register
+  port's mend, it says SIGNOFF OPEN
   lobelia_mcs, 27 checks passed, setup, hold, clocks, electrical and the
   record among them, open only ir and levels, both pending. Its figures are
   in `runs/signoff.csv`, written by a first run with `--record`, and a
@@ -254,10 +271,34 @@ Closed:
 
 Open, with each sign-off miss in `signoff/pending`:
 
-- Surface outline goal: the locked goal asks for at least 20,083 um2, but the
-  frozen outline of 94.392 x 212.760 um is 20,082.84 um2. The item is pending
-  as a misstated limit, so the surface cannot reach SIGNOFF PASS as locked,
-  and the top's levels check stays open with it.
+- Top on the mended RTL: run `clean_checkout_10` built the top from
+  synthesis without the clock trim (its estimates put the top's registers
+  at 464.9 ps, the surface's at 490.9 ps and the lanes' at 533.9 ps).
+  Global routing ended with 298 overflows, detailed routing with none, and
+  the route ECO's moves pass started from setup -111.6 ps and fast hold
+  -33.7 ps. The pass ended when this pass ended, so the top has no final
+  database and no sign-off. Two findings on its route: the surface tap's
+  net ran 228.5 um, 77.9 um of it on M3, and gave 202.2 ps of slew at
+  `u_surface/clk` at the slow corner; its tap arrived 39 and 51 ps after
+  the lane taps, and the route ECO's tap trim put one buffer ahead of the
+  west lane tap and two ahead of the east one, which moves the lanes'
+  registers later against the top's own (review case CT11-4). The stages
+  through detailed routing are saved in `build/`, so `make top-final`
+  starts again at the route ECO where the build folder survives.
+- H-tree layers: no flow step holds the H-tree's nets to M6 and M7, and the
+  router takes them on M4 to M7 (`make htree-layers`, pending row
+  `lobelia_mcs:htree-layers`). On the top's detailed route of run
+  `clean_checkout_10`, 247.9 of its 949.7 um lay off M6 and M7. Holding
+  them there was tried in run `top_htree_1`, where global routing did not
+  converge. The report also fails on the pins' access stubs, so it cannot
+  pass even where the branches are held (review case CT11-7).
+- Register port at power-up with a late `host_clk`: the flag clears only on
+  `host_clk` edges, so a power-up request is still served when `host_clk`
+  starts after the core's reset has ended, and with `host_rst_n` high from
+  power-up a leftover acknowledge can end a controller's first access
+  unperformed (review cases CT11-1 and CT11-2, seen in simulation, the
+  same on the port before the change). The sign-off bench's power-up order
+  catches the old fault in about 1% of random start states only.
 - Slew inside the partitions: counted flat with the partitions' own cells,
   17 pins over 320 ps at the slow corner, up to 407.9 ps at the inputs of
   the surface's hold buffers, and 2 at the fast corner (run
@@ -301,22 +342,23 @@ Open, with each sign-off miss in `signoff/pending`:
   of 666 ps, which does not count the second cycle.
 - Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8, CT5-3
   to CT5-5, CT5-7 to CT5-9, CT6-2 to CT6-8, CT7-1, CT7-3, CT7-5, CT7-6,
-  CT7-9, CT8-1 to CT8-5, CT8-7 to CT8-10, CT9-2 to CT9-6 and CT10-1 to
-  CT10-10 are open, and CT5-1, CT5-6, CT6-1, CT7-2, CT7-4, CT7-7, CT9-1 and
-  CT10-9 are done in part (`doc/design_review.rst`). Three cases are high: the stray step acts on
+  CT7-9, CT8-1 to CT8-5, CT8-7 to CT8-10, CT9-2 to CT9-6, CT10-3 to CT10-8,
+  CT10-10 and CT11-1 to CT11-7 are open, and CT5-1, CT5-6, CT6-1, CT7-2,
+  CT7-4, CT7-7, CT9-1, CT10-9 and CT11-8 are done in part
+  (`doc/design_review.rst`). Three cases are high: the stray step acts on
   arrivals taken before the moves (CT8-1), hands a register over without
   looking at the mean (CT8-2), and the closing pass adds hold losses by
   setup path, not by hold path (CT8-9). Of the slew pass's cases, CT9-1
   is left with its repeaters' halves routed by the layer settings that gave
   99 um of M3 before (run `clean_checkout_8`'s halves came back at 49.1 and
   36.2 ps). The driver copies, the watched margin and the long hop
-  repeaters were not reviewed. Two of the clock root delay's cases are
-  high: make does not run the top's clock trim again when the lanes'
-  insertion changes (CT10-1), so the top of run `clean_checkout_9` keeps a
-  tree trimmed against the earlier lane, and a top built afresh would turn
-  the lanes' delay into tap delay (CT10-2), which the first start of run
-  `clean_checkout_9` showed on estimates: three delay buffers ahead of the
-  top's tree and two ahead of the surface's tap.
+  repeaters were not reviewed. The two high cases of the clock root delay
+  are answered by leaving the top's clock trim out (`TOP_CLOCK_TRIM = 0`):
+  a fresh top no longer turns the lanes' delay into tap delay at the clock
+  tree stage (CT10-2), and make has no trim to run again when the lanes'
+  insertion changes (CT10-1). Without the trim nothing aligns the top's own
+  registers with the partitions' after routing (CT11-4, medium), which run
+  `clean_checkout_10`'s tap trim showed before it ended.
 - Straightening the zigzag buffer chains on the straight line between their
   ends made the route far worse (setup -373.3 ps, 206 slew pins), since
   buffers moved off a lane along the line landed across it from their
@@ -325,28 +367,24 @@ Open, with each sign-off miss in `signoff/pending`:
   slew guard undid the word gate's move on run `top_route_6`'s tree, which
   had routed within the limits (review cases CT7-1 to CT7-9).
 - Runs `clean_checkout_6` to `clean_checkout_9` were built by `make
-  top-final` in clones with an earlier run's build copied in. There make
-  merged the surface's GDS again each time, since its VT swap ECO writes
-  the GDS on every run, and the files matched the judged ones in every
-  record but their dates. For runs `clean_checkout_7` and `clean_checkout_8`
-  the judged files were copied back before the sign-off. In run
-  `clean_checkout_9` the surface was signed off in the clone, but its first
-  run recorded a GDS that make merged again while it ran, so the top's
-  first sign-off counted no surface power and found no run of the
-  surface's own on its GDS; the surface was signed off once more before the
-  top's sign-off of record. The same run rebuilt the lane in a new folder,
-  so its views were new files, and make rebuilt the top from synthesis
-  though the LEF was the same byte for byte (review case CT10-10); that
-  start was stopped and the LEF given the earlier file's date. A clean
-  `make signoff` signs off the partitions after their last build and
-  builds the top once, and is not affected.
-- Release 1.0 has not been made. One `make signoff` of all three levels
-  from an empty `build/` takes about 1 to 2 hours for the partitions side
-  by side (the lane alone took 55 minutes in run `clean_checkout_9`), then
-  about 3 hours 33 minutes for the top (run `clean_checkout_2`), 20 more
-  for the slew pass, and 45 minutes for its sign-off, about 6 hours in all
-  on this machine. It has not yet been run in one piece, and a top built
-  afresh on the new lanes would meet case CT10-2 first.
+  top-final` in clones with an earlier run's build copied in, and make
+  merged the partitions' GDS again on every run, since their VT swap ECO
+  writes the GDS each time (see those runs' records). Run
+  `clean_checkout_10` built every level from an empty `build/` and ran
+  `make top-final` with the partitions' targets given as built (`make -o
+  lane-views -o surface-views`), so that the partitions' sign-offs read the
+  GDS that they judged. `make signoff` itself does not do this yet. The
+  surface's detailed route ran on 7 threads, not the 8 of `make signoff`;
+  its figures equal run `clean_checkout_1`'s, but the routes were not
+  compared. Review case CT10-10 (a
+  partition rebuilt in a new folder rebuilds the top) stays open.
+- Release 1.0 has not been made. From an empty `build/`, the partitions
+  took 71 minutes (lane) and 97 minutes (surface) side by side, and the top
+  reached its route ECO's second pass 3 hours after its start (global
+  routing 46 minutes, detailed routing 55 minutes, the moves pass 43
+  minutes in two routing attempts) in run `clean_checkout_10`. With the
+  rest of the route ECO and the sign-offs, one `make signoff` takes about
+  7 hours on this machine, longer than a working session before landing.
 
 ## Tools
 
