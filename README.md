@@ -20,7 +20,7 @@ reached the route ECO, which was still running when the pass ended, so it
 has no sign-off. The top of record is still run `clean_checkout_9`, built
 on the RTL before the register port's mend, which says SIGNOFF OPEN with
 only the IR `tool:` rows and the surface's verdict open. Its databases are
-not on this machine. Figures are those of `@@RECORDCOMMIT@@`, which records run
+not on this machine. Figures are those of `c1246d2`, which records run
 `clean_checkout_10`, and of the records of `runs/` unless a row says
 otherwise.
 
@@ -414,9 +414,10 @@ on 10 threads; alone it took 15 minutes (911 s at `2787b8b`).
 | `make lane-views`, `make surface-views` | a partition from RTL to GDS, with its LEF and a Liberty view for each corner |
 | `make top-final` | the top from RTL to GDS on the partitions' final views, with the route ECO and the VT swap ECO |
 | `make liberty-views` | the corners' copies of the kit's sequential views without the clock gates' arc condition (every flow target writes them first) |
-| `make signoff` | every level to GDS, the lane and the surface side by side, `signoff run` on each (the partitions' during the top's build), then the scan shift, level figures, flat timing, clock figures and `make ir-spread` |
+| `make signoff` | every level to GDS, the lane and the surface side by side, `signoff run` on each (the partitions' during the top's build), then the scan shift, level figures, flat timing, clock figures, `make htree-layers` and `make ir-spread` |
 | `make scan-shift-LEVEL`, `make figures-LEVEL` | shift simulation through every chain, and utilization, SLVT and hold-buffer shares |
 | `make flat-timing`, `make clock-figures` | both levels timed flat per mode and corner, with the pins over the slew limit, and the clock arrival figures |
+| `make htree-layers` | each H-tree net's routed length by layer on the top's final database, failing on any length off M6 and M7 (`make htree-layers-selftest` requires it to fail on the lane's database) |
 | `make early` | early sign-off of every level |
 | `make handoff` | the hand-off views of all three levels with a manifest, and the pin order (`make handoff-selftest` shows each step failing on a bad input) |
 
