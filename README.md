@@ -287,7 +287,7 @@ Open, with each sign-off miss in `signoff/pending`:
   starts again at the route ECO where the build folder survives.
 - H-tree layers: no flow step holds the H-tree's nets to M6 and M7, and the
   router takes them on M4 to M7 (`make htree-layers`, pending row
-  `lobelia_mcs:htree-layers`). On the top's detailed route of run
+  `htree:layers`). On the top's detailed route of run
   `clean_checkout_10`, 247.9 of its 949.7 um lay off M6 and M7. Holding
   them there was tried in run `top_htree_1`, where global routing did not
   converge. The report also fails on the pins' access stubs, so it cannot
