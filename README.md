@@ -401,9 +401,9 @@ run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `6b2845a` with HOME
-unset it passed in 19 minutes (1,126 s), beside a sign-off run of the top
-on 10 threads; alone it took 15 minutes (911 s at `2787b8b`).
+what is missing and calls it. On a clean clone of commit `92ac687` with HOME
+unset it passed in 18 minutes (1,086 s), at low priority beside the top's
+route ECO on 14 threads; alone it took 15 minutes (911 s at `2787b8b`).
 
 | Command | What it does |
 |---|---|
