@@ -89,7 +89,9 @@ clock tree                 12:12        1.5 min
 global route               12:58        46 min, 298 overflows left (M5 228, M7 57, M6 13)
 detailed route             13:48        50 min, 0 violations
 route ECO, moves pass      14:34        46 min, two routing attempts of 19 and 24 min
-route ECO, repair pass     not ended    started 14:34
+route ECO, repair pass     15:09        35 min, one routing attempt of 32 min
+route ECO, closing pass    15:45        36 min
+route ECO, slew pass       15:46        failed, 11 pins over the slew limit
 =========================  ===========  ==========================================
 
 The clock tree stage left the trim out and printed its estimates::
@@ -124,6 +126,25 @@ the surface's clock pin, and it arrived 39 and 51 ps after the lane taps with
 202.2 ps of slew. The tap trim delays the lane taps to it, so the lanes'
 registers move about 45 ps later against the top's own registers, which
 nothing moves (review case CT11-4).
+
+The repair pass left setup at -44.8 ps at 9 endpoints, fast hold at
++6.7 ps and 24 pins over the slew limit at the slow corner (worst
+702.0 ps). The closing pass took one hold buffer off the step server's
+``sram_address[2]`` path and left setup at -30.2 ps at 3 endpoints, hold
+at +22.8 ps (slow) and +6.8 ps (fast), and 11 pins over the slew limit at
+each corner. Every one of the 11 lies on a clock net, which the slew
+sizing leaves alone (review case CT9-5): ``wire6826/A`` at 531.6 ps and
+the inputs of ten leaf buffers of ``clknet_3_3_0_clk_regs`` at 402.3 to
+422.3 ps. The slew pass therefore had nothing to size or split, and the
+route ECO stopped as the flow asks, before its stamp::
+
+    Error: route_eco.tcl, 347 Route ECO: the slew pass left 11 pins over the slew limit and 0 over the capacitance limit at the slow corner, 11 pins over the slew limit and 0 over the capacitance limit at the fast corner, see the check logs after_slew
+
+The worst setup path runs from the core reset synchronizer's second stage
+to the ``res_valid`` output port (-30.2 ps). The committed flow does not
+close this top; its clock branch behind ``clknet_3_3_0_clk_regs`` and the
+surface tap are where the next pass starts. No finish, GDS or sign-off of
+this top was made.
 
 H-tree layers
 -------------

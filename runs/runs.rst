@@ -71,5 +71,5 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``clean_checkout_9``, top       signed off      +5.1 ps   0         +9.4 ps   148       0      3,115 um2
 ``clean_checkout_10``, lane     signed off      +4.1 ps   0         +16.4 ps  0         0      7,415 um2
 ``clean_checkout_10``, surface  signed off      +9.0 ps   0         +15.5 ps  0         0      5,580 um2
-``clean_checkout_10``, top      detailed route  -112 ps   -2.18 ns  -33.7 ps  298              stopped
+``clean_checkout_10``, top      route ECO       -30.2 ps  -0.06 ns  +6.8 ps   298              failed
 ==============================  ==============  ========  ========  ========  ========  =====  ============

@@ -15,9 +15,9 @@ one go (run `clean_checkout_10`, flow of `23b5a90`): the lane and the
 surface side by side, then the top by `make top-final`. The lane and the
 surface are signed off: `signoff run` says SIGNOFF PASS with 29 checks on
 each, the surface now that the locked goal on its outline holds the frozen
-outline. The top on the mended RTL was not finished in this pass. Its build
-reached the route ECO, which was still running when the pass ended, so it
-has no sign-off. The top of record is still run `clean_checkout_9`, built
+outline. The top on the mended RTL did not close: its route ECO stopped on
+11 clock-net pins over the slew limit and setup -30.2 ps, so it has no
+final database and no sign-off. The top of record is still run `clean_checkout_9`, built
 on the RTL before the register port's mend, which says SIGNOFF OPEN with
 only the IR `tool:` rows and the surface's verdict open. Its databases are
 not on this machine. Figures are those of `c1246d2`, which records run
@@ -60,7 +60,7 @@ mend). Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN on the RTL before the register port's mend (27 checks pass, setup, hold, clocks, electrical and the record among them; open only the IR `tool:` rows and the surface's verdict, which now passes); the top on the mended RTL has no sign-off yet | `clean_checkout_10`, `clean_checkout_9` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN on the RTL before the register port's mend (27 checks pass, setup, hold, clocks, electrical and the record among them; open only the IR `tool:` rows and the surface's verdict, which now passes); the top on the mended RTL stopped in its route ECO and has no sign-off | `clean_checkout_10`, `clean_checkout_9` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.4% (top bench over `rtl/`, sign-off at `2b69f86`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
@@ -275,16 +275,18 @@ Open, with each sign-off miss in `signoff/pending`:
   synthesis without the clock trim (its estimates put the top's registers
   at 464.9 ps, the surface's at 490.9 ps and the lanes' at 533.9 ps).
   Global routing ended with 298 overflows, detailed routing with none, and
-  the route ECO's moves pass started from setup -111.6 ps and fast hold
-  -33.7 ps. The pass ended when this pass ended, so the top has no final
-  database and no sign-off. Two findings on its route: the surface tap's
-  net ran 228.5 um, 77.9 um of it on M3, and gave 202.2 ps of slew at
-  `u_surface/clk` at the slow corner; its tap arrived 39 and 51 ps after
-  the lane taps, and the route ECO's tap trim put one buffer ahead of the
-  west lane tap and two ahead of the east one, which moves the lanes'
-  registers later against the top's own (review case CT11-4). The stages
-  through detailed routing are saved in `build/`, so `make top-final`
-  starts again at the route ECO where the build folder survives.
+  the route ECO went from setup -111.6 ps and fast hold -33.7 ps to
+  -30.2 ps at 3 endpoints (core reset synchronizer to `res_valid`) and
+  +6.8 ps, then stopped in its slew pass, as the flow asks, on 11 pins over
+  the slew limit, all on clock nets that the slew sizing leaves alone
+  (`wire6826/A` at 531.6 ps and ten leaf buffer inputs of
+  `clknet_3_3_0_clk_regs` at 402 to 422 ps; review case CT9-5). The top on
+  the mended RTL therefore has no final database and no sign-off. On the
+  same route the surface tap's net ran 228.5 um, 77.9 um of it on M3, gave
+  202.2 ps of slew at `u_surface/clk` at the slow corner, and arrived 39
+  and 51 ps after the lane taps, so the route ECO's tap trim put one buffer
+  ahead of the west lane tap and two ahead of the east one, which moves the
+  lanes' registers later against the top's own (review case CT11-4).
 - H-tree layers: no flow step holds the H-tree's nets to M6 and M7, and the
   router takes them on M4 to M7 (`make htree-layers`, pending row
   `htree:layers`). On the top's detailed route of run
@@ -379,12 +381,12 @@ Open, with each sign-off miss in `signoff/pending`:
   compared. Review case CT10-10 (a
   partition rebuilt in a new folder rebuilds the top) stays open.
 - Release 1.0 has not been made. From an empty `build/`, the partitions
-  took 71 minutes (lane) and 97 minutes (surface) side by side, and the top
-  reached its route ECO's second pass 3 hours after its start (global
-  routing 46 minutes, detailed routing 55 minutes, the moves pass 43
-  minutes in two routing attempts) in run `clean_checkout_10`. With the
-  rest of the route ECO and the sign-offs, one `make signoff` takes about
-  7 hours on this machine, longer than a working session before landing.
+  took 71 minutes (lane) and 97 minutes (surface) side by side, and the
+  top's build ran 3 hours 43 minutes until its route ECO stopped (global
+  routing 46 minutes, detailed routing 50 minutes, the route ECO's passes
+  46, 35 and 36 minutes) in run `clean_checkout_10`. With the finish and
+  the sign-offs, one `make signoff` takes about 7 hours on this machine,
+  longer than a working session before landing.
 
 ## Tools
 
