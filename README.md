@@ -20,7 +20,7 @@ outline. The top on the mended RTL did not close: its route ECO stopped on
 final database and no sign-off. The top of record is still run `clean_checkout_9`, built
 on the RTL before the register port's mend, which says SIGNOFF OPEN with
 only the IR `tool:` rows and the surface's verdict open. Its databases are
-not on this machine. Figures are those of `c1246d2`, which records run
+not on this machine. Figures are those of `b41b96a`, which records run
 `clean_checkout_10`, and of the records of `runs/` unless a row says
 otherwise.
 
