@@ -385,8 +385,7 @@ Open, with each sign-off miss in `signoff/pending`:
   top's build ran 3 hours 43 minutes until its route ECO stopped (global
   routing 46 minutes, detailed routing 50 minutes, the route ECO's passes
   46, 35 and 36 minutes) in run `clean_checkout_10`. With the finish and
-  the sign-offs, one `make signoff` takes about 7 hours on this machine,
-  longer than a working session before landing.
+  the sign-offs, one `make signoff` takes about 7 hours on this machine.
 
 ## Tools
 
