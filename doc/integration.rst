@@ -110,11 +110,7 @@ The core clock
 this pin the top drives two trees. A scripted H-tree of ``BUFx16f`` buffers
 runs north to the die's center and splits west and east to the four lane
 clock pins, with a matched branch to the surface's clock pin at the center.
-Its nets are routed on M4 to M7, not on M6 and M7 alone. On the detailed
-route of run clean_checkout_10 its west and east branches ran on M4 in the
-channels beside the surface, the surface's tap ran 77.9 um on M3, and 247.9
-of its 949.7 um lay off M6 and M7, so the clock takes M4 and M5 in the
-channels too. Each partition then has its own tree from that pin. The lane delays
+Each partition then has its own tree from that pin. The lane delays
 its tree at its clock pin by two buffer stages, so that its registers arrive
 with the surface's (run clean_checkout_9). Beside the H-tree, the tree
 builder balances the top's own registers from the same pin, and the flow then
@@ -123,6 +119,11 @@ not trimmed against each other, since the lanes' delay at their clock pins
 already brings their registers to the others'. After routing, the route ECO
 delays the early H-tree taps to the latest one on the extracted delays. The
 plan is in the specification, Clock tree.
+
+No flow step holds the H-tree's nets to M6 and M7, so the router, whose clock
+layers run from M4 to M7, puts parts of them on lower layers. This misses the
+requirement that the H-tree run on M6 and M7. The clock may therefore take M4
+and M5 in the channels, so do not assume that those layers are free of it.
 
 Your clock tree sees the block's registers at these arrivals after the
 ``clk`` pin. An arrival is the midpoint of the early and the late latency of
@@ -198,12 +199,12 @@ Both lengths hold with the clock of the reset running. The derivation is in
 the specification, Clocks, modes and resets.
 
 At power-up, assert both resets for at least these lengths with both clocks
-running, then release them. ``var_ready``, ``res_valid`` and ``host_ack``
-change only on their clock's rising edge. They are low from the second edge
-after their reset falls, so a transfer on an earlier edge is an ordinary
-transfer. A variate accepted on such an edge is discarded by the reset.
-``var_ready`` and ``res_valid`` rise no earlier than the fifth ``clk`` edge
-after ``rst_n`` rises.
+running and ``host_req`` low, then release them. ``var_ready``, ``res_valid``
+and ``host_ack`` change only on their clock's rising edge. They are low from
+the second edge after their reset falls, so a transfer on an earlier edge is
+an ordinary transfer. A variate accepted on such an edge is discarded by the
+reset. ``var_ready`` and ``res_valid`` rise no earlier than the fifth ``clk``
+edge after ``rst_n`` rises.
 
 A core reset alone ends the run, discards the results and variates in flight
 and restarts the variate stream at variate 0. It keeps the configuration,

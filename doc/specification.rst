@@ -596,18 +596,18 @@ The top's ``clk`` tree is a scripted H-tree, planned on M6 (horizontal) and
 M7 (vertical) as the requirements ask. The root runs from the ``clk`` pin at
 the middle of the south edge up to the die's center. It splits west and east
 to the lane columns, and then north and south to the clock pins at the four
-lane centers. The script places the tree's buffers, but no step holds their
-nets to M6 and M7, and the router takes them on its clock layers, M4 to M7,
-with stubs on M2 and M3 at the pins. On the detailed route of run
-``clean_checkout_10``, before the route ECO, the seven H-tree nets ran
-949.7 um, 247.9 um of it off M6 and M7 (``scripts/htree_layers.tcl``, which
-``make htree-layers`` runs on the final database). The west and east
-branches ran almost wholly on M4, and the surface tap's net 77.9 um on M3.
-This is a miss against the requirement. The surface's tap at the die's center gets a matched delay so that
-it arrives with the lane taps. The bands and the channels hang on separate
-balanced branches of their own. The taps are built and placed by script, and
-the tree builder works below them only. ``host_clk`` drives only the west
-band and has an ordinary tree.
+lane centers. The surface's tap at the die's center gets a matched delay so
+that it arrives with the lane taps. The bands and the channels hang on
+separate balanced branches of their own. The script places the tree's
+``BUFx16f`` buffers, taps included, and the tree builder works below the taps
+only. ``host_clk`` drives only the west band and has an ordinary tree.
+
+No flow step holds the H-tree's nets to M6 and M7, so the router, whose clock
+layers run from M4 to M7, puts parts of them on lower layers. This misses the
+requirement that the H-tree run on M6 and M7. ``make htree-layers`` reports
+each H-tree net's routed length by layer on the top's final database and fails
+on any length off M6 and M7. The overview's table of targets gives the
+figure of the top of record.
 
 Inside each level, the tree builder balances the flops alone. The SRAMs'
 clock pins leave the tree while it is built and then join the nearest

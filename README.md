@@ -38,8 +38,7 @@ trim is left out, since the lanes' delay at their clock pins now brings
 their registers to the others', and on placement estimates the trim would
 undo it (design review CT10-2). The H-tree is not held to M6 and M7. Its
 nets take the router's clock layers, M4 to M7, and `make htree-layers`
-reports each net's length by layer and fails on any length off M6 and M7
-(247.9 of 949.7 um on the top's detailed route of run `clean_checkout_10`).
+reports each net's length by layer and fails on any length off M6 and M7.
 
 The picture is the top of run `clean_checkout_10` after detailed routing,
 before the route ECO, drawn from its database by `flow/scripts/layout_image.tcl`:
@@ -103,6 +102,14 @@ Closed:
 - Lane: SIGNOFF PASS with 29 checks on its rebuild of run
   `clean_checkout_10`, which came out as run `clean_checkout_9`'s to the
   last figure.
+- Register port power-up rule: the interface specification (Clocks and
+  resets) now says that `host_clk` runs with `host_req` low from before
+  `rst_n` first rises and that the first access follows a host reset. With
+  a late `host_clk` nothing can tell a request flag left from power-up from
+  a real request, since the host side takes its reset only on `host_clk`
+  edges, so this input lies outside the specification (review cases CT11-1
+  and CT11-2; the late `host_clk` run that CT11-1 asks for in `tests/top`
+  is not written).
 - Documents: the specification's throughput and gather pipeline sections
   at an interval of 3, and the interface specification's rules on clock
   periods, a stopped `host_clk`, the bound on `host_ack`, `BUSY`,
@@ -289,18 +296,10 @@ Open, with each sign-off miss in `signoff/pending`:
   lanes' registers later against the top's own (review case CT11-4).
 - H-tree layers: no flow step holds the H-tree's nets to M6 and M7, and the
   router takes them on M4 to M7 (`make htree-layers`, pending row
-  `htree:layers`). On the top's detailed route of run
-  `clean_checkout_10`, 247.9 of its 949.7 um lay off M6 and M7. Holding
+  `htree:layers`, figure in the targets table). Holding
   them there was tried in run `top_htree_1`, where global routing did not
   converge. The report also fails on the pins' access stubs, so it cannot
   pass even where the branches are held (review case CT11-7).
-- Register port at power-up with a late `host_clk`: the flag clears only on
-  `host_clk` edges, so a power-up request is still served when `host_clk`
-  starts after the core's reset has ended, and with `host_rst_n` high from
-  power-up a leftover acknowledge can end a controller's first access
-  unperformed (review cases CT11-1 and CT11-2, seen in simulation, the
-  same on the port before the change). The sign-off bench's power-up order
-  catches the old fault in about 1% of random start states only.
 - Slew inside the partitions: counted flat with the partitions' own cells,
   17 pins over 320 ps at the slow corner, up to 407.9 ps at the inputs of
   the surface's hold buffers, and 2 at the fast corner (run
@@ -345,8 +344,9 @@ Open, with each sign-off miss in `signoff/pending`:
 - Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8, CT5-3
   to CT5-5, CT5-7 to CT5-9, CT6-2 to CT6-8, CT7-1, CT7-3, CT7-5, CT7-6,
   CT7-9, CT8-1 to CT8-5, CT8-7 to CT8-10, CT9-2 to CT9-6, CT10-3 to CT10-8,
-  CT10-10 and CT11-1 to CT11-7 are open, and CT5-1, CT5-6, CT6-1, CT7-2,
-  CT7-4, CT7-7, CT9-1, CT10-9 and CT11-8 are done in part
+  CT10-10 and CT11-3 to CT11-7 are open, CT11-2 is done, and CT5-1, CT5-6,
+  CT6-1, CT7-2, CT7-4, CT7-7, CT9-1, CT10-9, CT11-1 and CT11-8 are done in
+  part
   (`doc/design_review.rst`). Three cases are high: the stray step acts on
   arrivals taken before the moves (CT8-1), hands a register over without
   looking at the mean (CT8-2), and the closing pass adds hold losses by
