@@ -65,7 +65,8 @@ endef
 # flows before the stamp wrote, is known by its input being newer than the global route. The views
 # are left to the shell's glob, since they do not exist yet when make reads this file. The stamp
 # goes before the saved route is copied back and comes last, so that a stopped run leaves either no
-# stamp, and the saved route is taken as the input, or a whole one.
+# stamp, and the saved route is taken as the input, or a whole one. ECO_RESUME names a pass to
+# start from on the earlier passes' saved outputs, when only that pass and those after it changed.
 ROUTE_ECO_INPUTS = $(sort $(wildcard $(FLOW_DIR)/scripts/route_eco*.tcl $(FLOW_DIR)/scripts/shift_hold.tcl \
   $(FLOW_DIR)/scripts/pre_global_route.tcl $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/$(1)/config.mk \
   $(FLOW_DIR)/common.mk $(FLOW_DIR)/flow.mk $(FLOW_DIR)/sdc/$(1)*.sdc)) \
@@ -92,7 +93,13 @@ define route_eco
 	    echo "Route ECO: $(1) inputs changed, repairing again from 5_2_route_pre_eco.odb"; \
 	    cp $$saved $$route; \
 	  fi; \
+	  resumed=$(if $(ECO_RESUME),0,1); \
 	  for pass in moves repair closing slew; do \
+	    if [ $$resumed = 0 ] && [ $$pass != "$(ECO_RESUME)" ]; then \
+	      echo "Route ECO: resuming at the $(ECO_RESUME) pass, the $$pass pass's output is taken as it is"; \
+	      continue; \
+	    fi; \
+	    resumed=1; \
 	    case $$pass in \
 	      moves) passes="ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_2_route_moved.odb";; \
 	      repair) passes="ECO_INPUT=5_2_route_moved.odb ECO_OUTPUT=5_2_route_repaired.odb ECO_CHECK_BEFORE=0";; \
@@ -104,6 +111,7 @@ define route_eco
 	      DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(3) ECO_PASS=$$pass $$passes \
 	      run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_$$pass || exit 1; \
 	  done; \
+	  if [ $$resumed = 0 ]; then echo "Route ECO: ECO_RESUME names no pass: $(ECO_RESUME)"; exit 1; fi; \
 	  mv $$route $$saved; \
 	  mv $$results/5_2_route_settled.odb $$route; \
 	  { checksum $$route; checksum $$saved $(call ROUTE_ECO_INPUTS,$(1)); } > $$stamp.new; \

@@ -163,6 +163,11 @@ export ECO_REPEATER_WIRE_DELAY = 50
 # which then saw 425.4 ps (run clean_checkout_7). The closing pass estimates nothing for its new
 # nets, so only their route shows such a miss.
 export ECO_SLEW_PASS = 1
+# Let the slew pass split nets of several loads, clock nets among them, with a repeater on the route
+# shared by their violating loads (route_eco_repeaters.tcl). The closing pass's route of run
+# clean_checkout_10 left ten leaf buffer inputs of clknet_3_3_0_clk_regs at 402 to 422 ps, 292 um of
+# route from their driver across the surface, and wire6826's input at 531.6 ps, 290 um around lane 3.
+export ECO_REPEATER_SPLIT_PASSES = slew
 # Repair setup by sizing alone and leave slew to the stages before routing. The top's long nets
 # cross the lane columns, where no repeater can stand, so the ECO's repair_design buffers and its
 # clock wire buffers (ECO_CLOCK_WIRE) were legalized back to the ends of their nets, and the routed

@@ -143,6 +143,30 @@ if {$eco_pass eq "moves"} {
   if {[env_var_equals ECO_REPEATERS 1]} {
     source $::env(FLOW_DIR)/scripts/route_eco_repeaters.tcl
   }
+  # Split the clock nets with a load over the slew limit, which slew sizing leaves alone
+  if {[env_var_equals ECO_CLOCK_REPEATERS 1]} {
+    set clock_limit [expr {[sta::max_slew_check_limit] - $::env(ECO_SLEW_WATCH_MARGIN)}]
+    set repeater_clock_pins {}
+    foreach pin [get_pins -of_objects [get_cells *]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $clock_limit} {
+        continue
+      }
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      if {$iterm ne "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend repeater_clock_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        puts [format "Route ECO: clock pin %s at %.1f ps of slew on the route" [get_full_name $pin] $slew]
+      }
+    }
+    puts "Route ECO: [llength $repeater_clock_pins] clock pins over [format %.1f $clock_limit] ps"
+    if {[llength $repeater_clock_pins]} {
+      source $::env(FLOW_DIR)/scripts/route_eco_repeaters.tcl
+    }
+    unset repeater_clock_pins
+  }
 } else {
   if {[env_var_equals ECO_UNBUFFER 1]} {
     source $::env(FLOW_DIR)/scripts/route_eco_unbuffer.tcl

@@ -18,6 +18,12 @@
 # (clknet_3_2_0_clk_regs) ran 233 um around the surface's south end from one BUFx12 to the next,
 # with 333 ps of slew at its load, and the registers behind it, the variate valid register among
 # them, arrived 58 ps after the mean at the fast corner.
+#
+# In the passes that ECO_REPEATER_SPLIT_PASSES names, a net of several loads is split too. The
+# repeater stands on the route shared by the paths to the violating loads and takes every load
+# behind its point. In run clean_checkout_10 the closing pass's route left the ten leaf buffers of
+# clknet_3_3_0_clk_regs at 402 to 422 ps, 292 um of route away from their driver across the
+# surface, and the reset synchronizer's path to res_valid ran 89.3 ps of wire into one of two loads.
 set block [ord::get_db_block]
 set repeater_clock [info exists repeater_clock_pins]
 if {$repeater_clock} {
@@ -29,6 +35,11 @@ if {$repeater_clock} {
     $::env(ECO_REPEATER_CELL) : "BUFx12f_ASAP7_75t_SL"}]
   # Name the slew pass's repeaters apart, since it can split a net that the closing pass split
   set repeater_prefix [expr {$eco_pass eq "slew" ? "slew_repeater" : "repeater"}]
+}
+set repeater_split [expr {[env_var_exists_and_non_empty ECO_REPEATER_SPLIT_PASSES]
+  && $eco_pass in $::env(ECO_REPEATER_SPLIT_PASSES)}]
+if {$repeater_clock && $eco_pass eq "slew"} {
+  set repeater_prefix slew_clock_repeater
 }
 set repeater_master [[ord::get_db] findMaster $repeater_cell]
 if {$repeater_master eq "NULL"} {
@@ -134,6 +145,122 @@ proc repeater_route_distances {graph x y} {
   return $distances
 }
 
+# Map the routed segments of a net as a graph that joins every segment end lying on another segment
+# A T-junction or a pin's stub meets a wire inside its run, where the micron steps of
+# repeater_route_graph need not fall, so that graph can break into pieces. Nets of several loads
+# use this one. The two-pin nets keep the older graph, on which the runs of record were made.
+proc repeater_route_graph_joined {net} {
+  set graph [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $graph
+  }
+  set segments {}
+  set ends [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT \
+        || $op == $odb::dbWireDecoder_VWIRE} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      dict set ends [join $point] 1
+      if {![dict exists $graph [join $point]]} {
+        dict set graph [join $point] {}
+      }
+      if {[llength $last]} {
+        lappend segments [concat $last $point]
+      }
+      set last $point
+    }
+  }
+  foreach segment $segments {
+    lassign $segment x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length == 0} {
+      continue
+    }
+    # Break the segment every micron and at every segment end on it
+    set offsets [dict create 0 1 $length 1]
+    for {set offset $::dbu} {$offset < $length} {incr offset $::dbu} {
+      dict set offsets $offset 1
+    }
+    foreach end [dict keys $ends] {
+      lassign $end x y
+      if {($x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1))
+          || ($y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1))} {
+        dict set offsets [expr {abs($x - $x0) + abs($y - $y0)}] 1
+      }
+    }
+    set previous "$x0 $y0"
+    set previous_offset 0
+    foreach offset [lrange [lsort -integer [dict keys $offsets]] 1 end] {
+      set current "[expr {$x0 + ($x1 - $x0) * $offset / $length}] [expr {$y0 + ($y1 - $y0) * $offset / $length}]"
+      set weight [expr {$offset - $previous_offset}]
+      dict lappend graph $previous [list $current $weight]
+      dict lappend graph $current [list $previous $weight]
+      set previous $current
+      set previous_offset $offset
+    }
+  }
+  return $graph
+}
+
+# Give each point's distance along the route from a pin's center and its parent toward that pin
+proc repeater_route_tree {graph x y} {
+  set start ""
+  set nearest 0
+  foreach point [dict keys $graph] {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$start eq "" || $distance < $nearest} {
+      set start $point
+      set nearest $distance
+    }
+  }
+  set distances [dict create $start 0]
+  set parents [dict create $start ""]
+  set pending [list [list 0 $start]]
+  while {[llength $pending]} {
+    set pending [lassign [lsort -integer -index 0 $pending] item]
+    lassign $item distance point
+    if {$distance > [dict get $distances $point]} {
+      continue
+    }
+    foreach edge [dict get $graph $point] {
+      lassign $edge next weight
+      set through [expr {$distance + $weight}]
+      if {![dict exists $distances $next] || $through < [dict get $distances $next]} {
+        dict set distances $next $through
+        dict set parents $next $point
+        lappend pending [list $through $next]
+      }
+    }
+  }
+  return [list $distances $parents]
+}
+
+# Give the route point nearest to a box's center
+proc repeater_nearest_point {distances box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach point [dict keys $distances] {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Find each violating net's driver and single load
 set violators [expr {$repeater_clock ? $repeater_clock_pins : [sizing_violators]}]
 
@@ -163,6 +290,8 @@ if {!$repeater_clock && [env_var_exists_and_non_empty ECO_REPEATER_WIRE_DELAY]} 
 }
 set candidates [dict create]
 set repeater_seen [dict create]
+set repeater_violating [dict create]
+set split_candidates {}
 foreach name $violators {
   if {$repeater_clock} {
     # Pass over the pins that the moves took off the design
@@ -177,8 +306,16 @@ foreach name $violators {
   } else {
     set net [[$block findBTerm $name] getNet]
   }
-  if {([$net getSigType] eq "CLOCK") != $repeater_clock || [dict exists $candidates [$net getName]]
-      || [dict exists $repeater_seen [$net getName]]} {
+  if {([$net getSigType] eq "CLOCK") != $repeater_clock} {
+    continue
+  }
+  if {$repeater_clock || [llength $pin] == 0} {
+    dict lappend repeater_violating [$net getName] $name
+  } else {
+    set violating_iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    dict lappend repeater_violating [$net getName] [[$violating_iterm getInst] getName]/[[$violating_iterm getMTerm] getName]
+  }
+  if {[dict exists $candidates [$net getName]] || [dict exists $repeater_seen [$net getName]]} {
     continue
   }
   dict set repeater_seen [$net getName] 1
@@ -194,6 +331,10 @@ foreach name $violators {
   foreach bterm [$net getBTerms] {
     lappend loads [$bterm getBBox]
   }
+  if {$repeater_split && [llength $drivers] == 1 && [llength $loads] > 1} {
+    lappend split_candidates $net
+    continue
+  }
   if {[llength $drivers] != 1 || [llength $loads] != 1} {
     puts "Route ECO: repeaters, [$net getName] has [llength $drivers] drivers and [llength $loads] loads and stays"
     continue
@@ -204,7 +345,9 @@ foreach name $violators {
 # Put a repeater on each net at the most even free point of its route
 # The driver moves to a new net into the repeater, so the net keeps its name and its port.
 set added 0
-set ::repeater_points [dict create]
+if {![info exists ::repeater_points]} {
+  set ::repeater_points [dict create]
+}
 dict for {name candidate} $candidates {
   lassign $candidate net driver load_box
   set driver_box [$driver getBBox]
@@ -262,5 +405,139 @@ dict for {name candidate} $candidates {
     [$repeater getName] [$repeater_master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name \
     [expr {$span / double($dbu)}] [expr {[lindex $best_parts 0] / double($dbu)}] [expr {[lindex $best_parts 1] / double($dbu)}]]
   incr added
+}
+# Split each net of several loads on the route shared by its violating loads
+# The repeater takes the point of that shared route, outside every block and macro, that best
+# balances the wire before it against the longest wire behind it, and with it every load behind.
+set split_added 0
+foreach net $split_candidates {
+  set name [$net getName]
+  set driver ""
+  set load_boxes [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      dict set load_boxes [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$iterm getBBox]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    dict set load_boxes [$bterm getName] [$bterm getBBox]
+  }
+  set driver_box [$driver getBBox]
+  set graph [repeater_route_graph_joined $net]
+  if {![dict size $graph]} {
+    puts "Route ECO: repeaters, $name has no route and stays"
+    continue
+  }
+  lassign [repeater_route_tree $graph [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] \
+    [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]] distances parents
+  # Trace each load's path back to the driver
+  set violating_names [dict get $repeater_violating $name]
+  set paths [dict create]
+  set ends [dict create]
+  set shared ""
+  dict for {load_name load_box} $load_boxes {
+    set point [repeater_nearest_point $distances $load_box]
+    dict set ends $load_name $point
+    set path [dict create]
+    while {$point ne ""} {
+      dict set path $point 1
+      set point [dict get $parents $point]
+    }
+    dict set paths $load_name $path
+    if {$load_name ni $violating_names} {
+      continue
+    }
+    if {$shared eq ""} {
+      set shared [dict keys $path]
+    } else {
+      set kept {}
+      foreach point $shared {
+        if {[dict exists $path $point]} {
+          lappend kept $point
+        }
+      }
+      set shared $kept
+    }
+  }
+  if {$shared eq ""} {
+    puts "Route ECO: repeaters, $name has no violating load on its route and stays"
+    continue
+  }
+  # Take the free shared point with the best balance of wire before and behind
+  set best ""
+  foreach point $shared {
+    if {[repeater_blocked {*}$point]} {
+      continue
+    }
+    set before [dict get $distances $point]
+    set behind 0
+    set behind_loads {}
+    dict for {load_name path} $paths {
+      if {[dict exists $path $point]} {
+        lappend behind_loads $load_name
+        set behind [expr {max($behind, [dict get $distances [dict get $ends $load_name]] - $before)}]
+      }
+    }
+    if {$before + $behind == 0 || max($before, $behind) > 0.8 * ($before + $behind)} {
+      continue
+    }
+    if {$best eq "" || max($before, $behind) < $best_score} {
+      set best $point
+      set best_score [expr {max($before, $behind)}]
+      set best_parts [list $before $behind]
+      set best_loads $behind_loads
+    }
+  }
+  if {$best eq ""} {
+    puts "Route ECO: repeaters, $name has no free shared point that leaves each side at least 20% of the wire and stays"
+    continue
+  }
+  set moved_ports {}
+  foreach load_name $best_loads {
+    if {[string first / $load_name] < 0} {
+      lappend moved_ports $load_name
+    }
+  }
+  if {[llength $best_loads] < [dict size $load_boxes] && [llength $moved_ports]} {
+    puts "Route ECO: repeaters, $name would move the port [join $moved_ports] to a new net and stays"
+    continue
+  }
+  lassign $best x y
+  set repeater [odb::dbInst_create $block $repeater_master "${repeater_prefix}_[expr {$added + $split_added}]_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+  set repeater_net [odb::dbNet_create $block "[$repeater getName]_net"]
+  if {$repeater_clock} {
+    $repeater_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $repeater_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+  }
+  if {[llength $best_loads] == [dict size $load_boxes]} {
+    # Keep the net's name and ports on the repeater's output, as for a two-pin net
+    $driver disconnect
+    $driver connect $repeater_net
+    [$repeater findITerm A] connect $repeater_net
+    [$repeater findITerm Y] connect $net
+  } else {
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeater_net
+    foreach load_name $best_loads {
+      set iterm [$block findITerm $load_name]
+      $iterm disconnect
+      $iterm connect $repeater_net
+    }
+  }
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  dict set ::repeater_points [$repeater getName] [list $x $y]
+  puts [format "Route ECO: repeaters, %s (%s) at %.1f %.1f um on %s, %d of %d loads behind it, %d of them over the limit, %.0f um of route before it and up to %.0f um behind" \
+    [$repeater getName] [$repeater_master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name \
+    [llength $best_loads] [dict size $load_boxes] [llength $violating_names] \
+    [expr {[lindex $best_parts 0] / double($dbu)}] [expr {[lindex $best_parts 1] / double($dbu)}]]
+  incr split_added
+}
+if {$repeater_split} {
+  puts "Route ECO: repeaters, $split_added added on [llength $split_candidates] [expr {$repeater_clock ? "clock" : "data"}] nets of several loads"
 }
 puts "Route ECO: repeaters, $added added on [dict size $candidates] two-pin [expr {$repeater_clock ? "clock" : "data"}] nets over the slew limit"
