@@ -1558,3 +1558,281 @@ trim for make to run again when the lanes' insertion changes. Run
 route ECO's tap trim then found the surface tap 39 and 51 ps after the lane
 taps and delayed the lane taps to it, which is case CT11-4 seen on a routed
 top.
+
+Slew pass splits of the fifteenth pass
+--------------------------------------
+
+This review covered one change to the top's route ECO, read as the diff
+that commit ``1e99cef`` holds. The slew pass now splits
+the clock nets that have an input pin over the slew limit
+(``flow/scripts/route_eco.tcl``). In the passes that
+``ECO_REPEATER_SPLIT_PASSES`` names, which is the slew pass at the top,
+``flow/scripts/route_eco_repeaters.tcl`` splits nets of several loads at a
+point of the route that the violating loads share. It finds that point on a
+route graph that joins segment ends lying inside other segments, while
+two-pin nets keep the older graph. ``ECO_RESUME`` in ``flow/flow.mk`` starts
+the route ECO at a named pass. The ports pass that came after it
+(``route_eco_port_chains.tcl``) is not part of this review.
+
+The review read the diff, the four changed files as they stand,
+``route_eco_slew_sizing.tcl``, ``route_eco_timing.tcl``,
+``route_eco_tap_trim.tcl``, the opening of ``clock_branch_balance.tcl``, the
+top's slew limit in ``flow/sdc/lobelia_mcs.sdc``,
+``signoff/lobelia_mcs.toml`` and cases CT9-1 to CT9-7 and CT11-1 to CT11-8.
+It did not read ``route_eco_clock_moves.tcl``, ``route_eco_check.tcl`` beyond
+its report line, or the OpenDB source. The evidence is the logs of the first start of run ``top_slew_1``, which
+split nets on the older graph, the closing pass's check logs of run
+``clean_checkout_10``, and the second start of run ``top_slew_1``, which
+resumed at the slew pass with the joined graph and finished while the review
+was written. The table and the cases call the two starts the first and the
+second trial. The review ran small OpenROAD probes with one thread on
+``5_2_route_closed.odb`` and ``5_2_route_pre_eco.odb``, with the change's
+graph procedures copied from the script, and wrote no database. The probes
+listed the split nets' pins and flags, traced clock paths to the root,
+counted the pieces of the old and the joined graph on every routed net whose
+pins span 100 um or more, and tried the repeater's reconnection on an H-tree
+buffer in memory. No make target, flow stage, Liberty or timing was run. Every
+slack below is read from a log, and a clock shift is inferred from slacks,
+not measured.
+
+The three routes compare as follows at the slow corner, with fast hold and
+the pins over the slew limit at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 12 14 22
+
+   * - Route
+     - Setup (endpoints)
+     - ``res_valid``
+     - Slow hold
+     - Fast hold
+     - Pins over 320 ps
+   * - Closing pass
+     - -30.2 ps (3)
+     - -30.2 ps
+     - 22.8 ps
+     - 6.8 ps
+     - 11 slow, 11 fast
+   * - First trial
+     - -25.2 ps (4)
+     - -1.5 ps
+     - 14.7 ps
+     - 4.2 ps
+     - 1 slow, 1 fast
+   * - Second trial
+     - -23.8 ps (4)
+     - -7.8 ps
+     - 14.7 ps
+     - 4.2 ps
+     - 0 slow, 0 fast
+
+Several points gave no case. Names cannot clash, since the slew pass's data
+and clock repeaters carry the prefixes ``slew_repeater`` and
+``slew_clock_repeater``, apart from the moves pass's ``clock_repeater`` and
+the closing pass's ``repeater``, and one counter numbers the two-pin and the
+split repeaters of each sourcing. The joined graph's integer division is
+exact, since every routed segment runs along one axis. A clock split copies
+the net's non-default rule to the new net on either side. 116 of the 798
+clock nets carry a rule, though neither split net did. Nets of several
+drivers stay with a line, as before. Keeping the old graph for two-pin nets
+loses nothing on this route. On the closing route no long two-pin net, of
+1,047, had its load apart from its driver on the old graph, while 224 of 361
+data nets and 15 of 23 clock nets of several loads did, against 1 and 0 on
+the joined graph.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT12-1
+     - A clock split moves every sink behind it after the repair pass's hold
+       repair, and no step measures the move. Both trials split
+       ``clknet_3_3_0_clk_regs`` with all ten leaf buffers behind the
+       repeater, 162 um of route from the driver. Behind it are 111 sink
+       pins of ``u_step_server`` and ``u_register_file``, clock load cells
+       included. On the closing route the worst fast hold, 6.8 ps, was at
+       ``u_step_server.sram_address[2]``, captured inside that subtree, and
+       the third worst was 8.7 ps. After the pass the worst fast hold is
+       4.2 ps and the worst slow hold 14.7 ps, where the closing route's was
+       22.8 ps. Both run from ``u_register_file.last_step[2]``, launched
+       inside the subtree on ``clknet_leaf_11_clk_regs``, to
+       ``perf_conflicts[0]`` on ``clknet_3_0_0_clk_regs``, which the pass
+       did not touch. The review infers that the subtree now arrives at
+       least 4.5 ps earlier at the fast corner and 8 ps earlier at the slow
+       one. The 4.2 ps lies under the 5 ps that the closing pass's hold
+       buffer removal keeps (``ECO_UNBUFFER_HOLD_TARGET``). A subtree that
+       came out later would take setup from the paths into it in the same
+       silence. The pass fails only on slew and capacitance (CT9-4).
+     - high
+     - Time the sinks behind each clock repeater before the change and in
+       the check after the route, at both corners, and print each split's
+       mean shift. Fail the slew pass when a split moves its sinks by more
+       than half a trim buffer (12 ps), when fast hold falls under
+       ``ECO_UNBUFFER_HOLD_TARGET``, or when setup ends below the pass's
+       input.
+     - Not covered. The check after the pass prints 4.2 ps and passes.
+       Sign-off's hold check fails only below 0 ps, and
+       ``make clock-figures`` already fails on skew (CT11-4), so a shift
+       changes no verdict.
+   * - CT12-2
+     - A split that takes only some loads of a clock net puts a buffer
+       between siblings that the tree builder and
+       ``clock_branch_balance.tcl`` balanced. In the second trial
+       ``slew_clock_repeater_1_net6826`` took ``wire6826/A``, 1 of 7 loads,
+       150 um from the driver ``wire6827``. Behind it are leaf buffers 59 to
+       61 with 32 sinks, mostly ``u_register_file.surface_read_data_sampled``
+       registers. The six ``branchbal_branchbal_clkbuf_leaf_*`` siblings and
+       their 85 sinks stay on the net without it. Their shift against each
+       other was not measured, and no path through the 32 sinks is among
+       the worst three of either check log. On a leaf net the same rule
+       would put some registers of one leaf behind a buffer and leave their
+       neighbors on the leaf, such as the next flop of a scan chain, which is
+       a direct hold risk in shift mode. The review reasoned the leaf net
+       case and did not see it.
+     - high
+     - On clock nets, take only points that leave every load behind the
+       repeater, so that the net's sinks move together, and report the shift
+       as in CT12-1. Where only a part of the loads can take the repeater,
+       refuse the split with a line that names the net, or give the
+       siblings a matching buffer.
+     - Not covered
+   * - CT12-3
+     - After a resumed run the stamp claims more than was done. Its second
+       line holds the saved route and the current inputs, the scripts and
+       settings that the skipped passes read among them, and nothing records
+       that a pass was skipped. ``flow.mk`` takes ``5_2_route_moved.odb``,
+       ``5_2_route_repaired.odb`` and ``5_2_route_closed.odb`` as they are,
+       without checking that they come from the saved route or from these
+       inputs. The second trial wrote such a stamp at 17:24 over routes
+       dated 14:34, 15:09 and 15:45, made before the change to
+       ``route_eco_repeaters.tcl``, ``route_eco.tcl``, ``flow.mk`` and
+       ``config.mk``. Read against the code, the change leaves the moves and
+       closing passes as they were while ``ECO_REPEATER_SPLIT_PASSES`` names
+       only the slew pass, so that stamp happens to hold. Nothing removes the
+       intermediate routes, though. After a new detailed route,
+       ``ECO_RESUME=slew`` would take the old route's
+       ``5_2_route_closed.odb``, put its result in ``5_2_route.odb``, keep
+       the new route as ``5_2_route_pre_eco.odb`` and stamp the pair. Every
+       later make would then answer that the top is already repaired from
+       these inputs.
+     - high
+     - Write beside each pass's output the checksum of its input database
+       and of the inputs it read. Let ``ECO_RESUME`` start only where those
+       records lead back to the current saved route under the same inputs,
+       and otherwise fail and name the first pass to run again. Add a third
+       line to the stamp that names the resumed pass, and remove the
+       intermediate routes when the saved route changes.
+     - Not covered
+   * - CT12-4
+     - A net that the split gives up stays with a line, and the pass still
+       routes every other change and fails only at its check. In the first
+       trial the old graph left ``net6826`` without a point, and the pass
+       went on through a 22-minute detailed route and both checks to fail
+       on ``wire6826/A`` at 531.6 ps, the pin it had given up. The same
+       follows when the best point would move a port to the new net, since
+       the split tries no other point and does not change which side keeps
+       the net. It follows too when the violating loads part near the
+       driver, since a net takes one repeater a pass. The review reasoned
+       the last two.
+     - medium
+     - In the last pass, stop before routing when a pin over the limit is
+       left without a repeater, and print each such net. When a port lies
+       behind the point, keep the original net on the repeater's output and
+       move the driver and the loads ahead of the point to the new net. Try
+       the next best point before giving up, and allow a second repeater on
+       a net whose violating loads part.
+     - The check after the slew pass, which fails the stage, but only after
+       the route and both checks, as in the first trial.
+   * - CT12-5
+     - The slew pass now splits hops of failing setup paths on nets of
+       several loads as well, which widens CT9-3 to every load behind the
+       point. Both trials put ``slew_repeater_0_net8108`` ahead of both
+       loads of ``net8108``, the hop to ``_19424_/B`` and ``_14010_/A``,
+       which is on no failing path, and the log counts the hop as a load
+       over the limit. The gain does not repeat. With the point 0.4 um
+       apart, ``res_valid`` read -1.5 ps after the first trial and -7.8 ps
+       after the second. 
+     - low
+     - Run the hop step in the closing pass only, as CT9-3 asks, or time the
+       other loads behind the point before taking it. Count hop loads apart
+       from loads over the limit in the message.
+     - Not covered. The check after the pass reports setup and fails on
+       none (CT9-4).
+   * - CT12-6
+     - The clock collection takes any clock input pin over the limit, the
+       partitions' clock pins and the H-tree buffers' inputs among them.
+       Every H-tree buffer is ``dont_touch``, in the closing route and in the
+       detailed route before the ECO. A probe that moved
+       ``htree_surface_tap/Y`` to a new net in memory, as the repeater step
+       does, stopped with ``[ERROR ODB-0370] Attempt to disconnect term Y
+       of dont_touch instance htree_surface_tap``. A tap pin over the limit
+       therefore stops the slew pass with no word of slew. Were it allowed,
+       the buffer would delay one partition after the repair pass's tap
+       trim. The moves pass meets the same error, so the repeater on an
+       H-tree net that CT11-8 describes cannot be made and would stop that
+       pass instead. The worst tap pin is at 202.2 ps, so the case has not
+       arisen.
+     - low
+     - Leave the nets of ``dont_touch`` drivers and loads out of both clock
+       collections and print them as left to the tap trim. Fail the slew
+       pass with the pin and its slew when such a pin is over the limit.
+       Correct CT11-8.
+     - The ODB error stops the pass. Not covered as a balance check.
+   * - CT12-7
+     - The joined graph still breaks where the route passes through a pin.
+       On ``net5191`` two VIA23 vias 36 nm apart inside the D pin of
+       ``gen_entry[6].entry[54]`` meet only through the pin and the vias'
+       metal, so 2 of its 8 loads lie in a piece of 9 points apart from the
+       202 points around the driver. The graph also joins ends without
+       regard to layer. In 5 of 618 clock nets of several loads an end on
+       M1 and M2 lies under an M3 segment with no via between them, and in
+       the two that the review printed the segment is under 0.5 um long.
+       The split attaches a load of a separate piece to the nearest
+       point of the driver's piece, 4.5 um away on ``net5191``, with no line,
+       so its path and the loads counted behind a point can be wrong.
+     - low
+     - Join the route points that lie in the same pin's box or within a
+       via's enclosure, join an end only to segments of its own layers, and
+       print and skip a net whose load's nearest reached point lies more than
+       1 um from its pin.
+     - Not covered
+   * - CT12-8
+     - A two-pin net without a route ends the pass with a Tcl error, while a
+       net of several loads prints a line and stays.
+       ``repeater_route_distances`` on an empty graph starts from the point
+       "" and then asks the graph for it. The review reasoned this case from
+       the code. It needs a pin over the limit on a net without wire, which
+       is rare on a routed input.
+     - low
+     - Test the graph's size in the two-pin path as the split does, and
+       print the net.
+     - Not covered
+   * - CT12-9
+     - ``ECO_CLOCK_REPEATERS`` now also switches the slew pass's clock
+       splits, while its comment in ``flow/lobelia_mcs/config.mk`` speaks of
+       two-pin nets over 256 ps, and the slew pass splits nets of any size
+       over 320 ps. A level that turns the moves pass's clock repeaters off
+       to keep its tree as built loses the slew pass's clock splits as well,
+       and stops on its clock pins as before. The opening comment of
+       ``route_eco_repeaters.tcl`` still names the closing pass as its
+       caller.
+     - low
+     - Give the slew pass's clock splits a setting of their own, such as
+       ``ECO_SLEW_CLOCK_REPEATERS``, state both thresholds in the settings,
+       and name every pass that sources the script in its opening comment.
+     - Not covered
+
+The second trial met the slew limit at both corners (worst 307.7 ps slow
+and 285.8 ps fast) and wrote its stamp. The VT swap that follows the route
+ECO then stopped at -24.13 ps of setup with no cell left to swap. CT12-1
+and CT12-2 are the cases to settle before the clock splits stay on, since the
+4.2 ps of fast hold after the pass is under the flow's own target and no
+later step gives the margin back. Until CT12-3 is fixed, delete the
+intermediate routes of an older detailed route before you resume a route
+ECO.

@@ -130,6 +130,7 @@ export ECO_CLOCK_MOVE_WIRE_SCALE = 0.75
 export ECO_CLOCK_STRAYS = 1
 # Split the two-pin clock nets whose load sees more than 256 ps of slew on the route with a clock
 # buffer on their own route. The west channel's branch runs 233 um around the surface's south end.
+# The slew pass splits the clock nets with a load over the slew limit as well.
 export ECO_CLOCK_REPEATERS = 1
 # Take hold buffers off the paths that fail setup after the repair, timed one corner a session,
 # down to 5 ps of predicted hold at the fast corner. The repair pass's hold repair, timing both
@@ -168,6 +169,14 @@ export ECO_SLEW_PASS = 1
 # clean_checkout_10 left ten leaf buffer inputs of clknet_3_3_0_clk_regs at 402 to 422 ps, 292 um of
 # route from their driver across the surface, and wire6826's input at 531.6 ps, 290 um around lane 3.
 export ECO_REPEATER_SPLIT_PASSES = slew
+# Leave out the ports pass (route_eco_port_chains.tcl), which lays the buffer chains of the output
+# ports that still fail setup along the channels. In run top_slew_1 the chain from u_lane1's
+# scan_out[3] ran 348 um round the die's south-east corner to scan_out[7], against 230 um through
+# the channels, and missed the port's functional budget by 23.8 ps. In run top_ports_1 the pass
+# moved its three buffers onto the channel path, and the detailed route of their four nets held 60
+# violations from its third iteration on, with the buffers on the channels' edges and again at
+# their middles, and was stopped.
+export ECO_PORT_PASS = 0
 # Repair setup by sizing alone and leave slew to the stages before routing. The top's long nets
 # cross the lane columns, where no repeater can stand, so the ECO's repair_design buffers and its
 # clock wire buffers (ECO_CLOCK_WIRE) were legalized back to the ends of their nets, and the routed

@@ -11,18 +11,20 @@ set output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT)
 set spef [file join $::env(OBJECTS_DIR) route_eco.spef]
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 set eco_pass [expr {[env_var_exists_and_non_empty ECO_PASS] ? $::env(ECO_PASS) : "repair"}]
-if {$eco_pass ni {moves repair closing slew}} {
-  error "Route ECO: ECO_PASS is $eco_pass, expected moves, repair, closing or slew"
+if {$eco_pass ni {moves repair closing slew ports}} {
+  error "Route ECO: ECO_PASS is $eco_pass, expected moves, repair, closing, slew or ports"
 }
 set closing_pass [expr {[env_var_equals ECO_UNBUFFER 1] || [env_var_equals ECO_SLEW_SIZING 1]}]
 set slew_pass [expr {[env_var_equals ECO_SLEW_PASS 1] && [env_var_equals ECO_SLEW_SIZING 1]}]
+set ports_pass [env_var_equals ECO_PORT_PASS 1]
 
-# Pass the route on unchanged when the level lists no clock moves or asks for no closing or slew pass
+# Pass the route on unchanged when the level lists no clock moves or asks for no closing, slew or ports pass
 set clock_changes [expr {[env_var_exists_and_non_empty ECO_CLOCK_MOVES] || [env_var_equals ECO_CLOCK_STRAYS 1]
   || [env_var_equals ECO_CLOCK_REPEATERS 1]}]
 if {($eco_pass eq "moves" && !$clock_changes)
     || ($eco_pass eq "closing" && !$closing_pass)
-    || ($eco_pass eq "slew" && !$slew_pass)} {
+    || ($eco_pass eq "slew" && !$slew_pass)
+    || ($eco_pass eq "ports" && !$ports_pass)} {
   file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
   puts "Route ECO: the level asks for no $eco_pass pass, [file tail $output] is a copy of [file tail $input]"
   exit
@@ -132,6 +134,8 @@ if {$eco_pass eq "moves"} {
   }
 } elseif {$eco_pass eq "repair"} {
   source $::env(FLOW_DIR)/scripts/route_eco_repair.tcl
+} elseif {$eco_pass eq "ports"} {
+  source $::env(FLOW_DIR)/scripts/route_eco_port_chains.tcl
 } elseif {$eco_pass eq "slew"} {
   # Size and split again what the closing pass's route left over the slew limit
   # Only the pins over the limit count here, so that the nets that passed are not routed again. In
@@ -252,7 +256,7 @@ dict for {name net} $touched {
 }
 puts "Route ECO: [dict size $touched] nets to route again"
 # Pass the input on where nothing changed, and time it if this is the last pass
-set last_pass [expr {$slew_pass ? "slew" : ($closing_pass ? "closing" : "repair")}]
+set last_pass [expr {$ports_pass ? "ports" : ($slew_pass ? "slew" : ($closing_pass ? "closing" : "repair"))}]
 if {![dict size $touched]} {
   if {$output ne $input} {
     file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
