@@ -17,8 +17,9 @@ formats are defined in the interface specification, and the block's structure
 and budgets in the specification. The figures of layout, timing, power and IR
 drop come from run top_route_2, the second full pass, unless a figure names
 another run. The top's clock arrivals, port budgets and sign-off figures come
-from run clean_checkout_9. The block is not yet signed off, and `What is
-signed off`_ lists what remains open.
+from run top_slew_1, and the partitions' sign-off figures from run
+clean_checkout_10. The block is not yet signed off, and `What is signed
+off`_ lists what remains open.
 
 Neighbours
 ----------
@@ -112,31 +113,37 @@ runs north to the die's center and splits west and east to the four lane
 clock pins, with a matched branch to the surface's clock pin at the center.
 Each partition then has its own tree from that pin. The lane delays
 its tree at its clock pin by two buffer stages, so that its registers arrive
-with the surface's (run clean_checkout_9). Beside the H-tree, the tree
+with the surface's (run top_slew_1). Beside the H-tree, the tree
 builder balances the top's own registers from the same pin, and the flow then
 takes out its delay buffers and delays the early branches. The two trees are
 not trimmed against each other, since the lanes' delay at their clock pins
-already brings their registers to the others'. After routing, the route ECO
-delays the early H-tree taps to the latest one on the extracted delays. The
-plan is in the specification, Clock tree.
+brings their registers to the surface's. After routing, the route ECO delays
+the early H-tree taps to the latest one on the extracted delays. In run
+top_slew_1 the partitions' registers arrive on average at 469.9 to 484.5 ps
+at the slow corner, and the top's own at 446.3 ps, 23.6 to 38.2 ps earlier.
+The plan is in the specification, Clock tree.
 
 No flow step holds the H-tree's nets to M6 and M7, so the router, whose clock
 layers run from M4 to M7, puts parts of them on lower layers. This misses the
-requirement that the H-tree run on M6 and M7. The clock may therefore take M4
-and M5 in the channels, so do not assume that those layers are free of it.
+requirement that the H-tree run on M6 and M7. In run top_slew_1, 249.5 um of
+the H-tree's 951.3 um, with the nets of the tap trim's buffers counted, lie
+off M6 and M7. The west and east branches run 61.2 um each on M4 in the
+channels beside the surface, and the surface tap's net runs 77.9 um on M3.
+The clock may therefore take M3, M4 and M5 in the channels, so do not assume
+that those layers are free of it.
 
 Your clock tree sees the block's registers at these arrivals after the
 ``clk`` pin. An arrival is the midpoint of the early and the late latency of
 the rising edge.
 
 =================================  ===============  ===============
-Point, run clean_checkout_9        Slow (ps)        Fast (ps)
+Point, run top_slew_1              Slow (ps)        Fast (ps)
 =================================  ===============  ===============
-lane clock pins                    194.3 to 195.1   134.3 to 135.0
-surface clock pin                  206.0            150.6
-earliest register                  389.6            246.0
-mean of all registers              445.9            294.8
-latest register                    513.7            348.8
+lane clock pins                    221.6 to 236.2   148.7 to 153.1
+surface clock pin                  229.3            173.9
+earliest register                  358.6            228.6
+mean of all registers              472.9            309.5
+latest register                    521.7            375.5
 =================================  ===============  ===============
 
 The specification limits the latest arrival to 595 ps at the slow corner, and
@@ -144,8 +151,8 @@ plans every register at 550 ps ± 30 ps. Balance the generator's and the payoff
 block's registers to the block's port registers, for example by giving the
 ``clk`` pin a clock-tree sink offset equal to their arrival. The port budgets
 in `Timing budgets at the ports`_ count from that arrival. Sign-off takes it
-at the port registers' mean, which in run clean_checkout_9 came at 454.5 ps at
-the slow corner and 296.8 ps at the fast one. The Liberty view's clock-tree
+at the port registers' mean, which in run top_slew_1 came at 446.3 ps at the
+slow corner and 295.0 ps at the fast one. The Liberty view's clock-tree
 figures count only the top's part of the tree, with each partition's clock
 pin taken as a register (see `The top's timing model`_), so do not balance
 to them.
@@ -156,14 +163,14 @@ The host clock
 ``host_clk`` enters on the south edge at x = 30.444 um, among the register
 port's pins, and drives only the front end of the register port in the west
 band. It has an ordinary tree from the tree builder, with no limits of its
-own. In run clean_checkout_9 its 88 registers saw these arrivals:
+own. In run top_slew_1 its 88 registers saw these arrivals:
 
 =================================  ===============  ===============
-Point, run clean_checkout_9        Slow (ps)        Fast (ps)
+Point, run top_slew_1              Slow (ps)        Fast (ps)
 =================================  ===============  ===============
-earliest register                  107.1            56.3
-mean of all registers              221.2            139.0
-latest register                    272.0            174.2
+earliest register                  68.9             43.5
+mean of all registers              157.8            98.8
+latest register                    296.4            207.8
 =================================  ===============  ===============
 
 The register port is timed against this clock, with the 2.5 ns budgets of
@@ -268,24 +275,32 @@ every port in ``shift`` mode          10 ns         3.0 ns      6968 ps
 The variate budget is long because the generator's rounding stage and the
 route from it take most of the cycle. Every output comes straight from a
 register and every input goes straight to one. The resets are asynchronous
-and have no budget. In run clean_checkout_9, the top's sign-off meets the
+and have no budget. In run top_slew_1, the top's sign-off meets the
 budgets of ``res_valid`` and the variate inputs at every corner. Its worst
-setup slack at the slow corner is 5.1 ps and its worst hold slack at the fast
-corner 9.4 ps, both on internal paths, so the variate inputs have at least
-that much. At the typical and the fast corner the worst setup path is a
-variate input, ``var_data[63]`` to ``word_sampled[63]``, with 122.7 ps and
-183.7 ps. Their own setup slack at the slow corner was not measured on run
-clean_checkout_9, and was 6.9 ps in run top_eco_5. Timed flat, with the
-partitions' own cells, every path meets hold in run clean_checkout_9, the
-worst by 9.4 ps at the fast corner. The flat check counts these budgets from
-the register nearest the mean clock arrival of all the levels' registers.
-When this was traced on run clean_checkout_7 (Flat timing and clock figures,
-Where the flat view and the top's view differ), that register came 26.8 ps
-earlier at the fast corner than the top's own, and that alone made the
-variate valid register miss hold, by 1.9 ps in run clean_checkout_8. In run
-clean_checkout_9 the lanes' registers arrive with the surface's, and the mean
-of all the levels' registers comes only 2.0 ps before the top's own at the
-fast corner.
+setup slack inside the design at the slow corner is 4.0 ps and its worst hold
+slack at the fast corner 4.2 ps, both on internal paths, so the variate
+inputs have at least that much. At the typical and the fast corner the worst
+setup path is a variate input, ``var_data[40]`` to ``word_sampled[40]``, with
+128.1 ps and 190.3 ps. Their own setup slack at the slow corner was not
+measured on run top_slew_1, and was 6.9 ps in run top_eco_5. The sign-off
+misses output setup at the slow corner at two scan outputs, on their
+half-period budget in the functional mode. ``scan_out[7]``, from lane 1's
+``scan_out[3]``, misses it by 23.8 ps and ``scan_out[15]`` by 1.5 ps. Every
+output meets its budget at the typical and the fast corner.
+
+Timed flat, with the partitions' own cells, every path meets hold in run
+top_slew_1, the worst by 4.2 ps at the fast corner. The flat check counts
+these budgets from the register nearest the mean clock arrival of all the
+levels' registers. When this was traced on run clean_checkout_7 (Flat timing
+and clock figures, Where the flat view and the top's view differ), that
+register came 26.8 ps earlier at the fast corner than the top's own, and that
+alone made the variate valid register miss hold, by 1.9 ps in run
+clean_checkout_8. In run top_slew_1 the mean of all the levels' registers
+comes 26.6 ps after the top's own at the slow corner (472.9 against
+446.3 ps) and 14.5 ps after it at the fast corner. Timed flat, the variate
+inputs miss setup at the slow corner, the worst by 14.26 ps at
+``u_variate_distributor.valid_sampled``, where the top's sign-off gives them
+at least 4.0 ps.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -295,22 +310,22 @@ partitions' ports: an input may arrive at most 666 ps and at least -40 ps
 after the partition's mean register clock arrival, and an output must leave
 by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
 specification, Timing budgets. The flat check (``make flat-timing``) times
-every partition port against these budgets. In run clean_checkout_9, 3,749 of
+every partition port against these budgets. In run top_slew_1, 3,749 of
 the 3,757 timed ports pass at the slow corner and all of them at the fast
-one. The 8 that miss are start spot inputs of the lanes, bits 17, 19, 21 and
-26 of ``cfg_spot`` in lanes 1 and 3 each, all among the 20 ports that missed
-in run clean_checkout_8. They arrive 703.7 to 752.5 ps after the lane's mean
-clock arrival, against 666 ps. The check holds them to that budget although
-the specification gives these inputs two cycles. The other 65 ports have no
-arrival on ``clk`` in the functional mode. These are the 25 scan ports and
-``step_row[15:6]`` of each lane, which the lane does not read, since its step
-buffer keeps only bits 127 to 16 and 5 to 0 of a row, so the pins have no
-load inside it. The table gives each port group's latest arrival at the slow
-corner and its earliest at the fast one, in ps, with the budget in brackets.
-It was written by ``scripts/port_budget_table.py`` from the flat check's port
-reports of run clean_checkout_9, and the lane rows cover all four lanes. The
-script takes the ports that miss their budget with the others, and stops on
-a port without a verdict.
+one. The 8 that miss are start spot inputs of the lanes, bits 23, 25, 28 and
+31 of ``cfg_spot`` in lanes 1 and 3 each. They arrive 670.5 to 702.9 ps after
+the lane's mean clock arrival, against 666 ps. The check holds them to that
+budget although the specification gives these inputs two cycles. The other
+65 ports have no arrival on ``clk`` in the functional mode. These are the 25
+scan ports and ``step_row[15:6]`` of each lane, which the lane does not
+read, since its step buffer keeps only bits 127 to 16 and 5 to 0 of a row,
+so the pins have no load inside it. The table gives each port group's
+latest arrival at the slow corner and its earliest at the fast one, in ps,
+with the budget in brackets. It was written by
+``scripts/port_budget_table.py`` from the flat check's port reports of run
+top_slew_1, and the lane rows cover all four lanes. The script takes the
+ports that miss their budget with the others, and stops on a port without a
+verdict.
 
 .. list-table::
    :header-rows: 1
@@ -326,403 +341,403 @@ a port without a verdict.
      - ``cfg_busy``
      - output
      - 4
-     - 214.9 (368.7)
+     - 194.5 (368.7)
      - 82.6 (0.0)
    * - lane
      - ``cfg_last_step``
      - input
      - 32
-     - 637.0 (666.0)
-     - 135.5 (-40.0)
+     - 608.0 (666.0)
+     - 146.0 (-40.0)
    * - lane
      - ``cfg_spot``
      - input
      - 128
-     - 752.5 (666.0)
-     - 73.7 (-40.0)
+     - 702.9 (666.0)
+     - 138.0 (-40.0)
    * - lane
      - ``cfg_start``
      - input
      - 4
-     - 549.2 (666.0)
-     - 134.6 (-40.0)
+     - 323.1 (666.0)
+     - 126.7 (-40.0)
    * - lane
      - ``cfg_step_done``
      - output
      - 4
-     - 183.9 (368.7)
-     - 69.7 (0.0)
+     - 194.2 (368.7)
+     - 65.8 (0.0)
    * - lane
      - ``req_credit``
      - input
      - 4
-     - 216.2 (666.0)
-     - 93.6 (-40.0)
+     - 212.9 (666.0)
+     - 100.1 (-40.0)
    * - lane
      - ``req_j``
      - output
      - 24
-     - 223.7 (368.7)
-     - 71.1 (0.0)
+     - 224.8 (368.7)
+     - 71.5 (0.0)
    * - lane
      - ``req_valid``
      - output
      - 4
-     - 191.3 (368.7)
-     - 76.8 (0.0)
+     - 194.5 (368.7)
+     - 77.3 (0.0)
    * - lane
      - ``req_x``
      - output
      - 64
-     - 253.4 (368.7)
+     - 252.7 (368.7)
      - 59.4 (0.0)
    * - lane
      - ``res_credit``
      - input
      - 4
-     - 549.7 (666.0)
-     - 67.6 (-40.0)
+     - 455.7 (666.0)
+     - 57.4 (-40.0)
    * - lane
      - ``res_data``
      - output
      - 256
-     - 221.4 (368.7)
-     - 54.8 (0.0)
+     - 219.4 (368.7)
+     - 55.9 (0.0)
    * - lane
      - ``res_valid``
      - output
      - 4
-     - 198.0 (368.7)
-     - 81.4 (0.0)
+     - 203.0 (368.7)
+     - 80.8 (0.0)
    * - lane
      - ``ret_node``
      - input
      - 1024
-     - 266.4 (666.0)
-     - 58.3 (-40.0)
+     - 264.5 (666.0)
+     - 69.6 (-40.0)
    * - lane
      - ``ret_u``
      - input
      - 64
-     - 210.2 (666.0)
-     - 51.0 (-40.0)
+     - 213.6 (666.0)
+     - 60.0 (-40.0)
    * - lane
      - ``ret_valid``
      - input
      - 4
-     - 175.7 (666.0)
-     - 72.0 (-40.0)
+     - 180.2 (666.0)
+     - 79.9 (-40.0)
    * - lane
      - ``ret_width``
      - input
      - 64
-     - 207.5 (666.0)
-     - 56.8 (-40.0)
+     - 208.4 (666.0)
+     - 64.5 (-40.0)
    * - lane
      - ``rst_n``
      - input
      - 4
-     - 548.4 (666.0)
-     - 113.6 (-40.0)
+     - 533.9 (666.0)
+     - 231.2 (-40.0)
    * - lane
      - ``scan_out``
      - output
      - 16
-     - 353.0 (368.7)
-     - 101.7 (0.0)
+     - 333.6 (368.7)
+     - 104.2 (0.0)
    * - lane
      - ``step_index``
      - output
      - 32
-     - 222.1 (368.7)
-     - 68.5 (0.0)
+     - 211.3 (368.7)
+     - 69.8 (0.0)
    * - lane
      - ``step_req``
      - output
      - 4
-     - 152.1 (368.7)
-     - 66.3 (0.0)
+     - 166.4 (368.7)
+     - 65.5 (0.0)
    * - lane
      - ``step_row``
      - input
      - 472
-     - 275.1 (666.0)
-     - 6.3 (-40.0)
+     - 143.5 (666.0)
+     - -11.2 (-40.0)
    * - lane
      - ``step_valid``
      - input
      - 4
-     - 253.2 (666.0)
-     - 55.6 (-40.0)
+     - 189.6 (666.0)
+     - 52.6 (-40.0)
    * - lane
      - ``var_credit``
      - output
      - 4
-     - 193.2 (368.7)
-     - 77.1 (0.0)
+     - 179.5 (368.7)
+     - 76.5 (0.0)
    * - lane
      - ``var_data``
      - input
      - 128
-     - 215.2 (666.0)
-     - 19.1 (-40.0)
+     - 150.1 (666.0)
+     - 11.9 (-40.0)
    * - lane
      - ``var_valid``
      - input
      - 4
-     - 586.4 (666.0)
-     - 104.0 (-40.0)
+     - 542.2 (666.0)
+     - 66.1 (-40.0)
    * - surface
      - ``cfg_addr``
      - input
      - 11
-     - 298.5 (666.0)
-     - 63.5 (-40.0)
+     - 197.2 (666.0)
+     - 34.1 (-40.0)
    * - surface
      - ``cfg_conflict``
      - output
      - 1
-     - 136.5 (368.7)
-     - 60.4 (0.0)
+     - 137.5 (368.7)
+     - 60.8 (0.0)
    * - surface
      - ``cfg_done``
      - output
      - 1
-     - 147.2 (368.7)
-     - 66.0 (0.0)
+     - 150.9 (368.7)
+     - 66.8 (0.0)
    * - surface
      - ``cfg_knot``
      - input
      - 1
-     - 182.6 (666.0)
-     - 70.1 (-40.0)
+     - 125.9 (666.0)
+     - 37.0 (-40.0)
    * - surface
      - ``cfg_rdata``
      - output
      - 64
-     - 200.0 (368.7)
-     - 23.9 (0.0)
+     - 215.5 (368.7)
+     - 24.2 (0.0)
    * - surface
      - ``cfg_valid``
      - input
      - 1
-     - 203.2 (666.0)
-     - 67.2 (-40.0)
+     - 209.4 (666.0)
+     - 98.6 (-40.0)
    * - surface
      - ``cfg_wdata``
      - input
      - 64
-     - 325.0 (666.0)
-     - 34.9 (-40.0)
+     - 262.1 (666.0)
+     - 12.5 (-40.0)
    * - surface
      - ``cfg_write``
      - input
      - 1
-     - 178.6 (666.0)
-     - 70.5 (-40.0)
+     - 178.2 (666.0)
+     - 63.3 (-40.0)
    * - surface
      - ``lane0_req_credit``
      - output
      - 1
-     - 165.3 (368.7)
-     - 64.8 (0.0)
+     - 164.9 (368.7)
+     - 64.9 (0.0)
    * - surface
      - ``lane0_req_j``
      - input
      - 6
-     - 262.4 (666.0)
-     - 87.8 (-40.0)
+     - 255.9 (666.0)
+     - 71.1 (-40.0)
    * - surface
      - ``lane0_req_valid``
      - input
      - 1
-     - 221.8 (666.0)
-     - 96.2 (-40.0)
+     - 206.3 (666.0)
+     - 72.9 (-40.0)
    * - surface
      - ``lane0_req_x``
      - input
      - 16
-     - 287.1 (666.0)
-     - 100.9 (-40.0)
+     - 282.6 (666.0)
+     - 85.5 (-40.0)
    * - surface
      - ``lane0_ret_node``
      - output
      - 256
-     - 173.9 (368.7)
-     - 53.5 (0.0)
+     - 176.4 (368.7)
+     - 53.6 (0.0)
    * - surface
      - ``lane0_ret_u``
      - output
      - 16
-     - 173.5 (368.7)
-     - 61.4 (0.0)
+     - 170.2 (368.7)
+     - 61.7 (0.0)
    * - surface
      - ``lane0_ret_valid``
      - output
      - 1
-     - 160.2 (368.7)
-     - 68.9 (0.0)
+     - 158.1 (368.7)
+     - 67.4 (0.0)
    * - surface
      - ``lane0_ret_width``
      - output
      - 16
-     - 186.6 (368.7)
-     - 63.8 (0.0)
+     - 182.4 (368.7)
+     - 64.2 (0.0)
    * - surface
      - ``lane1_req_credit``
      - output
      - 1
-     - 185.1 (368.7)
-     - 73.9 (0.0)
+     - 181.0 (368.7)
+     - 73.7 (0.0)
    * - surface
      - ``lane1_req_j``
      - input
      - 6
-     - 245.0 (666.0)
-     - 74.2 (-40.0)
+     - 266.1 (666.0)
+     - 84.8 (-40.0)
    * - surface
      - ``lane1_req_valid``
      - input
      - 1
-     - 203.5 (666.0)
-     - 82.4 (-40.0)
+     - 218.0 (666.0)
+     - 79.9 (-40.0)
    * - surface
      - ``lane1_req_x``
      - input
      - 16
-     - 268.6 (666.0)
-     - 101.9 (-40.0)
+     - 282.5 (666.0)
+     - 79.1 (-40.0)
    * - surface
      - ``lane1_ret_node``
      - output
      - 256
-     - 182.8 (368.7)
-     - 57.7 (0.0)
+     - 196.3 (368.7)
+     - 57.9 (0.0)
    * - surface
      - ``lane1_ret_u``
      - output
      - 16
-     - 158.6 (368.7)
+     - 158.5 (368.7)
      - 63.7 (0.0)
    * - surface
      - ``lane1_ret_valid``
      - output
      - 1
-     - 141.2 (368.7)
-     - 62.6 (0.0)
+     - 138.6 (368.7)
+     - 62.1 (0.0)
    * - surface
      - ``lane1_ret_width``
      - output
      - 16
-     - 162.6 (368.7)
-     - 70.0 (0.0)
+     - 165.7 (368.7)
+     - 69.6 (0.0)
    * - surface
      - ``lane2_req_credit``
      - output
      - 1
-     - 165.1 (368.7)
-     - 71.2 (0.0)
+     - 165.4 (368.7)
+     - 71.5 (0.0)
    * - surface
      - ``lane2_req_j``
      - input
      - 6
-     - 212.3 (666.0)
-     - 64.0 (-40.0)
+     - 208.1 (666.0)
+     - 51.6 (-40.0)
    * - surface
      - ``lane2_req_valid``
      - input
      - 1
-     - 179.6 (666.0)
-     - 70.8 (-40.0)
+     - 175.7 (666.0)
+     - 58.5 (-40.0)
    * - surface
      - ``lane2_req_x``
      - input
      - 16
-     - 245.8 (666.0)
-     - 69.5 (-40.0)
+     - 245.2 (666.0)
+     - 56.4 (-40.0)
    * - surface
      - ``lane2_ret_node``
      - output
      - 256
-     - 224.0 (368.7)
-     - 38.4 (0.0)
+     - 220.0 (368.7)
+     - 38.6 (0.0)
    * - surface
      - ``lane2_ret_u``
      - output
      - 16
-     - 198.0 (368.7)
-     - 49.2 (0.0)
+     - 198.6 (368.7)
+     - 49.6 (0.0)
    * - surface
      - ``lane2_ret_valid``
      - output
      - 1
-     - 132.9 (368.7)
-     - 62.3 (0.0)
+     - 134.2 (368.7)
+     - 62.7 (0.0)
    * - surface
      - ``lane2_ret_width``
      - output
      - 16
-     - 146.4 (368.7)
-     - 47.8 (0.0)
+     - 142.9 (368.7)
+     - 47.4 (0.0)
    * - surface
      - ``lane3_req_credit``
      - output
      - 1
-     - 163.2 (368.7)
-     - 67.4 (0.0)
+     - 160.2 (368.7)
+     - 67.2 (0.0)
    * - surface
      - ``lane3_req_j``
      - input
      - 6
-     - 211.6 (666.0)
-     - 63.4 (-40.0)
+     - 223.6 (666.0)
+     - 55.3 (-40.0)
    * - surface
      - ``lane3_req_valid``
      - input
      - 1
-     - 185.3 (666.0)
-     - 73.9 (-40.0)
+     - 192.2 (666.0)
+     - 63.8 (-40.0)
    * - surface
      - ``lane3_req_x``
      - input
      - 16
-     - 261.2 (666.0)
-     - 82.6 (-40.0)
+     - 262.2 (666.0)
+     - 67.9 (-40.0)
    * - surface
      - ``lane3_ret_node``
      - output
      - 256
-     - 245.4 (368.7)
-     - 60.9 (0.0)
+     - 250.9 (368.7)
+     - 60.6 (0.0)
    * - surface
      - ``lane3_ret_u``
      - output
      - 16
-     - 149.8 (368.7)
-     - 36.8 (0.0)
+     - 148.7 (368.7)
+     - 37.0 (0.0)
    * - surface
      - ``lane3_ret_valid``
      - output
      - 1
-     - 120.0 (368.7)
-     - 53.7 (0.0)
+     - 118.5 (368.7)
+     - 53.4 (0.0)
    * - surface
      - ``lane3_ret_width``
      - output
      - 16
-     - 133.6 (368.7)
-     - 39.7 (0.0)
+     - 129.3 (368.7)
+     - 39.0 (0.0)
    * - surface
      - ``rst_n``
      - input
      - 1
-     - 413.4 (666.0)
-     - 212.1 (-40.0)
+     - 315.2 (666.0)
+     - 158.8 (-40.0)
    * - surface
      - ``scan_out``
      - output
      - 4
-     - 192.2 (368.7)
+     - 191.8 (368.7)
      - 47.4 (0.0)
 
 Scan
@@ -880,12 +895,11 @@ partition's current at one node at the partition's center and gives 13.18% on
 VDD and 14.38% on VSS at the surface's node. With each partition's current
 spread over its via stacks (``make ir-spread``) the same layout gives 1.51% on
 VDD and 1.47% on VSS, the surface the worst, inside the top's 2%. The top of
-runs clean_checkout_8 and clean_checkout_9 give the same figures both ways. A figure of
-1.70% that the fourth pass gave for sign-off came from a run that drew the
-top's own cells alone, and does not stand. Inside the partitions, sign-off
-gives the lane 0.56% on VDD and 0.61% on VSS at its state SRAM (run
-clean_checkout_9, as in run top_route_4), and the surface 0.96% and 0.68%
-(run top_route_5).
+run top_slew_1 gives the same figures both ways. A figure of 1.70% that the
+fourth pass gave for sign-off came from a run that drew the top's own cells
+alone, and does not stand. Inside the partitions, sign-off
+gives the lane 0.56% on VDD and 0.61% on VSS at its state SRAM, and the
+surface 0.96% and 0.68% (run clean_checkout_10).
 
 Placing the block
 -----------------
@@ -948,65 +962,63 @@ drop have been analysed for the block alone in R0 with its own bump pattern.
 What is signed off
 ------------------
 
-The block is not signed off as a whole. The lane's figures below come from run
-clean_checkout_9, the surface's from run top_route_5 and the top's from run
-clean_checkout_9, from the top's second sign-off in that run. The first did
-not count the surface's power, since the surface's record in the clone was
-of a GDS that make had merged again, and the surface was signed off once
-more before it. Run clean_checkout_9 rebuilt the lane from RTL,
-with its tree delayed at its clock pin by two buffer stages and its scan
-output buffers at its ``scan_out`` ports. It then repaired the detailed route
-of run clean_checkout_2 again by the route ECO on the new lane's views, in a
-clock moves pass, a repair pass, a closing pass and a slew pass, with the flow
-of commit 87af4fa and ``make top-final``. As in run clean_checkout_8, the top
-was not built by one command from a clean checkout. In this flow the closing
-pass reads an output port's slew as the worse of its two edges, because the
-tool's ``slew_max`` property of a port gives its falling edge alone. The slew
-pass then sizes and splits, on the closing pass's own route, the pins that
-this route left over the slew limit. The top of run clean_checkout_2 was the
-first built with the partitions' pins held to the 320 ps slew limit. The
-lane's sign-off says SIGNOFF PASS with 28 checks, as its layout of run
-top_route_4 did.
+The block is not signed off as a whole. The lane's and the surface's figures
+below come from run clean_checkout_10 and the top's from run top_slew_1. The
+lane's and the surface's sign-offs each say SIGNOFF PASS with 29 checks. The
+top's says SIGNOFF OPEN with 27 checks passed. Its two open checks, the
+output setup of two scan outputs at the slow corner and the IR drop's
+``tool:`` rows, are both pending. The top's route ECO reads an output port's slew as
+the worse of its two edges, because the tool's ``slew_max`` property of a
+port gives its falling edge alone. Its slew pass sizes or splits the nets,
+clock nets among them, that the closing pass's route left over the slew
+limit.
 
-==========================  ==================  =================  ==========================
-Check                       ``mcs_lane``        ``mcs_surface``    ``lobelia_mcs``
-                            (clean_checkout_9)  (top_route_5)      (clean_checkout_9)
-==========================  ==================  =================  ==========================
-verdict                     SIGNOFF PASS        OPEN               OPEN
-bench, gate-level runs,     pass                pass               pass
+==========================  ===================  ===================  ====================================
+Check                       ``mcs_lane``         ``mcs_surface``      ``lobelia_mcs``
+                            (clean_checkout_10)  (clean_checkout_10)  (top_slew_1)
+==========================  ===================  ===================  ====================================
+verdict                     SIGNOFF PASS         SIGNOFF PASS         OPEN
+bench, gate-level runs,     pass                 pass                 pass
 equivalence, crossings,
 coverage, mutants
-routing and LVS             pass                pass               pass
-DRC                         pass                pass               pass
-setup, slow corner          +4.1 ps             +5.9 ps            +5.1 ps
-hold, fast corner           +16.4 ps            +15.3 ps           +9.4 ps
-data slew, limit 320 ps     pass                pass               pass (302.7 ps at SS)
-clock slew, limit 60 ps     pass (44.3 ps)      pass (38.7 ps)     pass (34.6 ps)
-port skew, limit 53.3 ps    pass (15.6 ps)      pass (36.9 ps)     pass (40.7 ps at SS)
-IR drop, limit 1% or 2%     0.56% VDD,          0.96% VDD,         ``tool:`` row, 1.51% VDD
-                            0.61% VSS           0.68% VSS          and 1.47% VSS spread
-                                                                   (clean_checkout_9)
-power                       16.62 mW            72.8 mW            pass (155.0 mW)
-scan shift                  4 chains pass       4 chains pass      22 chains pass
-==========================  ==================  =================  ==========================
+routing and LVS             pass                 pass                 pass
+DRC                         pass                 pass                 pass
+setup, slow corner          +4.1 ps              +9.0 ps              +4.0 ps inside the design, output
+                                                                      setup -23.8 ps at ``scan_out[7]``
+                                                                      and -1.5 ps at ``scan_out[15]``
+hold, fast corner           +16.4 ps             +15.5 ps             +4.2 ps
+data slew, limit 320 ps     pass                 pass                 pass (307.7 ps at SS)
+clock slew, limit 60 ps     pass (44.3 ps)       pass (38.8 ps)       pass (55.5 ps)
+port skew, limit 53.3 ps    pass (15.6 ps)       pass (37.1 ps)       pass (28.2 ps at SS)
+IR drop, limit 1% or 2%     0.56% VDD,           0.96% VDD,           ``tool:`` rows, 13.18% VDD and
+                            0.61% VSS            0.68% VSS            14.38% VSS, spread 1.51% VDD and
+                                                                      1.47% VSS
+power                       16.62 mW             72.8 mW              pass (155.2 mW)
+scan shift                  4 chains pass        4 chains pass        22 chains pass
+==========================  ===================  ===================  ====================================
 
-Across the levels, timed flat at both corners in run clean_checkout_9, the
-functional mode misses setup by 9.1 ps at the slow corner, at
-``scan_out[2]``, ``scan_out[1]``, ``scan_out[11]`` and ``scan_out[3]``, whose
-half period budget the lanes' last scan flops miss. The top's sign-off meets
-that budget at every scan output, the worst by 7.6 ps at ``scan_out[2]``.
-Every path inside the surface meets setup. The start spot and last step
-inputs of the lanes have two cycles (specification, Timing budgets). Hold is
-met at both corners in both modes, the worst by 9.4 ps at the fast corner.
-Counted flat, with the partitions' own cells, 17 pins exceed the 320 ps slew
-limit at the slow corner, up to 407.9 ps, and 2 at the fast one. Sixteen of
-the slow corner's pins and both of the fast corner's are hold buffers inside
-the surface, and none is a lane pin. The latest register arrives at
-513.7 ps, inside the 595 ps insertion limit. The taps spread 11.7 ps at the
-slow corner and 16.3 ps at the fast one, both inside the 25 ps limit. The
-skew across the levels misses (124.1 ps at slow, 102.7 ps at fast, against
-100 ps). The top's port registers on ``clk`` lie within the 53.3 ps limit of
-their mean at every corner.
+Across the levels, timed flat at both corners in run top_slew_1, the
+functional mode misses setup by 14.26 ps at the slow corner, at 12
+endpoints. Among them are the variate distributor's input registers, the
+worst ``valid_sampled`` at -14.26 ps and ``word_sampled[40]`` at -13.10 ps,
+and ``scan_out[7]`` at -5.55 ps. The top's sign-off misses the half-period
+budget of the scan outputs in the functional mode at the slow corner, by
+23.8 ps at ``scan_out[7]`` and 1.5 ps at ``scan_out[15]``. Every path inside
+the surface meets setup. The start spot and last step inputs of the lanes
+have two cycles (specification, Timing budgets). Hold is met at both corners
+in both modes, the worst by 4.2 ps at the fast corner. Counted flat, with the
+partitions' own cells, 14 pins exceed the 320 ps slew limit at the slow
+corner, up to 409.2 ps, and 1 at the fast one, at 335.5 ps. Twelve of the
+slow corner's pins and the fast corner's one are hold buffers inside the
+surface, the other two are inputs of the top's ``place6274`` and
+``place6320``, and none is a lane pin. The latest register arrives at
+521.7 ps, inside the 595 ps insertion limit. The taps spread 14.5 ps at the
+slow corner, inside the 25 ps limit, and 25.3 ps at the fast one, over it.
+The skew across the levels misses (163.0 ps at slow, 146.9 ps at fast,
+against 100 ps). It runs from the top's own earliest register, at 358.6 ps
+at the slow corner, to the surface's latest, at 521.7 ps. The top's port
+registers on ``clk`` lie within the 53.3 ps limit of their mean at every
+corner, the furthest 28.2 ps from it at the slow corner.
 
 The flat misses at the top's ports of run clean_checkout_8 had two causes,
 traced on run clean_checkout_7 (Flat timing and clock figures, Where the flat
@@ -1017,31 +1029,40 @@ lanes' registers pulled the reference 54.6 ps earlier at the slow corner and
 26.8 ps at the fast one. That alone made the hold miss at the variate valid
 register. The lanes' scan outputs hung on 2.9 to 5.3 kOhm of lane wire that
 their Liberty views model as capacitance alone, which added 145.3 ps to
-``scan_out[11]`` in the flat view. The lane of run clean_checkout_9 delays
-its tree at its clock pin, so the mean of all the levels' registers comes
-8.5 ps before the top's own at the slow corner and 2.0 ps at the fast one. It
-places its scan output buffers at its ``scan_out`` ports, so that the lane
-wire no longer hangs on the top's load, and the flat setup miss at the scan
-outputs falls from 46.8 ps to 9.1 ps.
+``scan_out[11]`` in the flat view. The lane of run clean_checkout_10 delays
+its tree at its clock pin and places its scan output buffers at its
+``scan_out`` ports, so that the lane wire no longer hangs on the top's load.
+In run top_slew_1 the mean of all the levels' registers comes 26.6 ps after
+the top's own at the slow corner and 14.5 ps after it at the fast one, and
+the flat check's worst setup paths end at the variate inputs' registers.
 
 These items bear on your integration:
 
 * The variate inputs, ``res_valid`` and the shift mode's hold meet their
-  budgets in the top's sign-off, and timed flat in run clean_checkout_9.
-  Timed flat in run clean_checkout_8, the variate valid register missed hold
-  by 1.9 ps at the fast corner, because the flat check counted the budgets
-  from an earlier reference. This was traced on run clean_checkout_7 (Flat
-  timing and clock figures, Where the flat view and the top's view differ).
+  budgets in the top's sign-off of run top_slew_1. Timed flat in that run,
+  the variate inputs miss setup at the slow corner, by up to 14.26 ps. The
+  flat check counts their budgets from the mean of all the levels'
+  registers, which comes 26.6 ps after the top's own at that corner (see
+  `Timing budgets at the ports`_). Timed flat in run clean_checkout_8, the
+  variate valid register missed hold by 1.9 ps at the fast corner, because
+  the flat check counted the budgets from an earlier reference. This was
+  traced on run clean_checkout_7 (Flat timing and clock figures, Where the
+  flat view and the top's view differ).
+* In the top's sign-off of run top_slew_1, two scan outputs miss their
+  half-period budget in the functional mode at the slow corner.
+  ``scan_out[7]``, from lane 1's ``scan_out[3]``, misses it by 23.8 ps and
+  ``scan_out[15]`` by 1.5 ps, so the logic that you connect to them has that
+  much less than 533 ps. Both meet it at the typical and the fast corner.
 * Eight of the lanes' start spot inputs arrive after their port budget at
-  the slow corner, up to 752.5 ps against 666 ps in run clean_checkout_9
+  the slow corner, up to 702.9 ps against 666 ps in run top_slew_1
   (see `Partition budgets`_). Their slew, up to 1,231 ps in run top_eco_5, is
   now inside the 320 ps limit.
-* In the top's sign-off of run clean_checkout_9, no pin exceeds the 320 ps
-  slew limit at any corner. The worst is 302.7 ps at the slow corner, at the
-  D pin of ``u_result_collector.data_sampled[168]``, 290.4 ps at the typical
-  corner and 288.1 ps at the fast one. Run clean_checkout_7 had left a
-  repeater input on ``host_rdata[28]`` at 425.4 ps and the ``scan_out[8]``
-  port at 322.0 ps.
+* In the top's sign-off of run top_slew_1, no pin exceeds the 320 ps slew
+  limit at any corner. The worst is 307.7 ps at the slow corner, at the input
+  of ``place6276``, 288.2 ps at the typical corner, at the D pin of
+  ``u_register_file.access_address[14]``, and 285.8 ps at the fast one. Run
+  clean_checkout_7 had left a repeater input on ``host_rdata[28]`` at
+  425.4 ps and the ``scan_out[8]`` port at 322.0 ps.
 
 Hand-off views
 --------------
@@ -1139,7 +1160,7 @@ The clock insertion in the model counts only the top's own tree. It treats
 each partition's clock pin as a register clock pin and leaves out the
 partition's own tree. The earliest insertion at the slow corner, 164.4 ps, is
 the arrival at ``u_lane3/clk`` without the early derate (156.2 / 0.95 ps), and
-a lane's own tree adds 173.8 to 215.0 ps behind it. In run clean_checkout_9
+a lane's own tree adds 173.8 to 215.0 ps behind it. In run clean_checkout_10
 the lane's tree starts with two buffer stages at its clock pin, and its view
 puts its registers 232.2 to 283.1 ps behind the pin at the slow corner,
 259.3 ps on average, and 143.1 ps on average at the fast corner. Take the

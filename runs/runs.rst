@@ -72,4 +72,7 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``clean_checkout_10``, lane     signed off      +4.1 ps   0         +16.4 ps  0         0      7,415 um2
 ``clean_checkout_10``, surface  signed off      +9.0 ps   0         +15.5 ps  0         0      5,580 um2
 ``clean_checkout_10``, top      route ECO       -30.2 ps  -0.06 ns  +6.8 ps   298              failed
+``top_slew_1``, first start     route ECO       -25.2 ps  -0.04 ns  +4.2 ps                    failed
+``top_slew_1``, top             signed off      -23.8 ps  -0.03 ns  +4.2 ps   298       0      3,080 um2
+``top_ports_1``                 route ECO                                                      stopped
 ==============================  ==============  ========  ========  ========  ========  =====  ============

@@ -9,83 +9,91 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-The design is not signed off as a whole. This is the fourteenth full pass,
-the first in which every level was built from RTL on an empty `build/` in
-one go (run `clean_checkout_10`, flow of `23b5a90`): the lane and the
-surface side by side, then the top by `make top-final`. The lane and the
-surface are signed off: `signoff run` says SIGNOFF PASS with 29 checks on
-each, the surface now that the locked goal on its outline holds the frozen
-outline. The top on the mended RTL did not close: its route ECO stopped on
-11 clock-net pins over the slew limit and setup -30.2 ps, so it has no
-final database and no sign-off. The top of record is still run `clean_checkout_9`, built
-on the RTL before the register port's mend, which says SIGNOFF OPEN with
-only the IR `tool:` rows and the surface's verdict open. Its databases are
-not on this machine. Figures are those of `b41b96a`, which records run
-`clean_checkout_10`, and of the records of `runs/` unless a row says
-otherwise.
+The design is not signed off as a whole. This is the fifteenth full pass.
+Run `clean_checkout_10` built every level from RTL on an empty `build/` in
+one go (flow of `23b5a90`), and the lane and the surface sign off PASS with
+29 checks each. Its top, on the mended RTL, stopped in the route ECO's slew
+pass on 11 clock-net pins over the slew limit. Run `top_slew_1` resumed that
+build at the slew pass with the flow of `1e99cef`, which splits such clock
+nets on their routes, and the top now has a final database and a sign-off:
+SIGNOFF OPEN with 27 checks passed and two open, both pending. One is the IR drop's
+`tool:` rows, as before. The other is output setup at the slow corner,
+-23.8 ps at `scan_out[7]` and -1.5 ps at `scan_out[15]` on the scan
+outputs' half-period functional budget. The top of run `top_slew_1` is the
+top of record. Figures are those of `TOPCOMMIT`, which records it, and of
+the records of `runs/` unless a row says otherwise.
 
-This pass mends the register port. Its host side kept a request flag that
-only the host reset, the start and the end of an access changed, and the
-core could not tell whether the host side had been reset. A flag that came
-up set at power-up was therefore served when `rst_n` rose before the host
-reset acted: with a write of 1 to `CONTROL` in the holding registers, the
-core performed `START` and `STATUS` read `BUSY` = 1 after both resets. The
-host side now clears the flag whenever the sampled `host_req` is low, which
-a legal controller never has during an access. The four-state check has a
-third reset order for it, the top's unit test a power-up case, and the
-sign-off bench a power-up order with the host reset late. The top's clock
-trim is left out, since the lanes' delay at their clock pins now brings
-their registers to the others', and on placement estimates the trim would
-undo it (design review CT10-2). The H-tree is not held to M6 and M7. Its
-nets take the router's clock layers, M4 to M7, and `make htree-layers`
-reports each net's length by layer and fails on any length off M6 and M7.
+The register port's host side clears its request flag whenever the sampled
+`host_req` is low, which a legal controller never has during an access, so
+a flag that comes up set at power-up is gone before the core's reset ends.
+The interface specification requires `host_clk` to run, with `host_req`
+low, from before `rst_n` first rises. The top's clock trim is left out,
+since the lanes' delay at their clock pins brings their registers to the
+others' and on placement estimates the trim would undo it (design review
+CT10-2). The H-tree is not held to M6 and M7. Its nets take the router's
+clock layers, M4 to M7, and `make htree-layers` reports each net's length
+by layer and fails on any length off M6 and M7.
 
-The picture is the top of run `clean_checkout_10` after detailed routing,
-before the route ECO, drawn from its database by `flow/scripts/layout_image.tcl`:
-the four lanes and the surface as abstracts with the power grid over them,
-and the top's cells in the channels and bands. The top of record's picture,
-from its merged GDS, is `runs/clean_checkout_9_gds.png`.
+The picture is the final top of run `top_slew_1`, drawn from its database
+by `flow/scripts/layout_image.tcl`: the four lanes and the surface as
+abstracts with the power grid over them, the step table's SRAM at the east
+edge, and the top's cells in the channels and bands.
 
-![Top level after detailed routing, run clean_checkout_10](runs/clean_checkout_10_route.png)
+![Top level of run top_slew_1](runs/top_slew_1_final.png)
 
 ## Targets and results
 
 Each row names the run that made its figures. In run `clean_checkout_10`
 every level was built from RTL by the flow of `23b5a90`, the lane on 8
 threads, the surface on 7 and the top on 14, with the route ECO's moves,
-repair, closing and slew passes at the top. Bench and coverage figures are
+repair and closing passes at the top. Run `top_slew_1` ran the top's slew
+pass again on that build with the flow of `1e99cef`, then the finish and
+the VT swap ECO. Bench and coverage figures are
 sign-off's and `make verify`'s on the RTL of `fa925fc` (the register port's
 mend). Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN on the RTL before the register port's mend (27 checks pass, setup, hold, clocks, electrical and the record among them; open only the IR `tool:` rows and the surface's verdict, which now passes); the top on the mended RTL stopped in its route ECO and has no sign-off | `clean_checkout_10`, `clean_checkout_9` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN (27 checks pass, hold, clocks and electrical among them; open the output setup at SS and the IR `tool:` rows, both pending; the run with `--record` wrote its figures) | `clean_checkout_10`, `top_slew_1` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.4% (top bench over `rtl/`, sign-off at `2b69f86`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
 | Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` in three reset orders, the last with `rst_n` released before the host reset acts; the register file's capture known at every `clk` edge | `make xprop` |
 | Setup / hold slack, lane | 0 | +4.1 ps (after the VT swap ECO, -8.8 ps before) / +16.4 ps | `clean_checkout_10`, as `clean_checkout_9` |
 | Setup / hold slack, surface | 0 | +9.0 ps (after the VT swap ECO of 8 cells) / +15.5 ps | `clean_checkout_10` |
-| Setup / hold slack, top with partition views | 0 | +5.1 ps / +9.4 ps at FF; output setup +7.6 ps (`u_lane0/scan_out[2]`, +52.1 ps in `clean_checkout_8`); shift hold +9.4 ps | `clean_checkout_9` (RTL before the mend) |
-| Flat timing, func mode, slow / fast corner | 0 | setup -9.1 ps (`scan_out[2]`, 4 endpoints, on the half period budget; -46.8 ps at `scan_out[11]` in `clean_checkout_8`) / +180.9 ps; hold +31.3 ps / +9.4 ps (-1.9 ps in `clean_checkout_8`); shift mode hold +31.3 ps / +9.4 ps | `clean_checkout_9` (RTL before the mend), `make flat-timing` |
-| Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 302.7 ps at SS (2 / 1 / 1 pins at SS / TT / FF in `clean_checkout_7`, 60 / 54 / 54 in `top_eco_5`); counted flat with the partitions' own cells, 17 pins at SS up to 407.9 ps at a surface hold buffer's input (25 up to 699.3 ps in `clean_checkout_8`) and 2 at FF | `clean_checkout_9` (RTL before the mend), `top_route_5` |
-| Clock slew, TT | 60 ps | lane 44.3 ps; surface 38.8 ps; top 34.6 ps (62.1 ps in `clean_checkout_5`) | `clean_checkout_10`, `clean_checkout_9` |
-| Port skew, `clk` | 53.3 ps | lane 15.6 ps; surface 37.1 ps; top 40.7 ps SS, 36.6 ps TT, 34.5 ps FF (57.8 ps at FF in `clean_checkout_5`) | `clean_checkout_10`, `clean_checkout_9` |
-| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level | `clean_checkout_10`, `clean_checkout_9` |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `clean_checkout_10`, `clean_checkout_9` |
-| Power, reference workload | | lane 16.62 mW, surface 72.85 mW, whole design 155.0 mW | `clean_checkout_10`, `clean_checkout_9` |
-| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 65.0%, 16.0%, 9.84%; surface 56.3%, 8.26%, 9.07%; top 77.8%, 7.6%, 6.93% | `clean_checkout_10`, `clean_checkout_9` |
+| Setup / hold slack, top with partition views | 0 | +4.0 ps inside the design / +4.2 ps at FF; output setup -23.8 ps at SS (`scan_out[7]` from `u_lane1/scan_out[3]`, and -1.5 ps at `scan_out[15]`; +99.2 ps at TT, +152.0 ps at FF), a miss; shift hold +4.2 ps | `top_slew_1` |
+| Flat timing, func mode, slow / fast corner | 0 | setup -14.26 ps (`u_variate_distributor.valid_sampled`, 12 endpoints, on input budgets counted from the mean of all 28,424 registers) / +166.56 ps; hold +14.67 ps / +4.19 ps; shift mode hold +14.67 ps / +4.19 ps | `top_slew_1`, `make flat-timing` |
+| Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 307.7 ps at SS; counted flat with the partitions' own cells, 14 pins at SS up to 409.2 ps and 1 at FF (335.5 ps) | `top_slew_1` |
+| Clock slew, TT | 60 ps | lane 44.3 ps; surface 38.8 ps; top 55.5 ps at `u_register_file.surface_write_data[5]` (34.6 ps in `clean_checkout_9`) | `clean_checkout_10`, `top_slew_1` |
+| Port skew, `clk` | 53.3 ps | lane 15.6 ps; surface 37.1 ps; top 28.2 ps SS, 25.8 ps TT, 26.4 ps FF | `clean_checkout_10`, `top_slew_1` |
+| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level; the top's global route left 298 overflows, which detailed routing cleared | `clean_checkout_10`, `top_slew_1` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `clean_checkout_10`, `top_slew_1` |
+| Power, reference workload | | lane 16.62 mW, surface 72.85 mW, whole design 155.2 mW | `clean_checkout_10`, `top_slew_1` |
+| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 65.0%, 16.0%, 9.84%; surface 56.3%, 8.26%, 9.07%; top 77.7%, 10.1%, 5.34% | `clean_checkout_10`, `top_slew_1` |
 | Register insertion inside a partition, slow | 550 ps target overall | lane 232.2 to 283.1 ps (mean 259.3 ps, 176.3 to 212.5 ps before the root delay), surface 201.4 to 284.3 ps (mean 240.9 ps), from their views | `clean_checkout_10`, as `clean_checkout_9` |
-| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 11.7 ps, 513.7 ps, 124.1 ps (146.6 ps in `clean_checkout_8`), the top's own registers spanning 389.6 to 513.7 ps | `clean_checkout_9` (RTL before the mend), `make clock-figures` |
-| Tap spread, skew across levels, fast | 25 ps, 100 ps | 16.3 ps, 102.7 ps (105.3 ps in `clean_checkout_8`) | `clean_checkout_9` (RTL before the mend), `make clock-figures` |
-| H-tree layers | M6 and M7 | 247.9 of 949.7 um off M6 and M7 (west and east branches on M4, 77.9 um of the surface tap's net on M3), a miss | `clean_checkout_10`, detailed route before the route ECO |
-| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the lane's 4 chains of 5,128 flops; the surface's 4 chains of 3,869 flops | `make scan-shift-LEVEL`, `clean_checkout_9`, `clean_checkout_10` |
+| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 14.5 ps, 521.7 ps, 163.0 ps (124.1 ps in `clean_checkout_9`), the top's own registers spanning 358.6 to 516.3 ps, a miss | `top_slew_1`, `make clock-figures` |
+| Tap spread, skew across levels, fast | 25 ps, 100 ps | 25.3 ps and 146.9 ps (16.3 and 102.7 ps in `clean_checkout_9`), both misses | `top_slew_1`, `make clock-figures` |
+| H-tree layers | M6 and M7 | 249.5 of 951.3 um off M6 and M7 (west and east branches on M4, 77.9 um of the surface tap's net on M3, the tap trim's nets counted), a miss | `top_slew_1`, final database |
+| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the lane's 4 chains of 5,128 flops; the surface's 4 chains of 3,869 flops | `make scan-shift-LEVEL`, `top_slew_1`, `clean_checkout_10` |
 | Mutants caught (all / control) | 85% / 70% | top 86.7% / 85.0% (sign-off at `2b69f86`); surface 86.7% / 70.0% by its own bench; every level passes sign-off's mutants check | `signoff run` |
 
 ## Status
 
 Closed:
 
+- Top on the mended RTL: the route ECO's slew pass now splits the clock
+  nets whose loads are over the slew limit, and nets of several loads, with
+  a repeater on the route that their violating loads share
+  (`route_eco_repeaters.tcl`, `ECO_REPEATER_SPLIT_PASSES`). Resumed at that
+  pass on run `clean_checkout_10`'s build (run `top_slew_1`), it split
+  `clknet_3_3_0_clk_regs`, whose ten leaf buffers saw 402 to 422 ps across
+  the surface, `net6826` (`wire6826/A` at 531.6 ps) and the data net ahead
+  of `res_valid`'s gate. No pin is over the limit at any corner (worst
+  307.7 ps), setup went from -30.2 to -23.8 ps, and after the VT swap ECO
+  `res_valid` passes. The top signs off OPEN with 27 checks passed, open
+  only the output setup of two scan outputs and the IR `tool:` rows, both
+  pending. Its figures are in `runs/signoff.csv`, written by that run with
+  `--record`.
 - Register port at power-up: the host side clears its request flag
   whenever the sampled `host_req` is low, so a flag that comes up set is
   gone within two `host_clk` edges and the core no longer serves it when
@@ -151,8 +159,8 @@ Closed:
   output setup +7.6 ps, clock slew 34.6 ps at the typical corner, port skew
   within 40.7 ps and no slew pin over the limit at any corner (worst
   302.7 ps). Its only misses are the IR drop's `tool:` rows and the
-  surface's misstated outline goal. It is the top of record now, in place
-  of run `clean_checkout_8`.
+  surface's misstated outline goal. It was the top of record until run
+  `top_slew_1`, on the RTL before the register port's mend.
 - Late variate valid register and clock slew at the typical corner: the
   moves pass puts a clock buffer on the route of the west channel's branch,
   which ran 233 um around the surface's south end between two BUFx12 with
@@ -248,17 +256,11 @@ Closed:
 - Top abstract: the ECO carries the route over to the partitions' current
   LEF views, and sign-off's LEF comparison of `mcs_surface` passes.
 - Top routing: DRC, LVS and the router are clean on the top of run
-  `clean_checkout_9`.
-- Top sign-off: on run `clean_checkout_9`, on the RTL before the register
-  port's mend, it says SIGNOFF OPEN
-  lobelia_mcs, 27 checks passed, setup, hold, clocks, electrical and the
-  record among them, open only ir and levels, both pending. Its figures are
-  in `runs/signoff.csv`, written by a first run with `--record`, and a
-  second run passed the record check against them.
-- Clock across levels: the latest register of the design arrives at 513.7 ps,
-  inside the 595 ps limit (run `clean_checkout_9`).
+  `top_slew_1`.
+- Clock across levels: the latest register of the design arrives at 521.7 ps,
+  inside the 595 ps limit (run `top_slew_1`).
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
-  the top's ports of run `clean_checkout_9`, and the rebuilt lane's 4
+  the top's ports of run `top_slew_1`, and the rebuilt lane's 4
   chains with their buffers at the ports.
 - Rebuild of the top: `make signoff` in a clean checkout of `72189d1`, with
   the partitions of run `clean_checkout_1`, rebuilt the top without a stop,
@@ -278,22 +280,32 @@ Closed:
 
 Open, with each sign-off miss in `signoff/pending`:
 
-- Top on the mended RTL: run `clean_checkout_10` built the top from
-  synthesis without the clock trim (its estimates put the top's registers
-  at 464.9 ps, the surface's at 490.9 ps and the lanes' at 533.9 ps).
-  Global routing ended with 298 overflows, detailed routing with none, and
-  the route ECO went from setup -111.6 ps and fast hold -33.7 ps to
-  -30.2 ps at 3 endpoints (core reset synchronizer to `res_valid`) and
-  +6.8 ps, then stopped in its slew pass, as the flow asks, on 11 pins over
-  the slew limit, all on clock nets that the slew sizing leaves alone
-  (`wire6826/A` at 531.6 ps and ten leaf buffer inputs of
-  `clknet_3_3_0_clk_regs` at 402 to 422 ps; review case CT9-5). The top on
-  the mended RTL therefore has no final database and no sign-off. On the
-  same route the surface tap's net ran 228.5 um, 77.9 um of it on M3, gave
-  202.2 ps of slew at `u_surface/clk` at the slow corner, and arrived 39
-  and 51 ps after the lane taps, so the route ECO's tap trim put one buffer
-  ahead of the west lane tap and two ahead of the east one, which moves the
-  lanes' registers later against the top's own (review case CT11-4).
+- Output setup at the top, slow corner: -23.8 ps at `scan_out[7]` and
+  -1.5 ps at `scan_out[15]` on the scan outputs' half-period functional
+  budget (run `top_slew_1`, pending row `lobelia_mcs:slack:output_setup/func/SS`).
+  The buffer chain from lane 1's scan output runs 348 um of route round the
+  die's south-east corner, where the channels give 230 um, and the lanes'
+  registers arrive later since the tap trim delayed the lane taps to the
+  surface's (review case CT11-4). The route ECO's ports pass, which lays such
+  a chain along the channels (`route_eco_port_chains.tcl`), left 60
+  routing violations in two starts and was stopped (run `top_ports_1`), so
+  it stays out (`ECO_PORT_PASS = 0`). The outputs pass at TT and FF.
+- Clock splits of the slew pass: they act after the repair pass's hold
+  repair, and nothing measures how far they move their sinks (review cases
+  CT12-1 and CT12-2, high). The split of `clknet_3_3_0_clk_regs` took the
+  fast hold from 6.8 to 4.2 ps, under the closing pass's 5 ps target, and
+  the split of `net6826` put one buffer ahead of 32 of its 117 sinks. The
+  clock slew at the typical corner rose to 55.5 ps against 60 ps. After a
+  resumed route ECO the stamp also claims the passes that were skipped
+  (CT12-3): run `top_slew_1` resumed at the slew pass on run
+  `clean_checkout_10`'s moves, repair and closing outputs, which the change
+  leaves as they were, and a clean `make top-final` runs every pass.
+- Surface tap: on the route of run `clean_checkout_10` the surface tap's
+  net ran 228.5 um, 77.9 um of it on M3, gave 202.2 ps of slew at
+  `u_surface/clk` at the slow corner, and arrived 39 and 51 ps after the
+  lane taps, so the route ECO's tap trim put one buffer ahead of the west
+  lane tap and two ahead of the east one, which moves the lanes' registers
+  later against the top's own (review case CT11-4).
 - H-tree layers: no flow step holds the H-tree's nets to M6 and M7, and the
   router takes them on M4 to M7 (`make htree-layers`, pending row
   `htree:layers`, figure in the targets table). Holding
@@ -301,56 +313,52 @@ Open, with each sign-off miss in `signoff/pending`:
   converge. The report also fails on the pins' access stubs, so it cannot
   pass even where the branches are held (review case CT11-7).
 - Slew inside the partitions: counted flat with the partitions' own cells,
-  17 pins over 320 ps at the slow corner, up to 407.9 ps at the inputs of
-  the surface's hold buffers, and 2 at the fast corner (run
-  `clean_checkout_9`). The top's buffers behind the lanes' scan outputs, up
-  to 699.3 ps in run `clean_checkout_8`, are no longer among them. The
-  remaining pins were not traced.
+  14 pins over 320 ps at the slow corner, up to 409.2 ps, and 1 at the fast
+  corner (run `top_slew_1`; in run `clean_checkout_9` they lay at the
+  inputs of the surface's hold buffers). The pins were not traced.
 - Top IR: sign-off draws each partition's current at one node at its center,
   so it reports 13.18% VDD and 14.38% VSS at the surface's node. This is a
   `tool:` row in `signoff/pending` with the CSV evidence, and `make ir-spread`
-  stands in for it (1.51% and 1.47% on run `clean_checkout_9`). Tried
-  again on runs `top_eco_3`, `top_eco_4`, `top_eco_5` and `clean_checkout_7`
-  to `clean_checkout_9`, sign-off gives the same figures.
-- Clocks across the levels: skew 124.1 ps at slow and 102.7 ps at fast
-  (run `clean_checkout_9`, taps within 11.7 and 16.3 ps). The lanes now
-  arrive with the surface and the top (means 443.6, 448.5 and 454.5 ps at
-  slow), and the skew is the top's own span, from 389.6 ps at the core
-  reset's output register and the step server's SRAM write register to
-  513.7 ps at the step table's row 0 registers, whose clock gate hangs on a
-  leaf 82 ps after the other rows' gates. Two clock moves for them were
-  tried in the moves pass on run `clean_checkout_2`'s detailed route,
-  stopped after global routing, and did not act: moving row 0's
-  gate one level up raised its clock slew to 72.2 ps, and the early pair
-  shares its leaf with 53 other registers before the moves. Meeting 100 ps
-  needs the top's tree rebuilt with those groups in it.
-- Flat timing: func setup -9.1 ps at `scan_out[2]`, and -6.2 and -3.6 ps at
-  `scan_out[1]` and `scan_out[11]`, on the half period budget of the scan
-  outputs in the functional mode (run `clean_checkout_9`). The top's own
-  sign-off gives that path +7.6 ps. With the buffers at the lane's pins the
-  lane wire no longer adds its 145.3 ps, but the lanes' later clock moved
-  the launch by about 60 ps. The fast hold miss is gone (+9.4 ps, was
-  -1.9 ps at the variate valid register), since the lanes' registers no
-  longer pull the flat session's budget reference away from the top's (all
-  registers' mean 445.9 ps against the top's 454.5 ps at slow, 400.7
-  against 454.1 ps before). The difference of 16.7 ps between the two views
-  at `scan_out[2]` was not traced. In the shift mode the flat check's
-  partition budgets fail: the lanes' inputs arrive up to 3,211.9 ps and the
-  surface's up to 3,042.4 ps against their 3,000 ps; the surface's earliest
-  input, -17.2 ps before, now passes at +7.3 ps. Setup passes in the shift
-  mode. In the functional mode the start spot inputs of lanes 1 and 3, whose
-  paths have two cycles, arrive at up to 752.5 ps against the lanes' budget
-  of 666 ps, which does not count the second cycle.
+  stands in for it (1.51% and 1.47% on run `top_slew_1`). Tried
+  again on runs `top_eco_3` to `top_eco_5`, `clean_checkout_7` to
+  `clean_checkout_9` and `top_slew_1`, sign-off gives the same figures.
+- Clocks across the levels: skew 163.0 ps at slow and 146.9 ps at fast,
+  taps within 14.5 and 25.3 ps, the fast spread 0.3 ps over its limit (run
+  `top_slew_1`). The top's own registers span 358.6 to 516.3 ps at slow, and
+  the lanes and the surface lie between (means 470.1 to 484.5 ps against
+  the top's 446.3 ps). In run `clean_checkout_9` the skew was 124.1 and
+  102.7 ps, the top's span 389.6 to 513.7 ps, with the step table's row 0
+  registers latest behind a clock gate on a leaf 82 ps after the other
+  rows' gates. Two clock moves for them did not act on run
+  `clean_checkout_2`'s route. Meeting 100 ps needs the top's tree rebuilt
+  with those groups in it, and the slew pass's clock splits measured
+  (CT12-1, CT12-2). Which registers are earliest now was not traced.
+- Flat timing: func setup -14.26 ps at the slow corner, at 12 endpoints,
+  the variate distributor's input registers (`valid_sampled`,
+  `word_sampled[40]` -13.10 ps) and `scan_out[7]` (-5.55 ps), and hold
+  +14.67 / +4.19 ps (run `top_slew_1`). The flat check counts the input
+  budgets from the mean of all 28,424 registers (472.9 ps at slow), where the
+  top's sign-off counts from the top's own (446.3 ps), so the flat view gives
+  the variate inputs 26.6 ps less. In the shift mode the flat check's
+  partition budgets fail as before: the lanes' inputs arrive up to 3,211.1 ps
+  and the surface's up to 3,038.4 ps against their 3,000 ps, and at the fast
+  corner lane 1's, lane 3's and the surface's earliest inputs arrive up to
+  11.2 ps before their budgets. In the functional mode the start spot inputs
+  of lanes 1 and 3, whose paths have two cycles, arrive at up to 702.9 ps
+  against the lanes' budget of 666 ps, which does not count the second
+  cycle.
 - Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8, CT5-3
   to CT5-5, CT5-7 to CT5-9, CT6-2 to CT6-8, CT7-1, CT7-3, CT7-5, CT7-6,
   CT7-9, CT8-1 to CT8-5, CT8-7 to CT8-10, CT9-2 to CT9-6, CT10-3 to CT10-8,
-  CT10-10 and CT11-3 to CT11-7 are open, CT11-2 is done, and CT5-1, CT5-6,
-  CT6-1, CT7-2, CT7-4, CT7-7, CT9-1, CT10-9, CT11-1 and CT11-8 are done in
-  part
-  (`doc/design_review.rst`). Three cases are high: the stray step acts on
-  arrivals taken before the moves (CT8-1), hands a register over without
-  looking at the mean (CT8-2), and the closing pass adds hold losses by
-  setup path, not by hold path (CT8-9). Of the slew pass's cases, CT9-1
+  CT10-10, CT11-3 to CT11-7 and CT12-1 to CT12-9 are open, CT11-2 is done,
+  and CT5-1, CT5-6, CT6-1, CT7-2, CT7-4, CT7-7, CT9-1, CT10-9, CT11-1 and
+  CT11-8 are done in part (`doc/design_review.rst`). Six cases are high: the
+  stray step acts on arrivals taken before the moves (CT8-1), hands a
+  register over without looking at the mean (CT8-2), the closing pass adds
+  hold losses by setup path, not by hold path (CT8-9), the slew pass's clock
+  splits move their sinks unmeasured (CT12-1) and split some loads of a net
+  from their balanced siblings (CT12-2), and a resumed route ECO's stamp
+  claims the skipped passes (CT12-3). Of the slew pass's cases, CT9-1
   is left with its repeaters' halves routed by the layer settings that gave
   99 um of M3 before (run `clean_checkout_8`'s halves came back at 49.1 and
   36.2 ps). The driver copies, the watched margin and the long hop
@@ -382,10 +390,11 @@ Open, with each sign-off miss in `signoff/pending`:
   partition rebuilt in a new folder rebuilds the top) stays open.
 - Release 1.0 has not been made. From an empty `build/`, the partitions
   took 71 minutes (lane) and 97 minutes (surface) side by side, and the
-  top's build ran 3 hours 43 minutes until its route ECO stopped (global
-  routing 46 minutes, detailed routing 50 minutes, the route ECO's passes
-  46, 35 and 36 minutes) in run `clean_checkout_10`. With the finish and
-  the sign-offs, one `make signoff` takes about 7 hours on this machine.
+  top's build ran 3 hours 43 minutes through the route ECO's closing pass
+  in run `clean_checkout_10` (global routing 46 minutes, detailed routing
+  50 minutes, the route ECO's passes 46, 35 and 36 minutes), then 26
+  minutes for the slew pass in run `top_slew_1`. With the finish and the
+  sign-offs, one `make signoff` takes about 7 hours on this machine.
 
 ## Tools
 
