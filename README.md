@@ -20,7 +20,7 @@ SIGNOFF OPEN with 27 checks passed and two open, both pending. One is the IR dro
 `tool:` rows, as before. The other is output setup at the slow corner,
 -23.8 ps at `scan_out[7]` and -1.5 ps at `scan_out[15]` on the scan
 outputs' half-period functional budget. The top of run `top_slew_1` is the
-top of record. Figures are those of `TOPCOMMIT`, which records it, and of
+top of record. Figures are those of `25d7d11`, which records it, and of
 the records of `runs/` unless a row says otherwise.
 
 The register port's host side clears its request flag whenever the sampled
@@ -270,13 +270,13 @@ Closed:
 - Hand-off: `make handoff` writes GDS, LEF, Liberty (slow, fast, typical),
   netlists, SPEF and SDC of all three levels with a manifest, and the pin
   order of the top's edges (`scripts/pin_order.py`). It was built from the
-  databases of run `clean_checkout_9` (the top and the rebuilt lane, with
-  the surface of run `clean_checkout_1`), 32 files, at `5eef12e` with a
-  clean tree, in 2 minutes. The integration notes are in
-  `doc/integration.rst`, with the partition port budgets against the flat
-  check's arrivals of run `clean_checkout_9` (3,749 of 3,757 timed ports
-  pass at the slow corner, every one at the fast corner; the 8 misses are
-  start spot inputs of lanes 1 and 3, whose paths have two cycles).
+  databases of run `top_slew_1` (the top, with the lane and the surface of
+  run `clean_checkout_10`), 32 files, at `25d7d11` with a clean tree. The
+  integration notes are in `doc/integration.rst`, with the partition port
+  budgets against the flat check's arrivals of run `top_slew_1` (3,749 of
+  3,757 timed ports pass at the slow corner, every one at the fast corner;
+  the 8 misses are start spot inputs of lanes 1 and 3, whose paths have two
+  cycles).
 
 Open, with each sign-off miss in `signoff/pending`:
 
@@ -437,7 +437,13 @@ The route ECO is redone when the content of its inputs changes, and the
 partitions' views and the clock gate Liberty views keep their dates when a
 rewrite leaves them as they were, so that a rebuild of a partition that
 changes nothing leaves the top as built. Settings given on the make
-command line are not counted.
+command line are not counted. `make top-final ECO_RESUME=PASS` starts the
+route ECO at that pass (moves, repair, closing, slew or ports) on the saved
+outputs of the passes before it. Use it only when nothing but that pass and
+those after it changed, since the stamp it writes does not record the
+skipped passes (review case CT12-3). A fresh checkout's files are newer than
+an earlier build's stages, so make runs the stock flow's stages again unless
+you date the files back first, as run `top_slew_1` did.
 
 ## Layout of the repository
 
