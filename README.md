@@ -16,7 +16,7 @@ one go (flow of `23b5a90`), and the lane and the surface sign off PASS with
 pass on 11 clock-net pins over the slew limit. Run `top_slew_1` resumed that
 build at the slew pass with the flow of `1e99cef`, which splits such clock
 nets on their routes, and the top now has a final database and a sign-off:
-SIGNOFF OPEN with 27 checks passed and two open, both pending. One is the IR drop's
+SIGNOFF OPEN with 28 checks passed and two open, both pending. One is the IR drop's
 `tool:` rows, as before. The other is output setup at the slow corner,
 -23.8 ps at `scan_out[7]` and -1.5 ps at `scan_out[15]` on the scan
 outputs' half-period functional budget. The top of run `top_slew_1` is the
@@ -54,7 +54,7 @@ mend). Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN (27 checks pass, hold, clocks and electrical among them; open the output setup at SS and the IR `tool:` rows, both pending; the run with `--record` wrote its figures) | `clean_checkout_10`, `top_slew_1` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN (28 checks pass, hold, clocks, electrical and the record among them; open the output setup at SS and the IR `tool:` rows, both pending) | `clean_checkout_10`, `top_slew_1` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.4% (top bench over `rtl/`, sign-off at `2b69f86`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
@@ -90,10 +90,10 @@ Closed:
   the surface, `net6826` (`wire6826/A` at 531.6 ps) and the data net ahead
   of `res_valid`'s gate. No pin is over the limit at any corner (worst
   307.7 ps), setup went from -30.2 to -23.8 ps, and after the VT swap ECO
-  `res_valid` passes. The top signs off OPEN with 27 checks passed, open
+  `res_valid` passes. The top signs off OPEN with 28 checks passed, open
   only the output setup of two scan outputs and the IR `tool:` rows, both
-  pending. Its figures are in `runs/signoff.csv`, written by that run with
-  `--record`.
+  pending. Its figures are in `runs/signoff.csv`, written by a first run
+  with `--record`, and a second run passed the record check against them.
 - Register port at power-up: the host side clears its request flag
   whenever the sampled `host_req` is low, so a flag that comes up set is
   gone within two `host_clk` edges and the core no longer serves it when
@@ -411,9 +411,9 @@ run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `92ac687` with HOME
-unset it passed in 18 minutes (1,086 s), at low priority beside the top's
-route ECO on 14 threads; alone it took 15 minutes (911 s at `2787b8b`).
+what is missing and calls it. On a clean clone of commit `25d7d11` with HOME
+unset it passed in 15 minutes (877 s), at low priority beside a sign-off of
+the top on 8 threads; alone it took 15 minutes (911 s at `2787b8b`).
 
 | Command | What it does |
 |---|---|
