@@ -1563,7 +1563,7 @@ Slew pass splits of the fifteenth pass
 --------------------------------------
 
 This review covered one change to the top's route ECO, read as the diff
-that commit ``1e99cef`` holds. The slew pass now splits
+that commit ``ee74b26`` holds. The slew pass now splits
 the clock nets that have an input pin over the slew limit
 (``flow/scripts/route_eco.tcl``). In the passes that
 ``ECO_REPEATER_SPLIT_PASSES`` names, which is the slew pass at the top,

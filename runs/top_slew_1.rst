@@ -4,7 +4,9 @@ Slew pass on clock nets, resumed on run clean_checkout_10's route
 Run ``clean_checkout_10`` built the top on the mended RTL through the route
 ECO's closing pass, and its slew pass stopped on 11 pins over the slew
 limit, all on clock nets, with setup at -30.2 ps. This run resumed that
-build at the slew pass, with the flow of ``1e99cef``. The slew pass now
+build at the slew pass, with the flow of ``ee74b26``. The messages of
+commits ``001a094`` and ``25d7d11`` call that commit ``1e99cef``, its name
+before its message was corrected; the two hold the same tree. The slew pass now
 splits the clock nets with a load over the limit and, at the top, nets of
 several loads, on the route shared by their violating loads
 (``route_eco_repeaters.tcl``). The moves, repair and closing passes were

@@ -14,7 +14,7 @@ Run `clean_checkout_10` built every level from RTL on an empty `build/` in
 one go (flow of `23b5a90`), and the lane and the surface sign off PASS with
 29 checks each. Its top, on the mended RTL, stopped in the route ECO's slew
 pass on 11 clock-net pins over the slew limit. Run `top_slew_1` resumed that
-build at the slew pass with the flow of `1e99cef`, which splits such clock
+build at the slew pass with the flow of `ee74b26`, which splits such clock
 nets on their routes, and the top now has a final database and a sign-off:
 SIGNOFF OPEN with 28 checks passed and two open, both pending. One is the IR drop's
 `tool:` rows, as before. The other is output setup at the slow corner,
@@ -47,7 +47,7 @@ Each row names the run that made its figures. In run `clean_checkout_10`
 every level was built from RTL by the flow of `23b5a90`, the lane on 8
 threads, the surface on 7 and the top on 14, with the route ECO's moves,
 repair and closing passes at the top. Run `top_slew_1` ran the top's slew
-pass again on that build with the flow of `1e99cef`, then the finish and
+pass again on that build with the flow of `ee74b26`, then the finish and
 the VT swap ECO. Bench and coverage figures are
 sign-off's and `make verify`'s on the RTL of `fa925fc` (the register port's
 mend). Records are in `runs/`.
