@@ -965,7 +965,7 @@ What is signed off
 The block is not signed off as a whole. The lane's and the surface's figures
 below come from run clean_checkout_10 and the top's from run top_slew_1. The
 lane's and the surface's sign-offs each say SIGNOFF PASS with 29 checks. The
-top's says SIGNOFF OPEN with 27 checks passed. Its two open checks, the
+top's says SIGNOFF OPEN with 28 checks passed. Its two open checks, the
 output setup of two scan outputs at the slow corner and the IR drop's
 ``tool:`` rows, are both pending. The top's route ECO reads an output port's slew as
 the worse of its two edges, because the tool's ``slew_max`` property of a

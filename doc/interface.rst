@@ -26,10 +26,10 @@ the minimum reset lengths included, holds at these periods. In the ``func``
 mode the block is not specified at other periods. In the ``shift`` mode both
 run at 10 ns and ``scan_en`` is 1.
 
-At power-up, ``host_clk`` must run with ``host_req`` low from before ``rst_n``
-first rises, and the first access must follow a host reset. After that,
-``host_clk`` may stop at any time outside a host reset. An access in progress
-completes when it runs again.
+At power-up, ``host_clk`` must rise at least twice, with ``host_req`` low,
+before ``rst_n`` first rises, and the first access must follow a host reset.
+After that, ``host_clk`` may stop at any time outside a host reset. An access
+in progress completes when it runs again.
 
 ``rst_n`` resets the core domain and ``host_rst_n`` the host domain. Both are
 active low and may change at any time. Each passes through a two-stage

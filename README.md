@@ -25,12 +25,11 @@ the records of `runs/` unless a row says otherwise.
 
 The register port's host side clears its request flag whenever the sampled
 `host_req` is low, which a legal controller never has during an access, so
-a flag that comes up set at power-up is gone before the core's reset ends.
-The interface specification requires `host_clk` to run, with `host_req`
-low, from before `rst_n` first rises. The top's clock trim is left out,
-since the lanes' delay at their clock pins brings their registers to the
-others' and on placement estimates the trim would undo it (design review
-CT10-2). The H-tree is not held to M6 and M7. Its nets take the router's
+a flag that comes up set at power-up is gone before the core's reset ends
+under the power-up rule of the interface specification (Clocks and resets).
+The top's clock trim is left out, since the lanes' delay at their clock pins
+brings their registers to the others' and on placement estimates the trim
+would undo it (design review CT10-2). The H-tree is not held to M6 and M7. Its nets take the router's
 clock layers, M4 to M7, and `make htree-layers` reports each net's length
 by layer and fails on any length off M6 and M7.
 
@@ -111,8 +110,7 @@ Closed:
   `clean_checkout_10`, which came out as run `clean_checkout_9`'s to the
   last figure.
 - Register port power-up rule: the interface specification (Clocks and
-  resets) now says that `host_clk` runs with `host_req` low from before
-  `rst_n` first rises and that the first access follows a host reset. With
+  resets) states how `host_clk`, `host_req` and the host reset come up. With
   a late `host_clk` nothing can tell a request flag left from power-up from
   a real request, since the host side takes its reset only on `host_clk`
   edges, so this input lies outside the specification (review cases CT11-1
@@ -322,17 +320,17 @@ Open, with each sign-off miss in `signoff/pending`:
   stands in for it (1.51% and 1.47% on run `top_slew_1`). Tried
   again on runs `top_eco_3` to `top_eco_5`, `clean_checkout_7` to
   `clean_checkout_9` and `top_slew_1`, sign-off gives the same figures.
-- Clocks across the levels: skew 163.0 ps at slow and 146.9 ps at fast,
-  taps within 14.5 and 25.3 ps, the fast spread 0.3 ps over its limit (run
+- Clocks across the levels: skew 163.0 ps at slow and 146.9 ps at fast, taps
+  within 14.5 and 25.3 ps, the fast spread 0.3 ps over its limit (run
   `top_slew_1`). The top's own registers span 358.6 to 516.3 ps at slow, and
-  the lanes and the surface lie between (means 470.1 to 484.5 ps against
-  the top's 446.3 ps). In run `clean_checkout_9` the skew was 124.1 and
+  the lanes and the surface lie between (their means are in the integration
+  notes, The core clock). In run `clean_checkout_9` the skew was 124.1 and
   102.7 ps, the top's span 389.6 to 513.7 ps, with the step table's row 0
-  registers latest behind a clock gate on a leaf 82 ps after the other
-  rows' gates. Two clock moves for them did not act on run
-  `clean_checkout_2`'s route. Meeting 100 ps needs the top's tree rebuilt
-  with those groups in it, and the slew pass's clock splits measured
-  (CT12-1, CT12-2). Which registers are earliest now was not traced.
+  registers latest behind a clock gate on a leaf 82 ps after the other rows'
+  gates. Two clock moves for them did not act on run `clean_checkout_2`'s
+  route. Meeting 100 ps needs the top's tree rebuilt with those groups in
+  it, and the slew pass's clock splits measured (CT12-1, CT12-2). Which
+  registers are earliest now was not traced.
 - Flat timing: func setup -14.26 ps at the slow corner, at 12 endpoints,
   the variate distributor's input registers (`valid_sampled`,
   `word_sampled[40]` -13.10 ps) and `scan_out[7]` (-5.55 ps), and hold
