@@ -1676,10 +1676,16 @@ the joined graph.
        than half a trim buffer (12 ps), when fast hold falls under
        ``ECO_UNBUFFER_HOLD_TARGET``, or when setup ends below the pass's
        input.
-     - Not covered. The check after the pass prints 4.2 ps and passes.
-       Sign-off's hold check fails only below 0 ps, and
-       ``make clock-figures`` already fails on skew (CT11-4), so a shift
-       changes no verdict.
+     - In part. The hold pass that now follows the slew pass
+       (``route_eco_hold.tcl``) repairs hold in both modes to 5 ps on the
+       slew pass's route, so that a split's shift no longer reaches sign-off
+       unrepaired. A clean build of commit d576516, which had no hold pass,
+       missed hold at the fast corner by 6.5 ps at
+       ``u_register_file.surface_write_data[30]``, inside the register file
+       as here. That build's splits were not seen, so the cause is inferred.
+       No step measures each split's shift yet, nothing guards setup into a
+       subtree that comes out later, and the hold pass has not run on a
+       full top.
    * - CT12-2
      - A split that takes only some loads of a clock net puts a buffer
        between siblings that the tree builder and
@@ -1831,8 +1837,9 @@ the joined graph.
 The second trial met the slew limit at both corners (worst 307.7 ps slow
 and 285.8 ps fast) and wrote its stamp. The VT swap that follows the route
 ECO then stopped at -24.13 ps of setup with no cell left to swap. CT12-1
-and CT12-2 are the cases to settle before the clock splits stay on, since the
-4.2 ps of fast hold after the pass is under the flow's own target and no
-later step gives the margin back. Until CT12-3 is fixed, delete the
+and CT12-2 are the cases to settle before the clock splits stay on, since a
+split moves its sinks unmeasured. The hold pass gives the hold margin back
+on estimates, but it measures no shift and guards no setup path into a
+subtree that comes out later. Until CT12-3 is fixed, delete the
 intermediate routes of an older detailed route before you resume a route
 ECO.

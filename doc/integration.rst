@@ -971,7 +971,13 @@ output setup of two scan outputs at the slow corner and the IR drop's
 the worse of its two edges, because the tool's ``slew_max`` property of a
 port gives its falling edge alone. Its slew pass sizes or splits the nets,
 clock nets among them, that the closing pass's route left over the slew
-limit.
+limit. A clean ``make signoff`` of commit d576516, which runs the same
+flow as run top_slew_1 from an empty build folder, missed hold at the fast
+corner in both modes by 6.5 ps, at 12 endpoints of the register file
+(``surface_write_data[30]`` from ``gen_staging[0].word[30]`` the worst).
+The flow now follows the slew pass with a hold pass, which repairs hold on
+the slew pass's route. Neither that build nor run top_slew_1 had it, and no
+top has been built with it yet.
 
 ==========================  ===================  ===================  ====================================
 Check                       ``mcs_lane``         ``mcs_surface``      ``lobelia_mcs``

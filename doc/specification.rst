@@ -984,6 +984,15 @@ repeater on ``host_rdata[28]`` stood 211 um along the route from its
 driver, and that part came back from routing with 99 um of M3 and 425.4 ps
 at the repeater's input.
 
+The slew pass splits clock nets after every hold repair before it, and a
+split moves the clock of the registers behind its repeater, earlier where it
+cuts a slow wire and later where it adds a stage, against the registers on
+the other end of their paths. A hold pass therefore follows it (``ECO_HOLD_PASS``). On the
+slew pass's route it repairs hold in the functional and the shift mode to
+5 ps (``ECO_HOLD_PASS_MARGIN``) and routes the new buffers' nets
+(``flow/scripts/route_eco_hold.tcl``). Its session keeps both corners, since
+hold repair puts no buffer where setup would then fail at a loaded corner.
+
 Hold buffers
 ~~~~~~~~~~~~
 

@@ -58,8 +58,9 @@ endef
 # The moves pass moves the clock loads that the level lists and routes them, the repair pass
 # repairs that route, the closing pass takes hold buffers off failing setup paths and sizes up
 # the drivers of slow data nets, the slew pass sizes and splits what the closing pass's route
-# left over the slew limit, and the ports pass lays the buffer chains of failing output ports
-# along the channels, each where the level asks for it. Each pass keeps its output, so that a run
+# left over the slew limit, the hold pass repairs hold on the slew pass's route, and the ports
+# pass lays the buffer chains of failing output ports along the channels, each where the level
+# asks for it. Each pass keeps its output, so that a run
 # can resume at any of them. The stage keeps its input as
 # 5_2_route_pre_eco.odb and runs again when the content of its input or of its scripts, clock moves,
 # settings, constraints, clock gate views or the partitions' views changes. Settings given on the command line are not
@@ -96,7 +97,7 @@ define route_eco
 	    cp $$saved $$route; \
 	  fi; \
 	  resumed=$(if $(ECO_RESUME),0,1); \
-	  for pass in moves repair closing slew ports; do \
+	  for pass in moves repair closing slew hold ports; do \
 	    if [ $$resumed = 0 ] && [ $$pass != "$(ECO_RESUME)" ]; then \
 	      echo "Route ECO: resuming at the $(ECO_RESUME) pass, the $$pass pass's output is taken as it is"; \
 	      continue; \
@@ -107,7 +108,8 @@ define route_eco
 	      repair) passes="ECO_INPUT=5_2_route_moved.odb ECO_OUTPUT=5_2_route_repaired.odb ECO_CHECK_BEFORE=0";; \
 	      closing) passes="ECO_INPUT=5_2_route_repaired.odb ECO_OUTPUT=5_2_route_closed.odb ECO_CHECK_BEFORE=0";; \
 	      slew) passes="ECO_INPUT=5_2_route_closed.odb ECO_OUTPUT=5_2_route_settled.odb ECO_CHECK_BEFORE=0";; \
-	      ports) passes="ECO_INPUT=5_2_route_settled.odb ECO_OUTPUT=5_2_route_ported.odb ECO_CHECK_BEFORE=0";; \
+	      hold) passes="ECO_INPUT=5_2_route_settled.odb ECO_OUTPUT=5_2_route_held.odb ECO_CHECK_BEFORE=0";; \
+	      ports) passes="ECO_INPUT=5_2_route_held.odb ECO_OUTPUT=5_2_route_ported.odb ECO_CHECK_BEFORE=0";; \
 	    esac; \
 	    $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	      FLOW_DIR=$(FLOW_DIR) PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(BUILD_DIR)/$(1) VERILOG_FILES="$(2)" \

@@ -169,6 +169,11 @@ export ECO_SLEW_PASS = 1
 # clean_checkout_10 left ten leaf buffer inputs of clknet_3_3_0_clk_regs at 402 to 422 ps, 292 um of
 # route from their driver across the surface, and wire6826's input at 531.6 ps, 290 um around lane 3.
 export ECO_REPEATER_SPLIT_PASSES = slew
+# Repair hold once more, to 5 ps at the fast corner, on the slew pass's route, in a hold pass
+# (route_eco_hold.tcl). The slew pass splits clock nets after every other hold repair, and a
+# split moves the clock of the registers behind its repeater against the rest of their paths.
+export ECO_HOLD_PASS = 1
+export ECO_HOLD_PASS_MARGIN = 5
 # Leave out the ports pass (route_eco_port_chains.tcl), which lays the buffer chains of the output
 # ports that still fail setup along the channels. In run top_slew_1 the chain from u_lane1's
 # scan_out[3] ran 348 um round the die's south-east corner to scan_out[7], against 230 um through

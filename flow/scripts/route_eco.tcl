@@ -11,19 +11,21 @@ set output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT)
 set spef [file join $::env(OBJECTS_DIR) route_eco.spef]
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 set eco_pass [expr {[env_var_exists_and_non_empty ECO_PASS] ? $::env(ECO_PASS) : "repair"}]
-if {$eco_pass ni {moves repair closing slew ports}} {
-  error "Route ECO: ECO_PASS is $eco_pass, expected moves, repair, closing, slew or ports"
+if {$eco_pass ni {moves repair closing slew hold ports}} {
+  error "Route ECO: ECO_PASS is $eco_pass, expected moves, repair, closing, slew, hold or ports"
 }
 set closing_pass [expr {[env_var_equals ECO_UNBUFFER 1] || [env_var_equals ECO_SLEW_SIZING 1]}]
 set slew_pass [expr {[env_var_equals ECO_SLEW_PASS 1] && [env_var_equals ECO_SLEW_SIZING 1]}]
+set hold_pass [env_var_equals ECO_HOLD_PASS 1]
 set ports_pass [env_var_equals ECO_PORT_PASS 1]
 
-# Pass the route on unchanged when the level lists no clock moves or asks for no closing, slew or ports pass
+# Pass the route on unchanged when the level lists no clock moves or asks for no closing, slew, hold or ports pass
 set clock_changes [expr {[env_var_exists_and_non_empty ECO_CLOCK_MOVES] || [env_var_equals ECO_CLOCK_STRAYS 1]
   || [env_var_equals ECO_CLOCK_REPEATERS 1]}]
 if {($eco_pass eq "moves" && !$clock_changes)
     || ($eco_pass eq "closing" && !$closing_pass)
     || ($eco_pass eq "slew" && !$slew_pass)
+    || ($eco_pass eq "hold" && !$hold_pass)
     || ($eco_pass eq "ports" && !$ports_pass)} {
   file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
   puts "Route ECO: the level asks for no $eco_pass pass, [file tail $output] is a copy of [file tail $input]"
@@ -134,6 +136,8 @@ if {$eco_pass eq "moves"} {
   }
 } elseif {$eco_pass eq "repair"} {
   source $::env(FLOW_DIR)/scripts/route_eco_repair.tcl
+} elseif {$eco_pass eq "hold"} {
+  source $::env(FLOW_DIR)/scripts/route_eco_hold.tcl
 } elseif {$eco_pass eq "ports"} {
   source $::env(FLOW_DIR)/scripts/route_eco_port_chains.tcl
 } elseif {$eco_pass eq "slew"} {
@@ -256,7 +260,7 @@ dict for {name net} $touched {
 }
 puts "Route ECO: [dict size $touched] nets to route again"
 # Pass the input on where nothing changed, and time it if this is the last pass
-set last_pass [expr {$ports_pass ? "ports" : ($slew_pass ? "slew" : ($closing_pass ? "closing" : "repair"))}]
+set last_pass [expr {$ports_pass ? "ports" : ($hold_pass ? "hold" : ($slew_pass ? "slew" : ($closing_pass ? "closing" : "repair")))}]
 if {![dict size $touched]} {
   if {$output ne $input} {
     file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output

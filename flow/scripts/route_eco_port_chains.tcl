@@ -1,7 +1,7 @@
 # Route ECO port chains
 
 # Lay the buffer chains of failing output ports again along the shortest path through the channels.
-# route_eco.tcl sources this in its ports pass, after the slew pass, and then legalizes the buffers
+# route_eco.tcl sources this in its ports pass, after the hold pass, and then legalizes the buffers
 # and routes their nets again. A chain is the run of single-load buffers that ends at the port. The
 # path runs from the chain's source pin to the port on a grid of ECO_PORT_CHAIN_GRID um that avoids
 # every block and macro and keeps ECO_PORT_CHAIN_CLEARANCE um from them where it can. The first

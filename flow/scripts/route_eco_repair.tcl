@@ -27,27 +27,8 @@ if {[env_var_equals ECO_TAP_TRIM 1]} {
 # load models (EST-0027).
 est::set_parasitics_src placement
 
-# Run one repair, holding each net that the global route left open
-# The lane's setup repair stopped on a net that the incremental global route left open (RSZ-0074)
-# with this source too. The stage keeps such a net as it is (dont_touch) and runs the repair again.
-# The nets are freed after the repairs.
+# Hold the nets that the global route left open, and free them after the repairs (eco_repair)
 set held_nets {}
-proc eco_repair {command} {
-  global held_nets
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 20} {incr attempt} {
-    if {![catch {tee -variable ::eco_repair_log [list log_cmd {*}$command]} message]} {
-      return
-    }
-    if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $::eco_repair_log -> name]} {
-      error $message
-    }
-    [$block findNet $name] setDoNotTouch 1
-    lappend held_nets $name
-    puts "Route ECO: $name is open in the global route, held, [lindex $command 0] runs again"
-  }
-  error "Route ECO: [lindex $command 0] stopped on open nets 20 times"
-}
 
 # Repair slew and capacitance with the flow's margins, on a wire model scaled to the extraction
 # The top's routed channel nets carry more than twice the wire of their Steiner trees. On a 111 um

@@ -23,6 +23,14 @@ outputs' half-period functional budget. The top of run `top_slew_1` is the
 top of record. Figures are those of `25d7d11`, which records it, and of
 the records of `runs/` unless a row says otherwise.
 
+A clean `make signoff` of commit `d576516` fails the top's sign-off on hold
+at the fast corner, in both modes, by 6.5 ps at 12 endpoints inside the
+register file, where the resumed run `top_slew_1` met it by 4.2 ps. The
+route ECO's slew pass splits clock nets after every hold repair of the
+flow, so the route ECO now ends with a hold pass
+(`flow/scripts/route_eco_hold.tcl`) that repairs hold in both modes on the
+slew pass's route. No top has been built with it yet.
+
 The register port's host side clears its request flag whenever the sampled
 `host_req` is low, which a legal controller never has during an access, so
 a flag that comes up set at power-up is gone before the core's reset ends
@@ -53,13 +61,14 @@ mend). Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN (28 checks pass, hold, clocks, electrical and the record among them; open the output setup at SS and the IR `tool:` rows, both pending) | `clean_checkout_10`, `top_slew_1` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN (28 checks pass, hold, clocks, electrical and the record among them; open the output setup at SS and the IR `tool:` rows, both pending); a clean `make signoff` of `d576516` fails the top on hold at FF (next row) | `clean_checkout_10`, `top_slew_1` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.4% (top bench over `rtl/`, sign-off at `2b69f86`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
 | Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` in three reset orders, the last with `rst_n` released before the host reset acts; the register file's capture known at every `clk` edge | `make xprop` |
 | Setup / hold slack, lane | 0 | +4.1 ps (after the VT swap ECO, -8.8 ps before) / +16.4 ps | `clean_checkout_10`, as `clean_checkout_9` |
 | Setup / hold slack, surface | 0 | +9.0 ps (after the VT swap ECO of 8 cells) / +15.5 ps | `clean_checkout_10` |
+| Hold slack, top, clean build of `d576516` | 0 | -6.5 ps at FF in the func and the shift mode, `u_register_file.surface_write_data[30]` from `gen_staging[0].word[30]`, 12 of 10,447 endpoints (10,469 in shift) missing by 32.0 ps in all, a miss; the hold pass that follows is not yet run on a top | clean `make signoff` of `d576516` |
 | Setup / hold slack, top with partition views | 0 | +4.0 ps inside the design / +4.2 ps at FF; output setup -23.8 ps at SS (`scan_out[7]` from `u_lane1/scan_out[3]`, and -1.5 ps at `scan_out[15]`; +99.2 ps at TT, +152.0 ps at FF), a miss; shift hold +4.2 ps | `top_slew_1` |
 | Flat timing, func mode, slow / fast corner | 0 | setup -14.26 ps (`u_variate_distributor.valid_sampled`, 12 endpoints, on input budgets counted from the mean of all 28,424 registers) / +166.56 ps; hold +14.67 ps / +4.19 ps; shift mode hold +14.67 ps / +4.19 ps | `top_slew_1`, `make flat-timing` |
 | Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 307.7 ps at SS; counted flat with the partitions' own cells, 14 pins at SS up to 409.2 ps and 1 at FF (335.5 ps) | `top_slew_1` |
@@ -276,7 +285,24 @@ Closed:
   the 8 misses are start spot inputs of lanes 1 and 3, whose paths have two
   cycles).
 
-Open, with each sign-off miss in `signoff/pending`:
+Open, with each sign-off miss in `signoff/pending` but the first:
+
+- Hold at the top, fast corner: a clean `make signoff` of `d576516` fails
+  `slack:hold/func/FF` and `slack:hold/shift/FF` by 6.5 ps, from
+  `u_register_file.gen_staging[0].word[30]` to
+  `u_register_file.surface_write_data[30]`, with 12 of 10,447 endpoints
+  (10,469 in shift) missing by 32.0 ps in all. The slew pass splits clock
+  nets after the repair pass's hold repair, and a split moves the clock of
+  the registers behind its repeater against those on the other end of their
+  paths (review case CT12-1).
+  The route ECO's new hold pass (`ECO_HOLD_PASS`,
+  `flow/scripts/route_eco_hold.tcl`) repairs hold on the slew pass's route
+  to 5 ps on estimates, in both modes with both corners loaded, and routes
+  the new buffers. It has not run on a full top, so the miss is not listed
+  in `signoff/pending`, and the next clean build decides it. That build's
+  clock splits were not seen here, so the cause is inferred from run
+  `top_slew_1`, where a split took the fast hold from 6.8 to 4.2 ps inside
+  the same register file.
 
 - Output setup at the top, slow corner: -23.8 ps at `scan_out[7]` and
   -1.5 ps at `scan_out[15]` on the scan outputs' half-period functional
@@ -289,8 +315,8 @@ Open, with each sign-off miss in `signoff/pending`:
   routing violations in two starts and was stopped (run `top_ports_1`), so
   it stays out (`ECO_PORT_PASS = 0`). The outputs pass at TT and FF.
 - Clock splits of the slew pass: they act after the repair pass's hold
-  repair, and nothing measures how far they move their sinks (review cases
-  CT12-1 and CT12-2, high). The split of `clknet_3_3_0_clk_regs` took the
+  repair, which the hold pass now repeats, and nothing measures how far they
+  move their sinks (review cases CT12-1 and CT12-2, high). The split of `clknet_3_3_0_clk_regs` took the
   fast hold from 6.8 to 4.2 ps, under the closing pass's 5 ps target, and
   the split of `net6826` put one buffer ahead of 32 of its 117 sinks. The
   clock slew at the typical corner rose to 55.5 ps against 60 ps. After a
@@ -392,7 +418,8 @@ Open, with each sign-off miss in `signoff/pending`:
   in run `clean_checkout_10` (global routing 46 minutes, detailed routing
   50 minutes, the route ECO's passes 46, 35 and 36 minutes), then 26
   minutes for the slew pass in run `top_slew_1`. With the finish and the
-  sign-offs, one `make signoff` takes about 7 hours on this machine.
+  sign-offs, one `make signoff` took about 7 hours on this machine, before
+  the hold pass added a detailed route of its own.
 
 ## Tools
 
@@ -436,7 +463,7 @@ partitions' views and the clock gate Liberty views keep their dates when a
 rewrite leaves them as they were, so that a rebuild of a partition that
 changes nothing leaves the top as built. Settings given on the make
 command line are not counted. `make top-final ECO_RESUME=PASS` starts the
-route ECO at that pass (moves, repair, closing, slew or ports) on the saved
+route ECO at that pass (moves, repair, closing, slew, hold or ports) on the saved
 outputs of the passes before it. Use it only when nothing but that pass and
 those after it changed, since the stamp it writes does not record the
 skipped passes (review case CT12-3). A fresh checkout's files are newer than
