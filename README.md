@@ -298,8 +298,10 @@ Open, with each sign-off miss in `signoff/pending` but the first:
   The route ECO's new hold pass (`ECO_HOLD_PASS`,
   `flow/scripts/route_eco_hold.tcl`) repairs hold on the slew pass's route
   to 5 ps on estimates, in both modes with both corners loaded, and routes
-  the new buffers. It has not run on a full top, so the miss is not listed
-  in `signoff/pending`, and the next clean build decides it. That build's
+  the new buffers. Tried on a lane route at a 20 ps margin, it took the
+  fast hold from 16.4 to 19.0 ps with 79 buffers and routed clean (run
+  `hold_pass_lane_1`). It has not run on a full top, so the miss is not
+  listed in `signoff/pending`, and the next clean build decides it. That build's
   clock splits were not seen here, so the cause is inferred from run
   `top_slew_1`, where a split took the fast hold from 6.8 to 4.2 ps inside
   the same register file.
