@@ -438,9 +438,10 @@ run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `25d7d11` with HOME
-unset it passed in 15 minutes (877 s), at low priority beside a sign-off of
-the top on 8 threads; alone it took 15 minutes (911 s at `2787b8b`).
+what is missing and calls it. On a clean clone of commit `a943efe` with an
+empty HOME it passed in 20 minutes (1,223 s), at low priority beside the
+top's global and detailed routing on 14 threads; alone it took 15 minutes
+(911 s at `2787b8b`).
 
 | Command | What it does |
 |---|---|
