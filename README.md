@@ -304,7 +304,11 @@ Open, with each sign-off miss in `signoff/pending` but the first:
   listed in `signoff/pending`, and the next clean build decides it. That build's
   clock splits were not seen here, so the cause is inferred from run
   `top_slew_1`, where a split took the fast hold from 6.8 to 4.2 ps inside
-  the same register file.
+  the same register file. A clean build on this machine with the flow of
+  `41ea8e0` (run `clean_checkout_11`, stopped in the closing pass) gave
+  run `clean_checkout_10`'s figures again through the repair pass, the
+  route on which run `top_slew_1` met hold, so the miss of the `d576516`
+  build was not reproduced here.
 
 - Output setup at the top, slow corner: -23.8 ps at `scan_out[7]` and
   -1.5 ps at `scan_out[15]` on the scan outputs' half-period functional
