@@ -1679,13 +1679,10 @@ the joined graph.
      - In part. The hold pass that now follows the slew pass
        (``route_eco_hold.tcl``) repairs hold in both modes to 5 ps on the
        slew pass's route, so that a split's shift no longer reaches sign-off
-       unrepaired. A clean build of commit d576516, which had no hold pass,
-       missed hold at the fast corner by 6.5 ps at
-       ``u_register_file.surface_write_data[30]``, inside the register file
-       as here. That build's splits were not seen, so the cause is inferred.
-       No step measures each split's shift yet, nothing guards setup into a
-       subtree that comes out later, and the hold pass has not run on a
-       full top.
+       unrepaired. In run ``top_hold_1`` it put 4 hold buffers on the route
+       where this split had left 4.2 ps, and the top's sign-off read +8.2 ps
+       at the fast corner. No step measures each split's shift yet, and
+       nothing guards setup into a subtree that comes out later.
    * - CT12-2
      - A split that takes only some loads of a clock net puts a buffer
        between siblings that the tree builder and
@@ -1838,8 +1835,67 @@ The second trial met the slew limit at both corners (worst 307.7 ps slow
 and 285.8 ps fast) and wrote its stamp. The VT swap that follows the route
 ECO then stopped at -24.13 ps of setup with no cell left to swap. CT12-1
 and CT12-2 are the cases to settle before the clock splits stay on, since a
-split moves its sinks unmeasured. The hold pass gives the hold margin back
-on estimates, but it measures no shift and guards no setup path into a
-subtree that comes out later. Until CT12-3 is fixed, delete the
+split moves its sinks unmeasured. The hold pass gives the hold margin back,
+but it measures no shift and guards no setup path into a subtree that comes
+out later. Until CT12-3 is fixed, delete the
 intermediate routes of an older detailed route before you resume a route
 ECO.
+
+Hold pass of the sixteenth pass
+-------------------------------
+
+This review covered the route ECO's hold pass of commit ``41ea8e0``
+(``route_eco_hold.tcl``, the pass loop in ``flow/flow.mk`` and
+``eco_repair`` in ``route_eco_timing.tcl``) and the VT swap ECO that runs
+after it (``vt_swap_eco.tcl``), read as they stand, with the logs of run
+``top_hold_1``. It ran one OpenROAD probe with one thread at the fast corner
+on that run's slew pass route, ``5_2_route_settled.odb``, to time the path
+that a clean ``make signoff`` of commit ``d576516`` on two other machines
+reported. No other timing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT13-1
+     - The VT swap ECO runs after the hold pass and swaps cells of failing
+       setup paths to SLVT, with no hold check after it. In run
+       ``top_hold_1`` it swapped ``hold10170``, a hold buffer, to
+       ``BUFx2_ASAP7_75t_SL``, which lowers hold on every path through it.
+     - medium
+     - Leave hold buffers out of the swap, or time hold at the fast corner
+       after the swap and undo any swap that takes hold under the hold
+       pass's margin.
+     - Not covered. The top's sign-off after the swap reads +8.2 ps at the
+       fast corner, so the swap broke no hold in this run.
+   * - CT13-2
+     - The reported miss is not reproduced here. On the other machines the
+       path from ``u_register_file.gen_staging[0].word[30]`` to
+       ``surface_write_data[30]`` missed hold at the fast corner by 6.5 ps.
+       On this machine's route of the same flow the probe times it at
+       +15.0 ps, with the launch clock at 257.0 ps and the capture clock,
+       through ``u_register_file.u_surface_gate``, at 346.6 ps. The 21.5 ps
+       between the two is not traced. The hold pass repairs what the flow's
+       own timing sees. If the other builds differ in their route, their
+       hold pass meets their miss. If they differ in timing alone, a 5 ps
+       margin does not cover it.
+     - high
+     - Run a clean ``make signoff`` of this flow on one of those machines,
+       compare its check after the slew pass
+       (``5_4_route_eco_check_after_slew_fast.log``) with run
+       ``top_hold_1``'s (+4.2 ps), and time the reported path there on the
+       same database.
+     - Not covered
+
+The hold pass's session, with both corners loaded, read the fast hold at
+-0.7 ps on the route that the one-corner check read at +4.2 ps, so it
+repairs against the lower figure. It added 4 buffers. In sign-off, setup
+inside the design went from +4.0 ps (run ``top_slew_1``) to +3.7 ps. The
+output setup at ``scan_out[7]`` went from -23.8 to -25.8 ps, because the
+register nearest the mean clock arrival, from which the scan outputs'
+budget counts, came 2.0 ps earlier.

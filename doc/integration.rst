@@ -16,9 +16,10 @@ place the block, and what the hand-off views hold. The ports, registers and
 formats are defined in the interface specification, and the block's structure
 and budgets in the specification. The figures of layout, timing, power and IR
 drop come from run top_route_2, the second full pass, unless a figure names
-another run. The top's clock arrivals, port budgets and sign-off figures come
-from run top_slew_1, and the partitions' sign-off figures from run
-clean_checkout_10. The block is not yet signed off, and `What is signed
+another run. The top's clock arrivals come from run top_slew_1, which run
+top_hold_1 repeats within 0.1 ps. The top's port budgets and sign-off
+figures come from run top_hold_1, and the partitions' sign-off figures from
+run clean_checkout_11, which repeats run clean_checkout_10's. The block is not yet signed off, and `What is signed
 off`_ lists what remains open.
 
 Neighbours
@@ -125,9 +126,9 @@ The plan is in the specification, Clock tree.
 
 No flow step holds the H-tree's nets to M6 and M7, so the router, whose clock
 layers run from M4 to M7, puts parts of them on lower layers. This misses the
-requirement that the H-tree run on M6 and M7. In run top_slew_1, 249.5 um of
-the H-tree's 951.3 um, with the nets of the tap trim's buffers counted, lie
-off M6 and M7. The west and east branches run 61.2 um each on M4 in the
+requirement that the H-tree run on M6 and M7. In runs top_slew_1 and
+top_hold_1, 249.5 um of the H-tree's 951.3 um, with the nets of the tap
+trim's buffers counted, lie off M6 and M7. The west and east branches run 61.2 um each on M4 in the
 channels beside the surface, and the surface tap's net runs 77.9 um on M3.
 The clock may therefore take M3, M4 and M5 in the channels, so do not assume
 that those layers are free of it.
@@ -275,32 +276,32 @@ every port in ``shift`` mode          10 ns         3.0 ns      6968 ps
 The variate budget is long because the generator's rounding stage and the
 route from it take most of the cycle. Every output comes straight from a
 register and every input goes straight to one. The resets are asynchronous
-and have no budget. In run top_slew_1, the top's sign-off meets the
+and have no budget. In run top_hold_1, the top's sign-off meets the
 budgets of ``res_valid`` and the variate inputs at every corner. Its worst
-setup slack inside the design at the slow corner is 4.0 ps and its worst hold
-slack at the fast corner 4.2 ps, both on internal paths, so the variate
+setup slack inside the design at the slow corner is 3.7 ps and its worst hold
+slack at the fast corner 8.2 ps, both on internal paths, so the variate
 inputs have at least that much. At the typical and the fast corner the worst
 setup path is a variate input, ``var_data[40]`` to ``word_sampled[40]``, with
-128.1 ps and 190.3 ps. Their own setup slack at the slow corner was not
-measured on run top_slew_1, and was 6.9 ps in run top_eco_5. The sign-off
+128.2 ps and 190.3 ps. Their own setup slack at the slow corner was not
+measured on run top_hold_1, and was 6.9 ps in run top_eco_5. The sign-off
 misses output setup at the slow corner at two scan outputs, on their
 half-period budget in the functional mode. ``scan_out[7]``, from lane 1's
-``scan_out[3]``, misses it by 23.8 ps and ``scan_out[15]`` by 1.5 ps. Every
+``scan_out[3]``, misses it by 25.8 ps and ``scan_out[15]`` by 3.5 ps. Every
 output meets its budget at the typical and the fast corner.
 
 Timed flat, with the partitions' own cells, every path meets hold in run
-top_slew_1, the worst by 4.2 ps at the fast corner. The flat check counts
+top_hold_1, the worst by 7.8 ps at the fast corner. The flat check counts
 these budgets from the register nearest the mean clock arrival of all the
 levels' registers. When this was traced on run clean_checkout_7 (Flat timing
 and clock figures, Where the flat view and the top's view differ), that
 register came 26.8 ps earlier at the fast corner than the top's own, and that
 alone made the variate valid register miss hold, by 1.9 ps in run
-clean_checkout_8. In run top_slew_1 the mean of all the levels' registers
-comes 26.6 ps after the top's own at the slow corner (472.9 against
-446.3 ps) and 14.5 ps after it at the fast corner. Timed flat, the variate
-inputs miss setup at the slow corner, the worst by 14.26 ps at
+clean_checkout_8. In run top_hold_1 the mean of all the levels' registers
+comes 26.5 ps after the top's own at the slow corner (472.9 against
+446.4 ps) and 14.5 ps after it at the fast corner. Timed flat, the variate
+inputs miss setup at the slow corner, the worst by 15.41 ps at
 ``u_variate_distributor.valid_sampled``, where the top's sign-off gives them
-at least 4.0 ps.
+at least 3.7 ps.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -310,10 +311,10 @@ partitions' ports: an input may arrive at most 666 ps and at least -40 ps
 after the partition's mean register clock arrival, and an output must leave
 by 1066.67 - 32 - 666 = 368.7 ps and not before 0 ps. The derivation is in the
 specification, Timing budgets. The flat check (``make flat-timing``) times
-every partition port against these budgets. In run top_slew_1, 3,749 of
+every partition port against these budgets. In run top_hold_1, 3,749 of
 the 3,757 timed ports pass at the slow corner and all of them at the fast
 one. The 8 that miss are start spot inputs of the lanes, bits 23, 25, 28 and
-31 of ``cfg_spot`` in lanes 1 and 3 each. They arrive 670.5 to 702.9 ps after
+31 of ``cfg_spot`` in lanes 1 and 3 each. They arrive 670.3 to 702.9 ps after
 the lane's mean clock arrival, against 666 ps. The check holds them to that
 budget although the specification gives these inputs two cycles. The other
 65 ports have no arrival on ``clk`` in the functional mode. These are the 25
@@ -323,7 +324,7 @@ so the pins have no load inside it. The table gives each port group's
 latest arrival at the slow corner and its earliest at the fast one, in ps,
 with the budget in brackets. It was written by
 ``scripts/port_budget_table.py`` from the flat check's port reports of run
-top_slew_1, and the lane rows cover all four lanes. The script takes the
+top_hold_1, and the lane rows cover all four lanes. The script takes the
 ports that miss their budget with the others, and stops on a port without a
 verdict.
 
@@ -354,12 +355,12 @@ verdict.
      - input
      - 128
      - 702.9 (666.0)
-     - 138.0 (-40.0)
+     - 137.9 (-40.0)
    * - lane
      - ``cfg_start``
      - input
      - 4
-     - 323.1 (666.0)
+     - 323.2 (666.0)
      - 126.7 (-40.0)
    * - lane
      - ``cfg_step_done``
@@ -396,7 +397,7 @@ verdict.
      - input
      - 4
      - 455.7 (666.0)
-     - 57.4 (-40.0)
+     - 57.5 (-40.0)
    * - lane
      - ``res_data``
      - output
@@ -437,7 +438,7 @@ verdict.
      - ``rst_n``
      - input
      - 4
-     - 533.9 (666.0)
+     - 534.0 (666.0)
      - 231.2 (-40.0)
    * - lane
      - ``scan_out``
@@ -479,13 +480,13 @@ verdict.
      - ``var_data``
      - input
      - 128
-     - 150.1 (666.0)
+     - 150.2 (666.0)
      - 11.9 (-40.0)
    * - lane
      - ``var_valid``
      - input
      - 4
-     - 542.2 (666.0)
+     - 542.3 (666.0)
      - 66.1 (-40.0)
    * - surface
      - ``cfg_addr``
@@ -527,7 +528,7 @@ verdict.
      - ``cfg_wdata``
      - input
      - 64
-     - 262.1 (666.0)
+     - 262.2 (666.0)
      - 12.5 (-40.0)
    * - surface
      - ``cfg_write``
@@ -731,7 +732,7 @@ verdict.
      - ``rst_n``
      - input
      - 1
-     - 315.2 (666.0)
+     - 315.3 (666.0)
      - 158.8 (-40.0)
    * - surface
      - ``scan_out``
@@ -894,8 +895,8 @@ new grid. On the sixth pass's top (run top_eco_2), sign-off draws each
 partition's current at one node at the partition's center and gives 13.18% on
 VDD and 14.38% on VSS at the surface's node. With each partition's current
 spread over its via stacks (``make ir-spread``) the same layout gives 1.51% on
-VDD and 1.47% on VSS, the surface the worst, inside the top's 2%. The top of
-run top_slew_1 gives the same figures both ways. A figure of 1.70% that the
+VDD and 1.47% on VSS, the surface the worst, inside the top's 2%. The tops of
+runs top_slew_1 and top_hold_1 give the same figures both ways. A figure of 1.70% that the
 fourth pass gave for sign-off came from a run that drew the top's own cells
 alone, and does not stand. Inside the partitions, sign-off
 gives the lane 0.56% on VDD and 0.61% on VSS at its state SRAM, and the
@@ -963,7 +964,7 @@ What is signed off
 ------------------
 
 The block is not signed off as a whole. The lane's and the surface's figures
-below come from run clean_checkout_10 and the top's from run top_slew_1. The
+below come from run clean_checkout_11 and the top's from run top_hold_1. The
 lane's and the surface's sign-offs each say SIGNOFF PASS with 29 checks. The
 top's says SIGNOFF OPEN with 28 checks passed. Its two open checks, the
 output setup of two scan outputs at the slow corner and the IR drop's
@@ -971,17 +972,18 @@ output setup of two scan outputs at the slow corner and the IR drop's
 the worse of its two edges, because the tool's ``slew_max`` property of a
 port gives its falling edge alone. Its slew pass sizes or splits the nets,
 clock nets among them, that the closing pass's route left over the slew
-limit. A clean ``make signoff`` of commit d576516, which runs the same
-flow as run top_slew_1 from an empty build folder, missed hold at the fast
-corner in both modes by 6.5 ps, at 12 endpoints of the register file
+limit. A hold pass follows it, which repairs hold in both modes on the slew
+pass's route. Hold is met at every corner in both modes, the worst by 8.2 ps
+at the fast corner. A clean ``make signoff`` of commit d576516, whose flow
+had no hold pass, missed hold at the fast corner in both modes by 6.5 ps on
+two other machines, at 12 endpoints of the register file
 (``surface_write_data[30]`` from ``gen_staging[0].word[30]`` the worst).
-The flow now follows the slew pass with a hold pass, which repairs hold on
-the slew pass's route. Neither that build nor run top_slew_1 had it, and no
-top has been built with it yet.
+This machine's route of that flow meets the same path by 15.0 ps, and the
+cause of the difference is not known.
 
 ==========================  ===================  ===================  ====================================
 Check                       ``mcs_lane``         ``mcs_surface``      ``lobelia_mcs``
-                            (clean_checkout_10)  (clean_checkout_10)  (top_slew_1)
+                            (clean_checkout_11)  (clean_checkout_11)  (top_hold_1)
 ==========================  ===================  ===================  ====================================
 verdict                     SIGNOFF PASS         SIGNOFF PASS         OPEN
 bench, gate-level runs,     pass                 pass                 pass
@@ -989,10 +991,10 @@ equivalence, crossings,
 coverage, mutants
 routing and LVS             pass                 pass                 pass
 DRC                         pass                 pass                 pass
-setup, slow corner          +4.1 ps              +9.0 ps              +4.0 ps inside the design, output
-                                                                      setup -23.8 ps at ``scan_out[7]``
-                                                                      and -1.5 ps at ``scan_out[15]``
-hold, fast corner           +16.4 ps             +15.5 ps             +4.2 ps
+setup, slow corner          +4.1 ps              +9.0 ps              +3.7 ps inside the design, output
+                                                                      setup -25.8 ps at ``scan_out[7]``
+                                                                      and -3.5 ps at ``scan_out[15]``
+hold, fast corner           +16.4 ps             +15.5 ps             +8.2 ps
 data slew, limit 320 ps     pass                 pass                 pass (307.7 ps at SS)
 clock slew, limit 60 ps     pass (44.3 ps)       pass (38.8 ps)       pass (55.5 ps)
 port skew, limit 53.3 ps    pass (15.6 ps)       pass (37.1 ps)       pass (28.2 ps at SS)
@@ -1003,16 +1005,16 @@ power                       16.62 mW             72.8 mW              pass (155.
 scan shift                  4 chains pass        4 chains pass        22 chains pass
 ==========================  ===================  ===================  ====================================
 
-Across the levels, timed flat at both corners in run top_slew_1, the
-functional mode misses setup by 14.26 ps at the slow corner, at 12
-endpoints. Among them are the variate distributor's input registers, the
-worst ``valid_sampled`` at -14.26 ps and ``word_sampled[40]`` at -13.10 ps,
-and ``scan_out[7]`` at -5.55 ps. The top's sign-off misses the half-period
-budget of the scan outputs in the functional mode at the slow corner, by
-23.8 ps at ``scan_out[7]`` and 1.5 ps at ``scan_out[15]``. Every path inside
+Across the levels, timed flat at both corners in run top_hold_1, the
+functional mode misses setup by 15.41 ps at the slow corner, at 18
+endpoints. The worst are the variate distributor's input registers,
+``valid_sampled`` at -15.41 ps and ``word_sampled[40]`` at -14.26 ps. The
+top's sign-off misses the half-period budget of the scan outputs in the
+functional mode at the slow corner, by 25.8 ps at ``scan_out[7]`` and
+3.5 ps at ``scan_out[15]``. Every path inside
 the surface meets setup. The start spot and last step inputs of the lanes
 have two cycles (specification, Timing budgets). Hold is met at both corners
-in both modes, the worst by 4.2 ps at the fast corner. Counted flat, with the
+in both modes, the worst by 7.8 ps at the fast corner. Counted flat, with the
 partitions' own cells, 14 pins exceed the 320 ps slew limit at the slow
 corner, up to 409.2 ps, and 1 at the fast one, at 335.5 ps. Twelve of the
 slow corner's pins and the fast corner's one are hold buffers inside the
@@ -1038,32 +1040,32 @@ their Liberty views model as capacitance alone, which added 145.3 ps to
 ``scan_out[11]`` in the flat view. The lane of run clean_checkout_10 delays
 its tree at its clock pin and places its scan output buffers at its
 ``scan_out`` ports, so that the lane wire no longer hangs on the top's load.
-In run top_slew_1 the mean of all the levels' registers comes 26.6 ps after
+In run top_hold_1 the mean of all the levels' registers comes 26.5 ps after
 the top's own at the slow corner and 14.5 ps after it at the fast one, and
 the flat check's worst setup paths end at the variate inputs' registers.
 
 These items bear on your integration:
 
 * The variate inputs, ``res_valid`` and the shift mode's hold meet their
-  budgets in the top's sign-off of run top_slew_1. Timed flat in that run,
-  the variate inputs miss setup at the slow corner, by up to 14.26 ps. The
+  budgets in the top's sign-off of run top_hold_1. Timed flat in that run,
+  the variate inputs miss setup at the slow corner, by up to 15.41 ps. The
   flat check counts their budgets from the mean of all the levels'
-  registers, which comes 26.6 ps after the top's own at that corner (see
+  registers, which comes 26.5 ps after the top's own at that corner (see
   `Timing budgets at the ports`_). Timed flat in run clean_checkout_8, the
   variate valid register missed hold by 1.9 ps at the fast corner, because
   the flat check counted the budgets from an earlier reference. This was
   traced on run clean_checkout_7 (Flat timing and clock figures, Where the
   flat view and the top's view differ).
-* In the top's sign-off of run top_slew_1, two scan outputs miss their
+* In the top's sign-off of run top_hold_1, two scan outputs miss their
   half-period budget in the functional mode at the slow corner.
-  ``scan_out[7]``, from lane 1's ``scan_out[3]``, misses it by 23.8 ps and
-  ``scan_out[15]`` by 1.5 ps, so the logic that you connect to them has that
+  ``scan_out[7]``, from lane 1's ``scan_out[3]``, misses it by 25.8 ps and
+  ``scan_out[15]`` by 3.5 ps, so the logic that you connect to them has that
   much less than 533 ps. Both meet it at the typical and the fast corner.
 * Eight of the lanes' start spot inputs arrive after their port budget at
-  the slow corner, up to 702.9 ps against 666 ps in run top_slew_1
+  the slow corner, up to 702.9 ps against 666 ps in run top_hold_1
   (see `Partition budgets`_). Their slew, up to 1,231 ps in run top_eco_5, is
   now inside the 320 ps limit.
-* In the top's sign-off of run top_slew_1, no pin exceeds the 320 ps slew
+* In the top's sign-off of run top_hold_1, no pin exceeds the 320 ps slew
   limit at any corner. The worst is 307.7 ps at the slow corner, at the input
   of ``place6276``, 288.2 ps at the typical corner, at the D pin of
   ``u_register_file.access_address[14]``, and 285.8 ps at the fast one. Run

@@ -72,3 +72,6 @@ hold by 6.5 ps did not take it. Whether that build differed by its machine
 or by the order in which ``make signoff`` runs the stages was not traced. The
 cause that the hold pass answers, a clock split of the slew pass, is
 inferred from run ``top_slew_1``.
+
+Run ``top_hold_1`` carried this build on from the closing pass, through the
+hold pass, to the top's sign-off, and signed off the lane and the surface.

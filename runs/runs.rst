@@ -75,4 +75,9 @@ Run                             Stage           WNS       TNS       Hold WNS  Ov
 ``top_slew_1``, first start     route ECO       -25.2 ps  -0.04 ns  +4.2 ps                    failed
 ``top_slew_1``, top             signed off      -23.8 ps  -0.03 ns  +4.2 ps   298       0      3,080 um2
 ``top_ports_1``                 route ECO                                                      stopped
+``hold_pass_lane_1``            route ECO       -8.9 ps             +19.0 ps                   see record
+``clean_checkout_11``, lane     signed off      +4.1 ps   0         +16.4 ps  0         0      7,415 um2
+``clean_checkout_11``, surface  signed off      +9.0 ps   0         +15.5 ps  0         0      5,580 um2
+``clean_checkout_11``, top      route ECO       -44.8 ps            +6.7 ps   298              stopped
+``top_hold_1``, top             signed off      -25.8 ps  -0.03 ns  +8.2 ps   298       0      3,081 um2
 ==============================  ==============  ========  ========  ========  ========  =====  ============

@@ -1,20 +1,20 @@
 name,figure,value
 lobelia_mcs,bench_issue_interval,5
 lobelia_mcs,bench_sustained_pct,98
-lobelia_mcs,cell_area_um2,3080.23
+lobelia_mcs,cell_area_um2,3080.52
 lobelia_mcs,core_area_um2,94082.2
 lobelia_mcs,die_area_um2,94302.5
 lobelia_mcs,excepted_endpoints,660
 lobelia_mcs,exceptions,20
-lobelia_mcs,hold_slack_ns,0.004193
+lobelia_mcs,hold_slack_ns,0.008195
 lobelia_mcs,max_delays_ns,16.0667
 lobelia_mcs,multicycles,3
 lobelia_mcs,period_ns,1.06667
 lobelia_mcs,power_mw,155.238
-lobelia_mcs,setup_slack_ns,-0.023811
+lobelia_mcs,setup_slack_ns,-0.025831
 lobelia_mcs,synth_cells,12649
 lobelia_mcs,timed_endpoints,21328
-lobelia_mcs,wire_length_um,494762
+lobelia_mcs,wire_length_um,494775
 mcs_lane,bench_issue_interval,5
 mcs_lane,bench_sustained_pct,98
 mcs_lane,cell_area_um2,7414.91

@@ -9,27 +9,30 @@ the four surrounding nodes of a 32 x 64 volatility grid from eight 256x64
 banks. The top (`lobelia_mcs`) holds the step table, distributes variates,
 collects results and serves the register port.
 
-The design is not signed off as a whole. This is the fifteenth full pass.
-Run `clean_checkout_10` built every level from RTL on an empty `build/` in
-one go (flow of `23b5a90`), and the lane and the surface sign off PASS with
-29 checks each. Its top, on the mended RTL, stopped in the route ECO's slew
-pass on 11 clock-net pins over the slew limit. Run `top_slew_1` resumed that
-build at the slew pass with the flow of `ee74b26`, which splits such clock
-nets on their routes, and the top now has a final database and a sign-off:
-SIGNOFF OPEN with 28 checks passed and two open, both pending. One is the IR drop's
-`tool:` rows, as before. The other is output setup at the slow corner,
--23.8 ps at `scan_out[7]` and -1.5 ps at `scan_out[15]` on the scan
-outputs' half-period functional budget. The top of run `top_slew_1` is the
-top of record. Figures are those of `25d7d11`, which records it, and of
-the records of `runs/` unless a row says otherwise.
+The design is not signed off as a whole. This is the sixteenth full pass.
+Run `clean_checkout_11` built every level from RTL on an empty `build/`
+with the flow of `41ea8e0`, and the lane and the surface sign off PASS with
+29 checks each. Run `top_hold_1` carried its top on through the route
+ECO's closing, slew and hold passes, the finish and the VT swap ECO, with
+the same flow. The top's sign-off says SIGNOFF OPEN with 28 checks passed
+and two open, both pending. One is the IR drop's `tool:` rows, as before.
+The other is output setup at the slow corner, -25.8 ps at `scan_out[7]` and
+-3.5 ps at `scan_out[15]` on the scan outputs' half-period functional
+budget. Hold passes at every corner in both modes, by 8.2 ps at the fast
+corner. The top of run `top_hold_1` is the top of record. Figures are those
+of the commit that records it and of the records of `runs/` unless a row
+says otherwise.
 
-A clean `make signoff` of commit `d576516` fails the top's sign-off on hold
-at the fast corner, in both modes, by 6.5 ps at 12 endpoints inside the
-register file, where the resumed run `top_slew_1` met it by 4.2 ps. The
-route ECO's slew pass splits clock nets after every hold repair of the
-flow, so the route ECO now ends with a hold pass
-(`flow/scripts/route_eco_hold.tcl`) that repairs hold in both modes on the
-slew pass's route. No top has been built with it yet.
+The route ECO ends with a hold pass (`flow/scripts/route_eco_hold.tcl`).
+The slew pass before it splits clock nets after every other hold repair of
+the flow, and the hold pass repairs hold on the slew pass's route in both
+modes and routes the new buffers. In run `top_hold_1` it put in 4 hold
+buffers and raised the fast hold from 4.2 to 8.2 ps. A clean `make signoff`
+of commit `d576516`, which had no hold pass, failed the top's hold at the
+fast corner on two other machines by 6.5 ps at
+`u_register_file.surface_write_data[30]`. This machine's build of that flow
+meets the same path by 15.0 ps, and the cause of the difference is not
+known (see Status).
 
 The register port's host side clears its request flag whenever the sampled
 `host_req` is low, which a legal controller never has during an access, so
@@ -41,54 +44,65 @@ would undo it (design review CT10-2). The H-tree is not held to M6 and M7. Its n
 clock layers, M4 to M7, and `make htree-layers` reports each net's length
 by layer and fails on any length off M6 and M7.
 
-The picture is the final top of run `top_slew_1`, drawn from its database
+The picture is the final top of run `top_hold_1`, drawn from its database
 by `flow/scripts/layout_image.tcl`: the four lanes and the surface as
 abstracts with the power grid over them, the step table's SRAM at the east
 edge, and the top's cells in the channels and bands.
 
-![Top level of run top_slew_1](runs/top_slew_1_final.png)
+![Top level of run top_hold_1](runs/top_hold_1_final.png)
 
 ## Targets and results
 
-Each row names the run that made its figures. In run `clean_checkout_10`
-every level was built from RTL by the flow of `23b5a90`, the lane on 8
-threads, the surface on 7 and the top on 14, with the route ECO's moves,
-repair and closing passes at the top. Run `top_slew_1` ran the top's slew
-pass again on that build with the flow of `ee74b26`, then the finish and
-the VT swap ECO. Bench and coverage figures are
+Each row names the run that made its figures. In run `clean_checkout_11`
+every level was built from RTL by the flow of `41ea8e0`, the partitions on
+8 threads each and the top on 14, through the route ECO's moves and repair
+passes at the top. Run `top_hold_1` carried that top on through the
+closing, slew and hold passes, the finish and the VT swap ECO, with the
+same flow, and signed off every level. Run `clean_checkout_10` (flow of
+`23b5a90`) and run `top_slew_1` (its top resumed at the slew pass with the
+flow of `ee74b26`) gave the same figures where a row names them. Bench and coverage figures are
 sign-off's and `make verify`'s on the RTL of `fa925fc` (the register port's
 mend). Records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN (28 checks pass, hold, clocks, electrical and the record among them; open the output setup at SS and the IR `tool:` rows, both pending); a clean `make signoff` of `d576516` fails the top on hold at FF (next row) | `clean_checkout_10`, `top_slew_1` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS (29 checks, with the record); surface PASS (29 checks, with the record); top OPEN (28 checks pass, hold, clocks, electrical and the record among them; open the output setup at SS and the IR `tool:` rows, both pending) | `clean_checkout_11`, `top_hold_1` |
 | Sustained throughput, reference workload | 80% of peak | 98% | bench `workload`, `signoff run` |
 | `ISSUE_INTERVAL` | 3 to 6 | 5 | `runs/sizing.rst` |
 | Line and branch coverage | 90% | 98.9% and 97.4% (top bench over `rtl/`, sign-off at `2b69f86`); the surface's own bench 95.2% and 92.4% | `runs/coverage.rst`, `signoff run` |
 | Control outputs known after reset | none unknown | none of `var_ready`, `res_valid`, `host_ack` in three reset orders, the last with `rst_n` released before the host reset acts; the register file's capture known at every `clk` edge | `make xprop` |
-| Setup / hold slack, lane | 0 | +4.1 ps (after the VT swap ECO, -8.8 ps before) / +16.4 ps | `clean_checkout_10`, as `clean_checkout_9` |
-| Setup / hold slack, surface | 0 | +9.0 ps (after the VT swap ECO of 8 cells) / +15.5 ps | `clean_checkout_10` |
-| Hold slack, top, clean build of `d576516` | 0 | -6.5 ps at FF in the func and the shift mode, `u_register_file.surface_write_data[30]` from `gen_staging[0].word[30]`, 12 of 10,447 endpoints (10,469 in shift) missing by 32.0 ps in all, a miss; the hold pass that follows is not yet run on a top | clean `make signoff` of `d576516` |
-| Setup / hold slack, top with partition views | 0 | +4.0 ps inside the design / +4.2 ps at FF; output setup -23.8 ps at SS (`scan_out[7]` from `u_lane1/scan_out[3]`, and -1.5 ps at `scan_out[15]`; +99.2 ps at TT, +152.0 ps at FF), a miss; shift hold +4.2 ps | `top_slew_1` |
-| Flat timing, func mode, slow / fast corner | 0 | setup -14.26 ps (`u_variate_distributor.valid_sampled`, 12 endpoints, on input budgets counted from the mean of all 28,424 registers) / +166.56 ps; hold +14.67 ps / +4.19 ps; shift mode hold +14.67 ps / +4.19 ps | `top_slew_1`, `make flat-timing` |
-| Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 307.7 ps at SS; counted flat with the partitions' own cells, 14 pins at SS up to 409.2 ps and 1 at FF (335.5 ps) | `top_slew_1` |
-| Clock slew, TT | 60 ps | lane 44.3 ps; surface 38.8 ps; top 55.5 ps at `u_register_file.surface_write_data[5]` (34.6 ps in `clean_checkout_9`) | `clean_checkout_10`, `top_slew_1` |
-| Port skew, `clk` | 53.3 ps | lane 15.6 ps; surface 37.1 ps; top 28.2 ps SS, 25.8 ps TT, 26.4 ps FF | `clean_checkout_10`, `top_slew_1` |
-| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level; the top's global route left 298 overflows, which detailed routing cleared | `clean_checkout_10`, `top_slew_1` |
-| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `clean_checkout_10`, `top_slew_1` |
-| Power, reference workload | | lane 16.62 mW, surface 72.85 mW, whole design 155.2 mW | `clean_checkout_10`, `top_slew_1` |
-| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 65.0%, 16.0%, 9.84%; surface 56.3%, 8.26%, 9.07%; top 77.7%, 10.1%, 5.34% | `clean_checkout_10`, `top_slew_1` |
-| Register insertion inside a partition, slow | 550 ps target overall | lane 232.2 to 283.1 ps (mean 259.3 ps, 176.3 to 212.5 ps before the root delay), surface 201.4 to 284.3 ps (mean 240.9 ps), from their views | `clean_checkout_10`, as `clean_checkout_9` |
-| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 14.5 ps, 521.7 ps, 163.0 ps (124.1 ps in `clean_checkout_9`), the top's own registers spanning 358.6 to 516.3 ps, a miss | `top_slew_1`, `make clock-figures` |
-| Tap spread, skew across levels, fast | 25 ps, 100 ps | 25.3 ps and 146.9 ps (16.3 and 102.7 ps in `clean_checkout_9`), both misses | `top_slew_1`, `make clock-figures` |
-| H-tree layers | M6 and M7 | 249.5 of 951.3 um off M6 and M7 (west and east branches on M4, 77.9 um of the surface tap's net on M3, the tap trim's nets counted), a miss | `top_slew_1`, final database |
-| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the lane's 4 chains of 5,128 flops; the surface's 4 chains of 3,869 flops | `make scan-shift-LEVEL`, `top_slew_1`, `clean_checkout_10` |
+| Setup / hold slack, lane | 0 | +4.1 ps (after the VT swap ECO, -8.8 ps before) / +16.4 ps | `clean_checkout_11`, as `clean_checkout_10` |
+| Setup / hold slack, surface | 0 | +9.0 ps (after the VT swap ECO of 8 cells) / +15.5 ps | `clean_checkout_11`, as `clean_checkout_10` |
+| Setup / hold slack, top with partition views | 0 | +3.7 ps inside the design / +8.2 ps at FF in the func and the shift mode (+4.2 ps in `top_slew_1`, before the hold pass); output setup -25.8 ps at SS (`scan_out[7]` from `u_lane1/scan_out[3]`, and -3.5 ps at `scan_out[15]`; +99.2 ps at TT, +152.0 ps at FF), a miss | `top_hold_1` |
+| Hold slack, top, clean `make signoff` of `d576516` on two other machines | 0 | -6.5 ps at FF in the func and the shift mode, `u_register_file.surface_write_data[30]` from `gen_staging[0].word[30]`, 12 of 10,447 endpoints (10,469 in shift), a miss of that commit, whose flow had no hold pass; the same path on this machine's route of that flow +15.0 ps, the difference not traced | reported on `d576516`; `top_hold_1`, slew pass route |
+| Flat timing, func mode, slow / fast corner | 0 | setup -15.41 ps (`u_variate_distributor.valid_sampled`, 18 endpoints, on input budgets counted from the mean of all 28,424 registers) / +166.56 ps; hold +30.46 ps / +7.75 ps; shift mode hold +30.46 ps / +7.75 ps | `top_hold_1`, `make flat-timing` |
+| Data slew | 320 ps | lane and surface pass; top passes at every corner, worst 307.7 ps at SS; counted flat with the partitions' own cells, 14 pins at SS up to 409.2 ps and 1 at FF (335.5 ps) | `top_hold_1` |
+| Clock slew, TT | 60 ps | lane 44.3 ps; surface 38.8 ps; top 55.5 ps at `u_register_file.surface_write_data[5]` (34.6 ps in `clean_checkout_9`) | `clean_checkout_11`, `top_hold_1` |
+| Port skew, `clk` | 53.3 ps | lane 15.6 ps; surface 37.1 ps; top 28.2 ps SS, 25.8 ps TT, 26.4 ps FF | `clean_checkout_11`, `top_hold_1` |
+| DRC, LVS, routing | clean | 0 deck violations, LVS match and 0 router violations at every level; the top's global route left 298 overflows, which detailed routing cleared | `clean_checkout_11`, `top_hold_1` |
+| Static IR drop | 1% a partition, 2% at the top | lane 0.56% VDD and 0.61% VSS; surface 0.96% and 0.68%; top 13.18% VDD and 14.38% VSS at the surface's one node in sign-off (`tool:`), 1.51% and 1.47% with each partition's current spread over its via stacks (`make ir-spread`) | `clean_checkout_11`, `top_hold_1` |
+| Power, reference workload | | lane 16.62 mW, surface 72.85 mW, whole design 155.2 mW | `clean_checkout_11`, `top_hold_1` |
+| Utilization with macros, SLVT share, hold-buffer share | 32% SLVT, 10% hold | lane 65.0%, 16.0%, 9.84%; surface 56.3%, 8.26%, 9.07%; top 77.7%, 10.1%, 5.35% | `clean_checkout_11`, `top_hold_1` |
+| Register insertion inside a partition, slow | 550 ps target overall | lane 232.2 to 283.1 ps (mean 259.3 ps, 176.3 to 212.5 ps before the root delay), surface 201.4 to 284.3 ps (mean 240.9 ps), from their views | `clean_checkout_11`, as `clean_checkout_9` |
+| Tap spread, insertion, skew across levels, slow | 25 ps, 595 ps, 100 ps | 14.5 ps, 521.7 ps, 163.0 ps (124.1 ps in `clean_checkout_9`), the top's own registers spanning 358.6 to 516.3 ps, a miss | `top_hold_1`, `make clock-figures` |
+| Tap spread, skew across levels, fast | 25 ps, 100 ps | 25.3 ps and 146.9 ps (16.3 and 102.7 ps in `clean_checkout_9`), both misses | `top_hold_1`, `make clock-figures` |
+| H-tree layers | M6 and M7 | 249.5 of 951.3 um off M6 and M7 (west and east branches on M4, 77.9 um of the surface tap's net on M3, the tap trim's nets counted), a miss | `top_hold_1`, final database |
+| Scan shift | every chain | all 22 chains at the top's ports, 28,495 of 28,495 scan flops; the lane's 4 chains of 5,128 flops; the surface's 4 chains of 3,869 flops | `make scan-shift-LEVEL`, `top_hold_1`, `clean_checkout_11` |
 | Mutants caught (all / control) | 85% / 70% | top 86.7% / 85.0% (sign-off at `2b69f86`); surface 86.7% / 70.0% by its own bench; every level passes sign-off's mutants check | `signoff run` |
 
 ## Status
 
 Closed:
 
+- Hold at the top after the slew pass: the route ECO's hold pass
+  (`ECO_HOLD_PASS`, `flow/scripts/route_eco_hold.tcl`) repairs hold on the
+  slew pass's route to 5 ps (`ECO_HOLD_PASS_MARGIN`), in the func and the
+  shift mode with both corners loaded, and routes the new buffers. On run
+  `clean_checkout_11`'s build (run `top_hold_1`) it put in 4 hold buffers
+  and routed them clean in one attempt, and the top's sign-off reads hold
+  +8.2 ps at FF in both modes, where the same route without the pass read
+  +4.2 ps (run `top_slew_1`). Whether it also clears the miss that a clean
+  `make signoff` of `d576516` gave on two other machines is open (below).
 - Top on the mended RTL: the route ECO's slew pass now splits the clock
   nets whose loads are over the slew limit, and nets of several loads, with
   a repeater on the route that their violating loads share
@@ -98,10 +112,10 @@ Closed:
   the surface, `net6826` (`wire6826/A` at 531.6 ps) and the data net ahead
   of `res_valid`'s gate. No pin is over the limit at any corner (worst
   307.7 ps), setup went from -30.2 to -23.8 ps, and after the VT swap ECO
-  `res_valid` passes. The top signs off OPEN with 28 checks passed, open
-  only the output setup of two scan outputs and the IR `tool:` rows, both
-  pending. Its figures are in `runs/signoff.csv`, written by a first run
-  with `--record`, and a second run passed the record check against them.
+  `res_valid` passes. The top of run `top_hold_1` signs off OPEN with 28
+  checks passed, open only the output setup of two scan outputs and the IR
+  `tool:` rows, both pending. Its figures are in `runs/signoff.csv`,
+  written by a run with `--record`.
 - Register port at power-up: the host side clears its request flag
   whenever the sampled `host_req` is low, so a flag that comes up set is
   gone within two `host_clk` edges and the core no longer serves it when
@@ -263,11 +277,11 @@ Closed:
 - Top abstract: the ECO carries the route over to the partitions' current
   LEF views, and sign-off's LEF comparison of `mcs_surface` passes.
 - Top routing: DRC, LVS and the router are clean on the top of run
-  `top_slew_1`.
+  `top_hold_1`.
 - Clock across levels: the latest register of the design arrives at 521.7 ps,
-  inside the 595 ps limit (run `top_slew_1`).
+  inside the 595 ps limit (run `top_hold_1`).
 - Scan: the shift simulation (`scripts/scan_shift.py`) passes all 22 chains at
-  the top's ports of run `top_slew_1`, and the rebuilt lane's 4
+  the top's ports of run `top_hold_1`, and the rebuilt lane's 4
   chains with their buffers at the ports.
 - Rebuild of the top: `make signoff` in a clean checkout of `72189d1`, with
   the partitions of run `clean_checkout_1`, rebuilt the top without a stop,
@@ -280,39 +294,34 @@ Closed:
   databases of run `top_slew_1` (the top, with the lane and the surface of
   run `clean_checkout_10`), 32 files, at `25d7d11` with a clean tree. The
   integration notes are in `doc/integration.rst`, with the partition port
-  budgets against the flat check's arrivals of run `top_slew_1` (3,749 of
+  budgets against the flat check's arrivals of run `top_hold_1` (3,749 of
   3,757 timed ports pass at the slow corner, every one at the fast corner;
   the 8 misses are start spot inputs of lanes 1 and 3, whose paths have two
   cycles).
 
-Open, with each sign-off miss in `signoff/pending` but the first:
+Open, with each sign-off miss of the top of record in `signoff/pending`:
 
-- Hold at the top, fast corner: a clean `make signoff` of `d576516` fails
-  `slack:hold/func/FF` and `slack:hold/shift/FF` by 6.5 ps, from
-  `u_register_file.gen_staging[0].word[30]` to
+- Hold at the top on other machines: a clean `make signoff` of `d576516`
+  failed `slack:hold/func/FF` and `slack:hold/shift/FF` on two other
+  machines by 6.5 ps, from `u_register_file.gen_staging[0].word[30]` to
   `u_register_file.surface_write_data[30]`, with 12 of 10,447 endpoints
-  (10,469 in shift) missing by 32.0 ps in all. The slew pass splits clock
-  nets after the repair pass's hold repair, and a split moves the clock of
-  the registers behind its repeater against those on the other end of their
-  paths (review case CT12-1).
-  The route ECO's new hold pass (`ECO_HOLD_PASS`,
-  `flow/scripts/route_eco_hold.tcl`) repairs hold on the slew pass's route
-  to 5 ps on estimates, in both modes with both corners loaded, and routes
-  the new buffers. Tried on a lane route at a 20 ps margin, it took the
-  fast hold from 16.4 to 19.0 ps with 79 buffers and routed clean (run
-  `hold_pass_lane_1`). It has not run on a full top, so the miss is not
-  listed in `signoff/pending`, and the next clean build decides it. That build's
-  clock splits were not seen here, so the cause is inferred from run
-  `top_slew_1`, where a split took the fast hold from 6.8 to 4.2 ps inside
-  the same register file. A clean build on this machine with the flow of
-  `41ea8e0` (run `clean_checkout_11`, stopped in the closing pass) gave
-  run `clean_checkout_10`'s figures again through the repair pass, the
-  route on which run `top_slew_1` met hold, so the miss of the `d576516`
-  build was not reproduced here.
-
-- Output setup at the top, slow corner: -23.8 ps at `scan_out[7]` and
-  -1.5 ps at `scan_out[15]` on the scan outputs' half-period functional
-  budget (run `top_slew_1`, pending row `lobelia_mcs:slack:output_setup/func/SS`).
+  (10,469 in shift) missing by 32.0 ps in all. That commit's flow had no
+  hold pass. On this machine the same flow's route, timed at FF with one
+  thread, meets that path by 15.0 ps, and the whole top by 4.2 ps (run
+  `top_hold_1`, slew pass route). The 21.5 ps between the machines was not
+  traced (review case CT13-2). The hold pass repairs what the flow's own
+  timing sees, so it clears such a miss if the other builds differ in their
+  route, and not if they differ in timing alone. No clean `make signoff` of
+  the current flow has run on those machines or end to end here.
+- VT swap after the hold pass: the VT swap ECO swaps cells of failing
+  setup paths to SLVT with no hold check after it, and in run `top_hold_1`
+  it swapped the hold buffer `hold10170` (review case CT13-1). Sign-off
+  after the swap reads +8.2 ps at FF.
+- Output setup at the top, slow corner: -25.8 ps at `scan_out[7]` and
+  -3.5 ps at `scan_out[15]` on the scan outputs' half-period functional
+  budget (run `top_hold_1`, pending row `lobelia_mcs:slack:output_setup/func/SS`;
+  -23.8 and -1.5 ps in run `top_slew_1`, whose budget reference register
+  came 2.0 ps later).
   The buffer chain from lane 1's scan output runs 348 um of route round the
   die's south-east corner, where the channels give 230 um, and the lanes'
   registers arrive later since the tap trim delayed the lane taps to the
@@ -322,14 +331,14 @@ Open, with each sign-off miss in `signoff/pending` but the first:
   it stays out (`ECO_PORT_PASS = 0`). The outputs pass at TT and FF.
 - Clock splits of the slew pass: they act after the repair pass's hold
   repair, which the hold pass now repeats, and nothing measures how far they
-  move their sinks (review cases CT12-1 and CT12-2, high). The split of `clknet_3_3_0_clk_regs` took the
-  fast hold from 6.8 to 4.2 ps, under the closing pass's 5 ps target, and
-  the split of `net6826` put one buffer ahead of 32 of its 117 sinks. The
-  clock slew at the typical corner rose to 55.5 ps against 60 ps. After a
-  resumed route ECO the stamp also claims the passes that were skipped
-  (CT12-3): run `top_slew_1` resumed at the slew pass on run
-  `clean_checkout_10`'s moves, repair and closing outputs, which the change
-  leaves as they were, and a clean `make top-final` runs every pass.
+  move their sinks (review cases CT12-1 and CT12-2, high). The split of
+  `clknet_3_3_0_clk_regs` took the fast hold from 6.8 to 4.2 ps, which the
+  hold pass took back to 8.2 ps, and the split of `net6826` put one buffer
+  ahead of 32 of its 117 sinks. The clock slew at the typical corner rose
+  to 55.5 ps against 60 ps. After a resumed route ECO the stamp also claims
+  the passes that were skipped (CT12-3). Run `top_hold_1` resumed at the
+  closing pass on moves and repair outputs of the same flow, and a clean
+  `make top-final` runs every pass.
 - Surface tap: on the route of run `clean_checkout_10` the surface tap's
   net ran 228.5 um, 77.9 um of it on M3, gave 202.2 ps of slew at
   `u_surface/clk` at the slow corner, and arrived 39 and 51 ps after the
@@ -344,17 +353,18 @@ Open, with each sign-off miss in `signoff/pending` but the first:
   pass even where the branches are held (review case CT11-7).
 - Slew inside the partitions: counted flat with the partitions' own cells,
   14 pins over 320 ps at the slow corner, up to 409.2 ps, and 1 at the fast
-  corner (run `top_slew_1`; in run `clean_checkout_9` they lay at the
+  corner (run `top_hold_1`; in run `clean_checkout_9` they lay at the
   inputs of the surface's hold buffers). The pins were not traced.
 - Top IR: sign-off draws each partition's current at one node at its center,
   so it reports 13.18% VDD and 14.38% VSS at the surface's node. This is a
   `tool:` row in `signoff/pending` with the CSV evidence, and `make ir-spread`
-  stands in for it (1.51% and 1.47% on run `top_slew_1`). Tried
+  stands in for it (1.51% and 1.47% on run `top_hold_1`). Tried
   again on runs `top_eco_3` to `top_eco_5`, `clean_checkout_7` to
-  `clean_checkout_9` and `top_slew_1`, sign-off gives the same figures.
+  `clean_checkout_9`, `top_slew_1` and `top_hold_1`, sign-off gives the
+  same figures.
 - Clocks across the levels: skew 163.0 ps at slow and 146.9 ps at fast, taps
   within 14.5 and 25.3 ps, the fast spread 0.3 ps over its limit (run
-  `top_slew_1`). The top's own registers span 358.6 to 516.3 ps at slow, and
+  `top_hold_1`, as `top_slew_1`). The top's own registers span 358.6 to 516.3 ps at slow, and
   the lanes and the surface lie between (their means are in the integration
   notes, The core clock). In run `clean_checkout_9` the skew was 124.1 and
   102.7 ps, the top's span 389.6 to 513.7 ps, with the step table's row 0
@@ -363,13 +373,13 @@ Open, with each sign-off miss in `signoff/pending` but the first:
   route. Meeting 100 ps needs the top's tree rebuilt with those groups in
   it, and the slew pass's clock splits measured (CT12-1, CT12-2). Which
   registers are earliest now was not traced.
-- Flat timing: func setup -14.26 ps at the slow corner, at 12 endpoints,
-  the variate distributor's input registers (`valid_sampled`,
-  `word_sampled[40]` -13.10 ps) and `scan_out[7]` (-5.55 ps), and hold
-  +14.67 / +4.19 ps (run `top_slew_1`). The flat check counts the input
-  budgets from the mean of all 28,424 registers (472.9 ps at slow), where the
-  top's sign-off counts from the top's own (446.3 ps), so the flat view gives
-  the variate inputs 26.6 ps less. In the shift mode the flat check's
+- Flat timing: func setup -15.41 ps at the slow corner, at 18 endpoints,
+  the worst at the variate distributor's input registers (`valid_sampled`,
+  `word_sampled[40]` -14.26 ps), and hold +30.46 / +7.75 ps (run
+  `top_hold_1`). The flat check counts the input budgets from the mean of
+  all 28,424 registers (472.9 ps at slow), where the top's sign-off counts
+  from the top's own (446.4 ps), so the flat view gives the variate inputs
+  26.5 ps less. In the shift mode the flat check's
   partition budgets fail as before: the lanes' inputs arrive up to 3,211.1 ps
   and the surface's up to 3,038.4 ps against their 3,000 ps, and at the fast
   corner lane 1's, lane 3's and the surface's earliest inputs arrive up to
@@ -380,15 +390,16 @@ Open, with each sign-off miss in `signoff/pending` but the first:
 - Review items CT2-2, CT2-6, CT2-7, CT3-1 to CT3-8, CT4-1 to CT4-8, CT5-3
   to CT5-5, CT5-7 to CT5-9, CT6-2 to CT6-8, CT7-1, CT7-3, CT7-5, CT7-6,
   CT7-9, CT8-1 to CT8-5, CT8-7 to CT8-10, CT9-2 to CT9-6, CT10-3 to CT10-8,
-  CT10-10, CT11-3 to CT11-7 and CT12-1 to CT12-9 are open, CT11-2 is done,
-  and CT5-1, CT5-6, CT6-1, CT7-2, CT7-4, CT7-7, CT9-1, CT10-9, CT11-1 and
-  CT11-8 are done in part (`doc/design_review.rst`). Six cases are high: the
+  CT10-10, CT11-3 to CT11-7, CT12-2 to CT12-9, CT13-1 and CT13-2 are
+  open, CT11-2 is done, and CT5-1, CT5-6, CT6-1, CT7-2, CT7-4, CT7-7,
+  CT9-1, CT10-9, CT11-1, CT11-8 and CT12-1 are done in part (`doc/design_review.rst`). Seven cases are high: the
   stray step acts on arrivals taken before the moves (CT8-1), hands a
   register over without looking at the mean (CT8-2), the closing pass adds
   hold losses by setup path, not by hold path (CT8-9), the slew pass's clock
   splits move their sinks unmeasured (CT12-1) and split some loads of a net
-  from their balanced siblings (CT12-2), and a resumed route ECO's stamp
-  claims the skipped passes (CT12-3). Of the slew pass's cases, CT9-1
+  from their balanced siblings (CT12-2), a resumed route ECO's stamp
+  claims the skipped passes (CT12-3), and the hold miss reported from other
+  machines is not reproduced here (CT13-2). Of the slew pass's cases, CT9-1
   is left with its repeaters' halves routed by the layer settings that gave
   99 um of M3 before (run `clean_checkout_8`'s halves came back at 49.1 and
   36.2 ps). The driver copies, the watched margin and the long hop
@@ -423,9 +434,10 @@ Open, with each sign-off miss in `signoff/pending` but the first:
   top's build ran 3 hours 43 minutes through the route ECO's closing pass
   in run `clean_checkout_10` (global routing 46 minutes, detailed routing
   50 minutes, the route ECO's passes 46, 35 and 36 minutes), then 26
-  minutes for the slew pass in run `top_slew_1`. With the finish and the
-  sign-offs, one `make signoff` took about 7 hours on this machine, before
-  the hold pass added a detailed route of its own.
+  minutes for the slew pass in run `top_slew_1`. The hold pass takes 23
+  minutes more, with a detailed route of 21 (run `top_hold_1`). With the
+  finish and the sign-offs, one `make signoff` takes about 7.5 hours on this
+  machine.
 
 ## Tools
 
@@ -442,10 +454,10 @@ run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `a943efe` with an
-empty HOME it passed in 20 minutes (1,223 s), at low priority beside the
-top's global and detailed routing on 14 threads; alone it took 15 minutes
-(911 s at `2787b8b`).
+what is missing and calls it. On a clean clone of commit `d1cddd6` with an
+empty HOME it passed in 17 minutes (1,047 s), at low priority beside the
+top's route ECO on 14 threads. Alone it took 15 minutes (911 s at
+`2787b8b`).
 
 | Command | What it does |
 |---|---|
@@ -475,7 +487,7 @@ outputs of the passes before it. Use it only when nothing but that pass and
 those after it changed, since the stamp it writes does not record the
 skipped passes (review case CT12-3). A fresh checkout's files are newer than
 an earlier build's stages, so make runs the stock flow's stages again unless
-you date the files back first, as run `top_slew_1` did.
+you date the files back first, as runs `top_slew_1` and `top_hold_1` did.
 
 ## Layout of the repository
 
