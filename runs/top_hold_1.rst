@@ -19,6 +19,7 @@ stages as built. The commands were::
     make -o top-final check-power-sources
     signoff run signoff/lobelia_mcs.toml -j 14
     signoff run signoff/lobelia_mcs.toml -j 10 --record --out build/signoff-record/lobelia_mcs
+    signoff run signoff/lobelia_mcs.toml -j 14 --out build/signoff-confirm/lobelia_mcs
 
 The partitions' sign-offs ran at low priority beside the closing pass, and
 the continuous integration run beside the hold pass.
@@ -79,6 +80,11 @@ among them, with the slack, power and area figures of run
 ``clean_checkout_10``. The top said::
 
     SIGNOFF OPEN lobelia_mcs (not signed off): 28 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check passed against run ``top_slew_1``'s record. A run with
+``--record`` then wrote this run's figures to ``runs/signoff.csv``, and a
+third full run said the same as the first, its record check passing against
+the new record. The figures below are the same in all three runs.
 
 =================================  ============================================
 Item                               Result

@@ -20,7 +20,7 @@ The other is output setup at the slow corner, -25.8 ps at `scan_out[7]` and
 -3.5 ps at `scan_out[15]` on the scan outputs' half-period functional
 budget. Hold passes at every corner in both modes, by 8.2 ps at the fast
 corner. The top of run `top_hold_1` is the top of record. Figures are those
-of the commit that records it and of the records of `runs/` unless a row
+of `a5acafb`, which records it, and of the records of `runs/` unless a row
 says otherwise.
 
 The route ECO ends with a hold pass (`flow/scripts/route_eco_hold.tcl`).
@@ -115,7 +115,8 @@ Closed:
   `res_valid` passes. The top of run `top_hold_1` signs off OPEN with 28
   checks passed, open only the output setup of two scan outputs and the IR
   `tool:` rows, both pending. Its figures are in `runs/signoff.csv`,
-  written by a run with `--record`.
+  written by a run with `--record`, and a later full run passed the record
+  check against them.
 - Register port at power-up: the host side clears its request flag
   whenever the sampled `host_req` is low, so a flag that comes up set is
   gone within two `host_clk` edges and the core no longer serves it when
@@ -291,8 +292,8 @@ Closed:
 - Hand-off: `make handoff` writes GDS, LEF, Liberty (slow, fast, typical),
   netlists, SPEF and SDC of all three levels with a manifest, and the pin
   order of the top's edges (`scripts/pin_order.py`). It was built from the
-  databases of run `top_slew_1` (the top, with the lane and the surface of
-  run `clean_checkout_10`), 32 files, at `25d7d11` with a clean tree. The
+  databases of run `top_hold_1` (the top, with the lane and the surface of
+  run `clean_checkout_11`), 32 files, at `a5acafb` with a clean tree. The
   integration notes are in `doc/integration.rst`, with the partition port
   budgets against the flat check's arrivals of run `top_hold_1` (3,749 of
   3,757 timed ports pass at the slow corner, every one at the fast corner;
