@@ -100,8 +100,8 @@ Closed:
   shift mode with both corners loaded, and routes the new buffers. On run
   `clean_checkout_11`'s build (run `top_hold_1`) it put in 4 hold buffers
   and routed them clean in one attempt, and the top's sign-off reads hold
-  +8.2 ps at FF in both modes, where the same route without the pass read
-  +4.2 ps (run `top_slew_1`). Whether it also clears the miss that a clean
+  +8.2 ps at FF in both modes, where run `top_slew_1`, whose slew pass
+  route gave the same check figures, read +4.2 ps without the pass. Whether it also clears the miss that a clean
   `make signoff` of `d576516` gave on two other machines is open (below).
 - Top on the mended RTL: the route ECO's slew pass now splits the clock
   nets whose loads are over the slew limit, and nets of several loads, with
@@ -455,10 +455,8 @@ run, each check with its self-test, then `signoff run --only
 lock,design,bench,mutants` on every level, the flow of `mcs_lane` through
 placement, `signoff run --early` on every level and the floorplan check's
 self-test, and the self-test of the clock gate views. `.ci/run` installs
-what is missing and calls it. On a clean clone of commit `d1cddd6` with an
-empty HOME it passed in 17 minutes (1,047 s), at low priority beside the
-top's route ECO on 14 threads. Alone it took 15 minutes (911 s at
-`2787b8b`).
+what is missing and calls it. On a clean clone of commit `4b3ee1b` with an
+empty HOME and nothing else running it passed in 18 minutes (1,109 s).
 
 | Command | What it does |
 |---|---|
